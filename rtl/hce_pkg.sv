@@ -1,0 +1,123 @@
+package hce_pkg;
+
+  // sizes
+  parameter int HUFFMAN_LANES = 8;
+  parameter int CONTEXTS = 4;
+  parameter int FIELD_BUFFER_BYTES = 64;
+  parameter int FIELD_BUFFERS = 3;
+  parameter int STAGING_ROWS = 128;
+  parameter int STAGING_THRESHOLD = 512;
+  parameter int TABLE_CAPACITY_MAX = 4096;
+  parameter int ENTRY_OVERHEAD = 32;
+  parameter int ENTRIES_MAX = 128;
+  parameter int STATIC_LATENCY = 3;
+  parameter int SWEEP_ROWS = 256;
+
+  // field input tuser
+  parameter int TUSER_FIRST = 0;
+  parameter int TUSER_NAME_LENGTH = 1;
+  parameter int TUSER_VALUE_LENGTH = 13;
+  parameter int TUSER_SECTION_START = 25;
+  parameter int TUSER_SECTION_END = 26;
+  parameter int TUSER_NEVER_INDEXED = 27;
+  parameter int TUSER_NO_INSERT = 28;
+  parameter int TUSER_KNOWN_RECEIVED = 29;
+  parameter int TUSER_EVICTION_FLOOR = 45;
+  parameter int TUSER_FLOOR_SEQUENCE = 61;
+
+  // register map
+  parameter logic [11:0] REG_ID = 12'h000;
+  parameter logic [11:0] REG_STATUS = 12'h004;
+  parameter logic [11:0] REG_CONTEXT_BASE = 12'h100;
+  parameter int REG_CONTEXT_STRIDE = 'h20;
+  parameter logic [4:0] REG_CONTROL = 5'h00;
+  parameter logic [4:0] REG_CAPACITY = 5'h04;
+  parameter logic [4:0] REG_PEER_MAXIMUM = 5'h08;
+  parameter logic [4:0] REG_STATE = 5'h0C;
+  parameter logic [31:0] ID_VALUE = 32'h4843_4501;
+
+  typedef enum logic [1:0] {
+    WRITE_CONTROL = 2'd0,
+    WRITE_CAPACITY = 2'd1,
+    WRITE_PEER_MAXIMUM = 2'd2
+  } write_select_t;
+
+  typedef enum logic [1:0] {
+    KIND_INDEXED_STATIC = 2'd0,
+    KIND_INDEXED_DYNAMIC = 2'd1,
+    KIND_LITERAL = 2'd2
+  } kind_t;
+
+  typedef enum logic [1:0] {
+    NAME_LITERAL = 2'd0,
+    NAME_STATIC = 2'd1,
+    NAME_DYNAMIC = 2'd2
+  } name_reference_t;
+
+  // ingest to the matchers, once a field is complete (oversized: at its first beat)
+  typedef struct packed {
+    logic [1:0]  context_id;
+    logic [11:0] name_length;
+    logic [11:0] value_length;
+    logic        section_start;
+    logic        section_end;
+    logic        never_indexed;
+    logic        no_insert;
+    logic        oversized;
+    logic [15:0] known_received;
+    logic [15:0] eviction_floor;
+    logic [2:0]  floor_sequence;
+    logic [15:0] name_hash;
+    logic [15:0] pair_hash;
+    logic [13:0] name_huffman_bytes;
+    logic [13:0] value_huffman_bytes;
+    logic [1:0]  buffer_index;
+    logic [9:0]  staging_start;
+  } field_t;
+
+  // static matcher result, STATIC_LATENCY cycles after the field is accepted
+  typedef struct packed {
+    logic       full_valid;
+    logic [6:0] full_index;
+    logic       name_valid;
+    logic [6:0] name_index;
+  } static_result_t;
+
+  // dynamic-table manager to the representation builder, one per field
+  typedef struct packed {
+    logic [1:0]      context_id;
+    logic            qpack;
+    kind_t           kind;
+    name_reference_t name_reference;
+    logic [7:0]      index;
+    logic [7:0]      encoder_index;
+    logic            insert;
+    logic            never_indexed;
+    logic            oversized;
+    logic [11:0]     name_length;
+    logic [11:0]     value_length;
+    logic [13:0]     name_huffman_bytes;
+    logic [13:0]     value_huffman_bytes;
+    logic [9:0]      staging_start;
+    logic            section_start;
+    logic            section_end;
+    logic [1:0]      size_update_count;
+    logic [12:0]     size_update_first;
+    logic [12:0]     size_update_second;
+    logic            set_capacity;
+    logic [12:0]     capacity;
+    logic [15:0]     encoded_insert_count;
+    logic [15:0]     delta_base;
+    logic [15:0]     lowest_reference;
+  } decision_t;
+
+  // core state of one context, shown in its STATE register
+  typedef struct packed {
+    logic        qpack;
+    logic        reduction_pending;
+    logic        restart_pending;
+    logic [12:0] table_bytes;
+    logic [15:0] insert_count;
+  } context_status_t;
+
+endpackage
