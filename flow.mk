@@ -1,0 +1,123 @@
+include tools/tools.mk
+
+DESIGN_TOP := bunting_hce
+DESIGN_JSON ?= design.json
+KIT_DIR := build/kit
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+TECH_LEF := $(KIT_DIR)/asap7_tech_m7.lef
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/load.tcl flow/rc.tcl constraints/func.sdc
+PLATFORM_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: stack synth floorplan place check-floorplan early-def flow-ci flow-selftest FORCE
+
+# Each stage depends on a file of its inputs' sums, which is rewritten only when a sum changes,
+# so a stage reruns when the content of an input changes and never for its date alone.
+define input_sums
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+timed = /usr/bin/time -f '%e s' -o $(1)
+
+# reduced stack
+stack: $(TECH_LEF)
+
+$(KIT_DIR)/stack.sums: scripts/derive_stack $(PLATFORM_TECH_LEF) FORCE
+	$(input_sums)
+
+$(TECH_LEF): $(KIT_DIR)/stack.sums
+	scripts/derive_stack --input $(PLATFORM_TECH_LEF) --out $(KIT_DIR)
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/synth.sums: tools/synth.tcl flow/settings.tcl constraints/func.sdc $(DESIGN_JSON) $(SYNTH_SOURCES) FORCE
+	@test -n "$(SYNTH_SOURCES)" || { echo "$(DESIGN_JSON) lists no source files"; exit 1; }
+	$(input_sums)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sums
+	$(call timed,$(SYNTH_DIR)/synth.time) $(call synthesize,$(SYNTH_DIR),$(DESIGN_TOP),constraints/func.sdc,$(SYNTH_SOURCES),$(SYNTH_DIR)/synth.log) \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@if grep -E '$(unmatched_synth)' $(SYNTH_DIR)/synth.log; then echo "synthesis read a constraint that names nothing"; exit 1; fi
+	@cat $(SYNTH_DIR)/unit_counts.txt
+
+# layout stages: $(call layout_step,OUTPUT,SCRIPT,INPUTS)
+define layout_step
+$(FLOW_DIR)/$(1).sums: flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
+	$$(input_sums)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sums
+	$$(call timed,$(FLOW_DIR)/$(1).time) $$(call layout_stage,flow/$(2).tcl,$(FLOW_DIR)/$(1).log) \
+	    || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+	@echo "$(1): $$$$(cat $(FLOW_DIR)/$(1).time)"
+
+$(FLOW_DIR)/$(1).def: $(FLOW_DIR)/$(1).odb
+	@test -f $$@
+endef
+
+$(eval $(call layout_step,1_floorplan,floorplan,$(SYNTH_NETLIST) $(TECH_LEF)))
+$(eval $(call layout_step,2_macros,macros,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call layout_step,3_pins,pins,$(FLOW_DIR)/2_macros.odb))
+$(eval $(call layout_step,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
+$(eval $(call layout_step,5_grid,grid,$(FLOW_DIR)/4_taps.odb))
+$(eval $(call layout_step,6_scan,scan,$(FLOW_DIR)/5_grid.odb))
+$(eval $(call layout_step,7_global_place,global_place,$(FLOW_DIR)/6_scan.odb))
+$(eval $(call layout_step,8_repair,repair,$(FLOW_DIR)/7_global_place.odb))
+$(eval $(call layout_step,9_detail_place,detail_place,$(FLOW_DIR)/8_repair.odb))
+
+floorplan: $(FLOW_DIR)/6_scan.odb
+
+# placed timing and picture
+$(FLOW_DIR)/place_report.sums: flow/place_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_detail_place.odb FORCE
+	$(input_sums)
+
+$(FLOW_DIR)/reports/place_summary.rpt: $(FLOW_DIR)/place_report.sums
+	$(call layout_stage,flow/place_report.tcl,$(FLOW_DIR)/10_place_report.log)
+	@cat $@
+
+$(FLOW_DIR)/picture.sums: flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/9_detail_place.def FORCE
+	$(input_sums)
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/picture.sums
+	$(call draw_layout,flow/picture.tcl,$(FLOW_DIR)/picture.log)
+	@test -s $@ || { echo "no picture was written"; exit 1; }
+
+place: $(FLOW_DIR)/9_detail_place.odb $(FLOW_DIR)/reports/place_summary.rpt $(FLOW_DIR)/place.png
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_DIR)/9_detail_place.def
+	scripts/check_floorplan --def $(FLOW_DIR)/9_detail_place.def --settings flow/settings.tcl \
+	    --outline $(FLOW_DIR)/outline.txt --netlist $(SYNTH_NETLIST)
+
+# placed DEF for the early sign-off run
+early-def: $(FLOW_DIR)/9_detail_place.def
+	@echo "early DEF: $(FLOW_DIR)/9_detail_place.def"
+
+# continuous integration: through global placement
+flow-ci: $(FLOW_DIR)/7_global_place.odb
+	CHECK_MODE=func $(call layout_stage,flow/ci_checks.tcl,$(FLOW_DIR)/ci_func.log) || { tail -5 $(FLOW_DIR)/ci_func.log; exit 1; }
+	CHECK_MODE=shift $(call layout_stage,flow/ci_checks.tcl,$(FLOW_DIR)/ci_shift.log) || { tail -5 $(FLOW_DIR)/ci_shift.log; exit 1; }
+	@if grep -E '$(unmatched_layout)' $(FLOW_DIR)/[1-7]_*.log $(FLOW_DIR)/ci_*.log; then \
+	    echo "a constraint names nothing"; exit 1; fi
+	@echo "flow-ci passed"
+
+# the flow's own checks must fail on bad inputs
+flow-selftest: $(SYNTH_NETLIST) $(FLOW_DIR)/7_global_place.odb
+	@mkdir -p $(FLOW_DIR)/selftest
+	awk '/^LAYER M8$$/{skip=1} !skip{print} /^END M8$$/{skip=0}' $(PLATFORM_TECH_LEF) > $(FLOW_DIR)/selftest/tech_without_m8.lef
+	! scripts/derive_stack --input $(FLOW_DIR)/selftest/tech_without_m8.lef --out $(FLOW_DIR)/selftest/kit
+	sed -E 's/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(SYNTH_NETLIST) > $(FLOW_DIR)/selftest/slvt_heavy.v
+	scripts/slvt_share $(SYNTH_NETLIST)
+	! scripts/slvt_share $(FLOW_DIR)/selftest/slvt_heavy.v
+	! scripts/check_floorplan --def tests/cases/floorplan_bad.def --settings flow/settings.tcl
+	$(call layout_stage,tests/cases/ci_bad_layout.tcl,$(FLOW_DIR)/selftest/ci_bad_layout.log)
+	! CHECK_MODE=func CHECK_DB=selftest/ci_bad CHECK_SDC=$(FLOW_DIR)/selftest/func_bad.sdc \
+	    $(call layout_stage,flow/ci_checks.tcl,$(FLOW_DIR)/selftest/ci_bad_checks.log)
+	grep -E '$(unmatched_layout)' $(FLOW_DIR)/selftest/ci_bad_checks.log
+	test $$(grep -cE '$(unmatched_layout)' tools/unmatched_excerpts.txt) -eq 4
+	test $$(grep -cE '$(unmatched_synth)' tools/unmatched_excerpts.txt) -eq 2
+	@echo "flow-selftest passed: each check failed on its bad input"

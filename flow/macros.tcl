@@ -1,0 +1,125 @@
+set stage_input 1_floorplan
+source flow/load.tcl
+
+# the one macro whose name fits a pattern
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macro pattern $pattern matches [llength $found] instances"
+    }
+    return [lindex $found 0]
+}
+
+# true when the signal pins of a master lie on its west half in R0
+proc pins_face_west {master} {
+    set sum 0.0
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set box [$mterm getBBox]
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        incr count
+    }
+    expr {$sum / $count < [$master getWidth] / 2.0}
+}
+
+# database units to micrometres
+proc um {value} {
+    expr {double($value) / [[ord::get_db_block] getDefUnits]}
+}
+
+# Places a macro with its top at or below top. place_macro moves it onto the pin tracks, which can
+# lift it over that line or onto its neighbour, so each try steps one M4 track lower.
+proc place_under {inst x top orient} {
+    set block [ord::get_db_block]
+    set step [um [[[$block getTech] findLayer M4] getPitch]]
+    set y [expr {$top - [um [[$inst getMaster] getHeight]]}]
+    for {set try 0} {$try < 4} {incr try} {
+        $inst setPlacementStatus PLACED
+        if {![catch {place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient}]} {
+            if {[um [[$inst getBBox] yMax]] <= $top + 1e-6} {
+                $inst setPlacementStatus FIRM
+                return
+            }
+        }
+        set y [expr {$y - $step}]
+    }
+    error "[$inst getName] found no place under $top um"
+}
+
+set outline [core_outline]
+set height [dict get $outline y1]
+set halo [expr {round($macro_halo * $dbu)}]
+
+# dynamic-table row
+# Columns pair up west to east, and the west member of each pair is mirrored so that both face
+# the channel between them. A column of two macros is stacked from the north edge down.
+set row_base [expr {$height - $macro_row_depth}]
+set x [dict get $outline x0]
+set column_index 0
+foreach column $macro_row_columns {
+    set facing_east [expr {$column_index % 2 == 0}]
+    set top $height
+    set column_width 0.0
+    foreach pattern $column {
+        set inst [find_macro $pattern]
+        set master [$inst getMaster]
+        set west [pins_face_west $master]
+        set orient [expr {$west == $facing_east ? "MY" : "R0"}]
+        place_under $inst $x $top $orient
+        # halo
+        odb::dbBox_create $inst $halo $halo $halo $halo
+        set top [um [[$inst getBBox] yMin]]
+        set column_width [expr {max($column_width, [um [$master getWidth]])}]
+    }
+    if {$top < $row_base - 0.1} {
+        error [format "column %d reaches down to %.3f um, below the row base at %.3f um" $column_index $top $row_base]
+    }
+    set gap [expr {$facing_east ? $macro_channel : $macro_back_gap}]
+    set x [expr {$x + $column_width + $gap}]
+    incr column_index
+}
+set row_end [expr {$x - $macro_back_gap}]
+if {$row_end + $macro_halo + $register_region_gap >= [dict get $outline notch_x]} {
+    error [format "the macro row ends at %.2f um and leaves no room before the notch at %.2f um" \
+        $row_end [dict get $outline notch_x]]
+}
+
+# literal staging macro
+# It stands in the northeast corner of the narrow arm, flush with the east edge and the notch, so
+# that no short row is left beside it and its pins face the packer to the west.
+set inst [find_macro $staging_macro]
+set master [$inst getMaster]
+set orient [expr {[pins_face_west $master] ? "R0" : "MY"}]
+set staging_x [expr {[dict get $outline x1] - [um [$master getWidth]]}]
+place_under $inst $staging_x [dict get $outline notch_y] $orient
+# halo
+odb::dbBox_create $inst $halo $halo $halo $halo
+
+# register unit region
+# The fence spans the gap between the macro row and the notch edge, where the AXI4-Lite pins
+# stand, and holds the register unit's cells alone.
+set region_x0 [expr {$row_end + $macro_halo + $register_region_gap}]
+set region_x1 [dict get $outline notch_x]
+set region [odb::dbRegion_create $block $register_unit]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($region_x0 * $dbu)}] [expr {round($row_base * $dbu)}] \
+    [expr {round($region_x1 * $dbu)}] [expr {round($height * $dbu)}]
+set group [odb::dbGroup_create $region $register_unit]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match "${register_unit}\[./\]*" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts [format "register region %.2f to %.2f um, %.2f to %.2f um, %d cells" \
+    $region_x0 $region_x1 $row_base $height $members]
+
+write_db $flow_dir/2_macros.odb
+write_def $flow_dir/2_macros.def

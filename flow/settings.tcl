@@ -1,0 +1,88 @@
+# files
+set design_top bunting_hce
+set synth_netlist build/synth/bunting_hce.v
+set flow_dir build/flow
+set func_sdc constraints/func.sdc
+
+# platform and kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set kit_dir build/kit
+set tech_lef $kit_dir/asap7_tech_m7.lef
+set vt_list {LVT RVT SLVT}
+set vt_tags {LVT L RVT R SLVT SL}
+set lib_corner SS
+set memory_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+
+# barred cells
+# Sequential cells come from the first Vt alone, which also keeps each flop's scan twin in the
+# same library. DFFHQx4 and the latches have no scan twin.
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*}
+foreach vt [lrange $vt_list 1 end] {
+    set tag [dict get $vt_tags $vt]
+    lappend barred_cells *DFF*_ASAP7_75t_$tag SDF*_ASAP7_75t_$tag ICG*_ASAP7_75t_$tag
+}
+
+# synthesis
+set synth_threads 8
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set reset_inputs {rst_n axil_rst_n}
+
+# floorplan
+set core_utilization 0.52
+set notch_width_share 0.4
+set notch_height_share 0.5
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set core_margin 1.08
+
+# macro placement
+set macro_row_depth 84.0
+set macro_channel 12.0
+set macro_back_gap 2.0
+set macro_halo 2.0
+set macro_row_columns {
+    {*u_table_ram_0*}
+    {*u_table_ram_1*}
+    {*u_meta_ram_0* *u_name_bucket_ram*}
+    {*u_meta_ram_1* *u_pair_bucket_ram*}
+    {*u_table_ram_2*}
+    {*u_table_ram_3*}
+}
+set staging_macro {*u_literal_ram*}
+set register_unit u_regs
+set register_region_gap 1.08
+
+# pins
+set side_pin_layer M4
+set bottom_pin_layer M5
+set west_pins {clk rst_n scan_en scan_in* scan_out* s_field_*}
+set section_pins {m_sec_*}
+set encoder_pins {m_enc_*}
+set notch_pins {axil_clk_en axil_rst_n s_axil_*}
+set south_pin_span {0.35 0.95}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 1.0}
+set m7_strap {width 0.544 spacing 0.32 pitch 10.8 offset 2.0}
+set m6_m7_cut_pitch {0.34 0.08}
+set strap_track_share_limit 0.20
+
+# scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_port scan_en
+set scan_chain_count 16
+
+# placement and routing layers
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
