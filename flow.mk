@@ -121,3 +121,55 @@ flow-selftest: $(SYNTH_NETLIST) $(FLOW_DIR)/7_global_place.odb
 	test $$(grep -cE '$(unmatched_layout)' tools/unmatched_excerpts.txt) -eq 4
 	test $$(grep -cE '$(unmatched_synth)' tools/unmatched_excerpts.txt) -eq 2
 	@echo "flow-selftest passed: each check failed on its bad input"
+
+# equivalence of the last netlist with the RTL
+EQUIV_DIR := build/equiv
+EQUIV_CLOCKS := clk
+EQUIV_CONSTANTS := scan_en=0
+EQUIV_REMOVED_PORTS := scan_out
+EQUIV_INVERTER := INVx1_ASAP7_75t_R
+LIBERTY_FILES = $(shell echo 'proc read_liberty {file} {puts $$file}; source flow/settings.tcl; source flow/libraries.tcl' | tclsh)
+
+.PHONY: equiv equiv-selftest
+
+equiv: $(EQUIV_DIR)/equiv.passed
+
+# A netlist that is older than its database is written again from the database.
+$(EQUIV_DIR)/7_global_place.v: $(FLOW_DIR)/7_global_place.odb
+	@mkdir -p $(@D)
+	if [ $(FLOW_DIR)/7_global_place.v -nt $< ]; then cp $(FLOW_DIR)/7_global_place.v $@; else \
+	    printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(EQUIV_DIR)/write_netlist.tcl && \
+	    $(call layout_stage,$(EQUIV_DIR)/write_netlist.tcl,$(EQUIV_DIR)/write_netlist.log); fi
+
+$(EQUIV_DIR)/equiv.sums: tools/tools.mk tools/equiv_job.yaml tools/netlist_copy.py flow/settings.tcl flow/libraries.tcl \
+        $(DESIGN_JSON) $(SYNTH_SOURCES) $(SYNTH_NETLIST) $(EQUIV_DIR)/7_global_place.v FORCE
+	$(input_sums)
+
+# The checker refuses a path through a symbolic link and inputs in its own folder, so it runs
+# in the real folder with every input one level down.
+$(EQUIV_DIR)/equiv.passed: $(EQUIV_DIR)/equiv.sums
+	@test -n "$(LIBERTY_FILES)" || { echo "no Liberty files were found for the reference"; exit 1; }
+	@rm -rf $@ $(EQUIV_DIR)/in $(addprefix $(EQUIV_DIR)/equiv.,yaml out log json time)
+	@mkdir -p $(EQUIV_DIR)/in
+	$(call equiv_reference,$(EQUIV_DIR)/in/ref.v,$(DESIGN_TOP),$(LIBERTY_FILES),$(EQUIV_REMOVED_PORTS),$(SYNTH_SOURCES),$(EQUIV_DIR)/reference.log) \
+	    || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	tools/netlist_copy.py $(EQUIV_DIR)/7_global_place.v $(EQUIV_DIR)/in/net.v $(addprefix --drop-port ,$(EQUIV_REMOVED_PORTS))
+	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQUIV_DIR)/in
+	$(call equiv_job,$(EQUIV_DIR)/equiv.yaml,net.v,equiv,$(DESIGN_TOP),$(LIBERTY_FILES),$(EQUIV_CLOCKS),$(EQUIV_CONSTANTS))
+	$(call equiv_job_needs,$(SYNTH_DIR)/hints/hints.lec,$(EQUIV_DIR)/equiv.yaml)
+	(cd "$$(realpath $(EQUIV_DIR))" && $(call timed,equiv.time) $(call equiv_check,equiv.yaml,equiv.out)) \
+	    || { tail -3 $(EQUIV_DIR)/equiv.out; exit 1; }
+	grep -h '$(equiv_verdict)' $(EQUIV_DIR)/equiv.log > $@
+	@echo "equiv: $$(cat $(EQUIV_DIR)/equiv.time)"; cat $@
+
+# the check must fail on a netlist with one flop's data inverted
+flow-selftest: equiv-selftest
+
+equiv-selftest: $(EQUIV_DIR)/equiv.passed
+	@rm -f $(EQUIV_DIR)/planted.*
+	tools/netlist_copy.py $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/planted.v --invert-data $(EQUIV_INVERTER)
+	$(call equiv_job,$(EQUIV_DIR)/planted.yaml,planted.v,planted,$(DESIGN_TOP),$(LIBERTY_FILES),$(EQUIV_CLOCKS),$(EQUIV_CONSTANTS))
+	(cd "$$(realpath $(EQUIV_DIR))" && { $(call equiv_check,planted.yaml,planted.out); test $$? -eq 1; }) \
+	    || { tail -3 $(EQUIV_DIR)/planted.out; echo "the planted fault was not found"; exit 1; }
+	@grep -h '$(equiv_verdict)' $(EQUIV_DIR)/planted.log
+	@echo "equiv-selftest passed: the inverted flop data was found"
