@@ -331,12 +331,227 @@ the first cycle after either reset ends is served normally.
 Literal staging
 ---------------
 
-Ingest writes every byte of every field into the literal staging macro, 128
-rows of eight bytes used as a ring. The name starts on a new row and so does
-the value. A literal can leave the staging macro only once its field's
+Ingest writes every beat of every field into the literal staging macro as
+one row, in a ring of 128 rows of eight bytes, so a field starts on a new row
+and its value follows its name with no gap. A field takes max(1, ceil(L/8))
+rows. A literal can leave the staging macro only once its field's
 representation is chosen, which needs the field's last beat, so a field that
-is not oversized must fit the ring whole: its rows, ceil(n/8) + ceil(v/8), are
-at most 66 for L <= 512, and the older fields whose literals still wait drain
-without new input. An oversized field is decided at its first beat from its
-lengths and streams through the ring as a FIFO, with ingest stalled while the
-ring is full.
+is not oversized must fit the ring whole: it takes at most 64 rows for
+L <= 512, and the older fields whose literals still wait drain without new
+input. An oversized field is decided at its first beat from its lengths and
+streams through the ring as a FIFO. Its rows are freed as the Huffman
+encoder reads past them, and ingest stalls while the ring is full.
+
+Units and pipeline
+------------------
+
+The field flows through six units in order. The unit boundaries carry one
+record a field, so each unit can be built and checked against this chapter.
+
+================================ ============= ==================================================
+unit                             instance      work
+================================ ============= ==================================================
+ingest and hashing               u_ingest      field buffers, staging writes, hashes, Huffman sizes
+static-table matcher             u_static      exact static matches, 3 cycles after the field is taken
+dynamic-table manager            u_dynamic     buckets, ring, accounting, eviction, verify, policy,
+                                               QPACK floors, capacity and restart
+representation builder           u_repr        prefix integers, string framing, both output packers
+Huffman encoder                  u_huffman     literal staging macro, code lookup, packer
+AXI4-Lite registers              u_regs        register map, write events to the core
+================================ ============= ==================================================
+
+Ingest accepts a beat each cycle. It keeps the first 64 bytes of each field in
+one of three field buffers (one filling, one being verified, one being
+inserted), writes every beat as one row of the staging ring, forms both hashes
+as the beats arrive, and sizes the Huffman coding of the name and value with
+eight code-length lookups a beat. The field is handed on one cycle after its
+last beat, and an oversized field at its first beat.
+
+The dynamic-table manager takes one field in each slot of four cycles. Its
+four table macros hold one context's ring each, 256 rows of 16 bytes, with
+each entry's name and value contiguous from a row boundary. A verify compares
+ring rows with field buffer rows directly, and an insert writes only whole
+rows.
+
+============ ============================== =================================== ===========================
+slot cycle   bucket macros                  metadata macro                      context's table macro
+============ ============================== =================================== ===========================
+0            read both buckets of the field write the previous insert's record  write row 0 of the previous insert
+1            compare with the previous      read the candidate's record         write row 1 of the previous insert
+             insert, select the hit
+2            write the previous name bucket read the oldest entry's record      read verify row 0
+3            write the previous pair bucket read the second-oldest record       read verify row 1
+============ ============================== =================================== ===========================
+
+A field's insert decision is taken in cycle 0 of the next slot, as verify row
+1 leaves the macro, and enables that slot's insert writes. The next field's
+hit select in cycle 1 compares against this insert, so a field sees the entry
+inserted just before it. A bucket macro has no write mask, so when the next
+field's bucket row is the one that the previous insert writes, the shifted row
+is forwarded into the copy that the next field modifies. The two eviction
+reads of a slot always free room for a field of up to 32 bytes, because any
+two entries take at least 64 bytes. Extra slots are taken by entries longer
+than 32 bytes (two more verify or insert rows), by a name lookup after a
+failed pair candidate, and by evictions of more than two entries.
+
+Sizes
+-----
+
+Ring. An entry of L bytes takes ceil(L/16) rows, at least one, and L + 32
+bytes of capacity. The row cost per byte of capacity is highest for L = 49
+(four rows for 81 bytes), so a full table of 4,096 bytes takes at most
+4,096 x 4/81 = 202 rows, within the 256 of a ring. The 32 bytes of overhead
+per entry also bound a context to 4,096/32 = 128 entries, so entry numbers
+modulo 256 in the bucket slots are never ambiguous within the live window.
+
+Buckets. Each context has 64 buckets of four slots for names and as many for
+name-value pairs, 256 slots for at most 128 entries.
+
+Metadata. A record holds an entry's ring row and its name and value lengths
+(8 + 12 + 12 bits). Two contexts share a 256x64 macro, 128 records each.
+
+Latency and throughput
+----------------------
+
+The latency of a field is counted from the cycle of its last input beat's
+transfer to the cycle of the transfer of the output beat that holds its first
+representation byte. It must be at most 19 cycles on an idle block. The plan
+reaches 10 for a field of up to 32 bytes and 14 for one of 64 bytes.
+
+============================= ====================================================
+cycle after the last beat     step
+============================= ====================================================
+1                             hashes and Huffman sizes final, static lookup
+2                             slot cycle 0, bucket read
+3                             hit select, metadata read
+4 to 5                        verify rows read, static verify done
+6                             insert decision, representation chosen
+7 to 8                        prefix integers built, first staging row read
+9 to 10                       output packer, first byte on ``m_sec_tdata``
+============================= ====================================================
+
+A single HPACK context sustains a field every four cycles for fields of up to
+32 bytes with eight Huffman lanes, where the field's representation also takes
+at most 32 bytes, as header text does. A field that does not compress gives a
+representation of up to 35 bytes, and the 64-bit output then bounds its rate.
+A QPACK field that is inserted puts its literal on both streams, and the
+32-bit encoder stream then bounds the rate at four bytes a cycle. The Huffman
+lane count ``HUFFMAN_LANES`` is a parameter of the package (planned 8,
+accepted 4 to 8), and the workload's rate is scaled to eight lanes for its
+goal.
+
+Clocks and resets
+-----------------
+
+============ ================================================== ========= =========================
+clock        source                                             period    domain
+============ ================================================== ========= =========================
+``clk``      port ``clk``                                       1.0 ns    every unit but u_regs' bank
+``axil_clk`` output of u_regs' clock gate, enabled by           2.0 ns    AXI4-Lite registers
+             ``axil_clk_en``
+============ ================================================== ========= =========================
+
+Both clocks hang on one tree. The register clock rises on every second rising
+edge of ``clk`` and falls on the next falling edge, and paths between the two
+domains are timed as synchronous paths of 1.0 ns. No path needs a multicycle
+or false-path exception. Every clock gate is an ICG cell behind the wrapper
+``hce_clock_gate``, with its test enable on ``scan_en``, so in shift mode
+every gate is on and ``axil_clk`` is not defined.
+
+================ ================== ========== ===================================================
+mode             constraints        clocks     case analysis
+================ ================== ========== ===================================================
+``func``         constraints/func   clk,       ``scan_en`` = 0
+                                    axil_clk
+``shift``        constraints/shift  clk 10 ns  ``scan_en`` = 1, ``rst_n`` = 1, ``axil_rst_n`` = 1
+================ ================== ========== ===================================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Cells and
+nets are derated by 5% early and late, and the macros by 10%, because their
+Liberty views are typical only. Every figure that rests on the macro views is
+an estimate.
+
+Port budgets
+------------
+
+============== ========== ======================== =====================================
+interface      clock      external delay           note
+============== ========== ======================== =====================================
+``s_field_*``  clk        450 ps, both directions  ``s_field_tready`` is an output
+``m_sec_*``    clk        400 ps, both directions  ``m_sec_tready`` is an input
+``m_enc_*``    clk        550 ps, both directions  consumer across the die
+``s_axil_*``   axil_clk   1.0 ns, both directions
+others         clk        45% of the period        ``rst_n``, ``axil_clk_en``, ``axil_rst_n``
+scan           clk        20% of the shift period  shift mode
+============== ========== ======================== =====================================
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with
+5 fF. The stream and register ports are driven from flops and feed little
+logic ahead of their first flop, so each port path fits its budget.
+
+Floorplan
+---------
+
+The outline is an L, a bounding box of width W and height H = W/2 with its
+northeast corner of 0.4W by 0.5H removed for the connection-state cache. The
+core's area is 0.8 W H = 1.6 H\ :sup:`2`, and at the starting utilization of
+52% it is (cell area + macro area) / 0.52, with the cell area of the
+synthesized netlist with its scan flops. The macros take 8,708 um\ :sup:`2`
+(four of 16.72 x 84 um, four of 16.72 x 42 um and one of 8.36 x 33.6 um). The
+planned 50,000 cells (9,600 scan flops of 0.3645 um\ :sup:`2` and 40,000
+other cells of about 0.08 um\ :sup:`2`) take about 6,700 um\ :sup:`2`, which
+gives H = 136 um and W = 272 um. The outline is computed again from the
+synthesized netlist at RTL freeze and then fixed, snapped to the 0.27 um rows
+and 0.054 um sites.
+
+::
+
+   y=H      +------+------+-----+-----+------+------+------+
+            |  T0  |  T1  | M0  | M1  |  T2  |  T3  | regs |   notch
+            |      |      |     |     |      |      |      |<- s_axil_*, axil_clk_en, axil_rst_n
+   y=H/2    |      |      | NB  | PB  |      |      |      +------------------------------+
+   y=H-84   +------+------+-----+-----+------+------+      |                              |
+    west    |  ingest   static   dynamic-table control  repr |  Huffman lanes, packer     |
+    pins    |                                               |  literal staging macro     |
+   y=0      +-----------------------------------------------+----------------------------+
+                         south pins: m_sec_* from 0.35W, then m_enc_* to 0.95W
+
+The eight dynamic-table macros stand in one row along the north edge of the
+west part, from y = H - 84 um, with the metadata macros stacked above the
+bucket macros so that the buckets lie nearest the control logic. The row is
+6 x 16.72 + 3 x 12 + 2 x 2 = 140 um wide: macros in mirrored pairs, their pins
+facing a shared channel of 12 um, and backs 2 um apart. That leaves about
+23 um of the west part's 163 um for the register unit, at the east end of the
+row against the notch edge where the AXI4-Lite pins are. The 12 um channels
+hold about five hold buffers for each of the 992 macro inputs. The south band
+under the row is about 50 um tall, and every west pin lies in it, because the
+macro row blocks M1 to M4 above it. The field flows west to east along the
+south band, and the Huffman lanes, packer and staging macro fill the narrow
+arm under the notch, next to the south output pins.
+
+Metal stack and power
+---------------------
+
+The product's stack ends at M7, so the kit's technology LEF is cut at build
+time by removing V7, M8, V8, M9, V9 and Pad and every via and via rule on
+them, and the flow and sign-off use that LEF. Signals and supply both stop at
+M7. The grid has M1 and M2 rails on every row, M5 vertical straps that cross
+the macros to reach their M4 supply pins, M6 horizontal straps and M7
+vertical straps. The SoC feeds each rail on M7 at points of a 40 um square
+array, with the VSS array offset by 20 um from the VDD array. The grid may
+take at most 20% of the M6 and M7 tracks over logic, and more over the macro
+row, where few signals pass.
+
+The static drop must be within 2.5% of the supply on each rail at the typical
+corner, with 3 mW for each 256x128 macro, 2 mW for each 256x64 macro and
+1.5 mW for the two-port macro, on top of the workload's cell power.
+
+Test
+----
+
+Full scan uses 16 chains of about 600 flops, all on ``clk`` and its gated
+branches. Flops are swapped for SDFH scan flops after the floorplan and
+stitched by location after the first global placement, and ``scan_en`` gets a
+buffer tree. Clock gates are instantiated through the wrapper where the RTL
+has a wide enable (each table context, each Huffman lane group, the register
+bank), and inferred by synthesis elsewhere.
