@@ -149,7 +149,8 @@ several writes to one context before its next section     CAPACITY: the smallest
                                                           requested restart stays requested
 register write during a section                           applied at the context's next section start
 restart requested with fields of the context in flight    the fields ahead of the next section start are
-                                                          encoded with the old state
+                                                          encoded with the old state; a restart must be
+                                                          requested only on a drained context
 section start while a QPACK reduction is pending          the reduction is tried again, then inserts resume
                                                           if it applies
 core reset in mid-field or mid-section                    outputs stop without ``tlast``, input is discarded

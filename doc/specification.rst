@@ -140,6 +140,19 @@ lengths and bytes with the field's.
   bytes, the name bucket is looked up, and a candidate whose name equals the
   field's name is the dynamic name match.
 
+Pipeline rules. The slot pipeline keeps these rules, which the slot model
+settled (Bunting-HCE models, Slot pipeline).
+
+- When the insert decided in the same slot falls on the row that a field
+  reads, the field's hit select ignores slot 3 of its copy, because the
+  insert's shift drops it.
+- The name lookup after a failed pair candidate is skipped when the name
+  candidate is the pair candidate's own entry.
+- The rows 2 and 3 of a pair candidate are read only when its lengths equal
+  the field's and rows 0 and 1 matched.
+- The eviction records of a slot are those of the oldest entries after the
+  insert decided in cycle 0 of that slot.
+
 Representation policy
 ---------------------
 
@@ -277,6 +290,16 @@ into the floor.
 A section that starts while an earlier one is still in the pipeline is held to
 the earlier one's references too, because the earlier prefix is not yet
 counted.
+
+The open section's references include those of the field being encoded, so a
+field's own dynamic name reference bounds the evictions of its own insert.
+Entry numbers are compared as distances from the oldest entry, which is valid
+because the oldest entry never passes the Known Received Count. The SoC must
+take prefixes from ``m_sec`` while a first beat of its own waits on
+``s_field_tready``, because that beat may need the prefix's room in the
+block. A restart must be requested only on a drained context (no field of it
+in flight, every prefix taken, every section acknowledged), because nothing
+on the encoder stream marks where the new connection's instructions begin.
 
 Capacity, mode and restart
 --------------------------
