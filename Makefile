@@ -1,0 +1,37 @@
+include flow.mk
+-include model/model.mk
+include tb/sim/bench.mk
+
+SIGNOFF_CONFIG := signoff/bunting_hce.toml
+
+.PHONY: model-variants all ci-steps ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest bench model signoff
+
+all: place
+
+# continuous integration, one step a target
+ci-steps:
+	@echo ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci-flow: flow-ci place
+
+ci-equiv: equiv
+
+ci-early: $(FLOW_DIR)/9_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_detail_place.def
+
+ci-floorplan: check-floorplan
+	scripts/slvt_share $(FLOW_DIR)/9_detail_place.v
+
+ci-selftest: flow-selftest
+
+# bench alone, while working
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench
+
+# protocol models and their broken variants, outside CI
+model: model-slot model-qpack
+
+model-variants: model-qpack-variants
