@@ -57,6 +57,9 @@ module bunting_hce
   logic   field_ready;
   field_t field;
   logic   field_accept;
+  logic [1:0]  huffman_select;
+  logic [13:0] huffman_name_bytes;
+  logic [13:0] huffman_value_bytes;
   logic   accept_qpack;
 
   // field buffer ports
@@ -136,7 +139,10 @@ module bunting_hce
     .staging_write_row     (staging_write_row),
     .staging_write_data    (staging_write_data),
     .staging_write_pointer (staging_write_pointer),
-    .staging_read_pointer  (staging_read_pointer)
+    .staging_read_pointer  (staging_read_pointer),
+    .huffman_select        (huffman_select),
+    .huffman_name_bytes    (huffman_name_bytes),
+    .huffman_value_bytes   (huffman_value_bytes)
   );
 
   hce_static_match u_static (
@@ -163,6 +169,9 @@ module bunting_hce
     .static_result          (static_result),
     .buffer_select          (dynamic_buffer_select),
     .buffer_bytes           (dynamic_buffer_bytes),
+    .huffman_select         (huffman_select),
+    .huffman_name_bytes     (huffman_name_bytes),
+    .huffman_value_bytes    (huffman_value_bytes),
     .buffer_release_valid   (buffer_release_valid),
     .buffer_release_index   (buffer_release_index),
     .sweep_done             (sweep_done),

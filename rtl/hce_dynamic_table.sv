@@ -18,6 +18,9 @@ module hce_dynamic_table
   input  logic [511:0]                    buffer_bytes,
   output logic                            buffer_release_valid,
   output logic [1:0]                      buffer_release_index,
+  output logic [1:0]                      huffman_select,
+  input  logic [13:0]                     huffman_name_bytes,
+  input  logic [13:0]                     huffman_value_bytes,
 
   output logic                            sweep_done,
 
@@ -1115,6 +1118,10 @@ module hce_dynamic_table
       release_index_q <= l_field_q.buffer_index;
   end
 
+  // the Huffman sizes are final one cycle after the field is offered, and are read here by
+  // buffer while the field is decided, before its buffer is released
+  assign huffman_select = l_field_q.buffer_index;
+
   assign buffer_release_valid = release_q | commit_release;
   assign buffer_release_index = commit_release ? c_buffer_q : release_index_q;
 
@@ -1444,8 +1451,8 @@ module hce_dynamic_table
       out_q.oversized <= l_field_q.oversized;
       out_q.name_length <= name_length;
       out_q.value_length <= value_length;
-      out_q.name_huffman_bytes <= l_field_q.name_huffman_bytes;
-      out_q.value_huffman_bytes <= l_field_q.value_huffman_bytes;
+      out_q.name_huffman_bytes <= huffman_name_bytes;
+      out_q.value_huffman_bytes <= huffman_value_bytes;
       out_q.staging_start <= l_field_q.staging_start;
       out_q.section_start <= l_field_q.section_start;
       out_q.section_end <= l_field_q.section_end;

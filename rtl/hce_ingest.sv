@@ -31,7 +31,11 @@ module hce_ingest
   output logic [6:0]   staging_write_row,
   output logic [63:0]  staging_write_data,
   output logic [7:0]   staging_write_pointer,
-  input  logic [7:0]   staging_read_pointer
+  input  logic [7:0]   staging_read_pointer,
+
+  input  logic [1:0]   huffman_select,
+  output logic [13:0]  huffman_name_bytes,
+  output logic [13:0]  huffman_value_bytes
 );
 
   // per-buffer description, taken at the first beat
@@ -57,12 +61,16 @@ module hce_ingest
   logic [63:0] in_tuser;
   logic        in_clk;
   logic        accept_now;
+  logic        tready_q;
 
+  // The registered ready is also held low in the first cycle of a core reset, so that no beat
+  // is taken while the reset lasts (Specification, Resets).
+  assign s_field_tready = tready_q & rst_n;
   assign accept_now = s_field_tvalid & s_field_tready;
 
   hce_clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (s_field_tready),
+    .enable      (tready_q),
     .test_enable (scan_en),
     .gated_clk   (in_clk)
   );
@@ -285,9 +293,9 @@ module hce_ingest
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      s_field_tready <= 1'b0;
+      tready_q <= 1'b0;
     else
-      s_field_tready <= sweep_done & ~wait_ahead;
+      tready_q <= sweep_done & ~wait_ahead;
   end
 
   // staging write, one cycle behind the beat
@@ -493,7 +501,9 @@ module hce_ingest
   logic       offer_pop;
   logic [1:0] head;
 
-  assign offer_push = sum_valid & sum_push;
+  // A field is offered in the cycle after its last beat is written, before its Huffman sizes
+  // are summed; the sizes are final one cycle later and are read by buffer at the decision.
+  assign offer_push = push_hash;
   assign offer_pop = field_valid & field_ready;
   assign field_valid = order_count_q != 2'd0;
   assign head = order_q[0];
@@ -508,7 +518,7 @@ module hce_ingest
   always_ff @(posedge clk) begin
     for (int i = 0; i < FIELD_BUFFERS; i++) begin
       if (offer_push && 2'(i) == order_count_q - {1'b0, offer_pop})
-        order_q[i] <= sum_buffer;
+        order_q[i] <= field_buffer;
       else if (offer_pop)
         order_q[i] <= i < FIELD_BUFFERS - 1 ? order_q[(i + 1) % FIELD_BUFFERS] : order_q[i];
     end
@@ -543,6 +553,24 @@ module hce_ingest
         head_pair_hash = slot_pair_hash[2];
         head_name_huffman = slot_name_huffman[2];
         head_value_huffman = slot_value_huffman[2];
+      end
+    endcase
+  end
+
+  // Huffman sizes of one buffer, for the decision of its field
+  always_comb begin
+    case (huffman_select)
+      2'd0: begin
+        huffman_name_bytes = slot_name_huffman[0];
+        huffman_value_bytes = slot_value_huffman[0];
+      end
+      2'd1: begin
+        huffman_name_bytes = slot_name_huffman[1];
+        huffman_value_bytes = slot_value_huffman[1];
+      end
+      default: begin
+        huffman_name_bytes = slot_name_huffman[2];
+        huffman_value_bytes = slot_value_huffman[2];
       end
     endcase
   end
