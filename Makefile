@@ -13,7 +13,7 @@ ci-steps:
 	@echo ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 ci-flow: flow-ci place
 
