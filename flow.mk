@@ -84,7 +84,7 @@ $(FLOW_DIR)/picture.sums: flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/9_detai
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/picture.sums
 	$(call draw_layout,flow/picture.tcl,$(FLOW_DIR)/picture.log)
-	@test -s $@ || { echo "no picture was written"; exit 1; }
+	@test -s $@ && test -s $(FLOW_DIR)/place_small.png || { echo "no picture was written"; exit 1; }
 
 place: $(FLOW_DIR)/9_detail_place.odb $(FLOW_DIR)/reports/place_summary.rpt $(FLOW_DIR)/place.png
 
