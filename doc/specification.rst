@@ -387,8 +387,11 @@ Ingest accepts a beat each cycle. It keeps the first 64 bytes of each field in
 one of three field buffers (one filling, one being verified, one being
 inserted), writes every beat as one row of the staging ring, forms both hashes
 as the beats arrive, and sizes the Huffman coding of the name and value with
-eight code-length lookups a beat. The field is handed on one cycle after its
-last beat, and an oversized field at its first beat.
+eight code-length lookups a beat. A beat spends one cycle in the input
+register, and its field is offered in the next cycle, with its hashes final:
+two cycles after the transfer of its last beat, or of the first beat for an
+oversized field. The Huffman sizes are summed one cycle later, and the
+manager reads them by field buffer when it decides the field.
 
 The dynamic-table manager takes one field in each slot of four cycles. Its
 four table macros hold one context's ring each, 256 rows of 16 bytes, with
@@ -440,6 +443,11 @@ The latency of a field is counted from the cycle of its last input beat's
 transfer to the cycle of the transfer of the output beat that holds its first
 representation byte. It must be at most 19 cycles on an idle block. The plan
 reaches 10 for a field of up to 32 bytes and 14 for one of 64 bytes.
+The table below is the plan; the RTL takes up to six cycles more, and where
+they go has not yet been traced stage by stage. The bench's latency run at commit 67b484a measured 10 to 16 cycles
+for single fields of 1 to 100 bytes, and the review run 19 cycles for a
+40 + 24-byte field whose pair candidate fails in its last row, which is the
+largest figure and meets the limit with no cycle to spare.
 
 ============================= ====================================================
 cycle after the last beat     step
