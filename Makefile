@@ -4,7 +4,7 @@ include tb/sim/bench.mk
 
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 
-.PHONY: model-variants all ci-steps ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest bench model signoff
+.PHONY: doc-picture model-variants all ci-steps ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest bench model signoff
 
 all: place
 
@@ -35,3 +35,7 @@ bench:
 model: model-slot model-qpack
 
 model-variants: model-qpack-variants
+
+# the layout picture of the documents, made from the flow's picture
+doc-picture: $(FLOW_DIR)/place.png
+	convert $< -resize 560x -strip -colors 16 doc/images/place.png

@@ -23,6 +23,3 @@ set dbu [[ord::get_db_block] getDefUnits]
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
     -resolution 0.25 $flow_dir/place.png
 
-# a small copy for the documents
-save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-    -resolution 0.5 $flow_dir/place_small.png
