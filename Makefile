@@ -4,13 +4,22 @@ include tb/sim/bench.mk
 
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 
-.PHONY: doc-picture model-variants all ci-steps ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest bench model signoff
+.PHONY: doc-picture model-variants all ci ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest bench model signoff
 
 all: place
 
-# continuous integration, one step a target
-ci-steps:
-	@echo ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest
+# continuous integration, one step a target; every step runs, and the sum decides
+CI_STEPS := ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	    else failed=$$((failed + 1)); result=FAILED; fi; \
+	    echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
