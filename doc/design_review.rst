@@ -1,11 +1,11 @@
 Bunting-HCE design review
 =========================
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it, and again by a second reading of the plan
-and the requirements. Each finding below is a case worked through the plan
-that fails, with the fix now in the specification and the test or run that
-covers it. Bench runs are named by their plusargs.
+The design review of the plan found the thirteen failing cases of the first table, and a second
+reading of the plan and the requirements found the six of the second. Each row gives the case,
+the fix that the specification now states, and the test or run that covers it, with its result.
+Bench runs are named by their plusargs. Results are those of the sign-off bench run at commit
+67b484a, where all eleven runs passed, unless the row says otherwise.
 
 First review
 ------------
@@ -13,43 +13,43 @@ First review
 === ==================================================== ======== ==================================================== ==================================
 #   failing case                                         severity fix                                                  covered by
 === ==================================================== ======== ==================================================== ==================================
-1   QPACK Base taken as the Required Insert Count, which high     Base is the section's Known Received Count, and the  bench +test=qpack, several
-    is known only at the section's end: entries 3 and 8           trailing prefix carries Delta Base = Known Received  references in one section
+1   QPACK Base taken as the Required Insert Count, which high     Base is the section's Known Received Count, and the  bench test=review, two refer-
+    is known only at the section's end: entries 3 and 8           trailing prefix carries Delta Base = Known Received  ences in one section: passes
     of one section both left as relative index 0                  Count - RIC
-2   an insert evicts an entry that the open section      high     the block keeps its own floor over the open section  Murphi message model, bench
-    references (full table of entries 20 to 59, field 1           and the uncounted prefixes, evictions stop at the    +test=review
+2   an insert evicts an entry that the open section      high     the block keeps its own floor over the open section  Murphi message model: passes;
+    references (full table of entries 20 to 59, field 1           and the uncounted prefixes, evictions stop at the    bench test=random_qpack: passes
     indexes entry 20, field 2 inserts and evicts it)              lower floor, and the prefix beat reports the
                                                                   section's lowest reference
-3   two inserts in a row into one bucket: the second     medium   the previous insert's bucket row is forwarded into   Murphi slot model, bench
-    writes its stale copy of the row and erases the               the next field's copy when both fall on one row      +test=review
+3   two inserts in a row into one bucket: the second     medium   the previous insert's bucket row is forwarded into   Murphi slot model: passes;
+    writes its stale copy of the row and erases the               the next field's copy when both fall on one row      bench test=review: passes
     first's slot
-4   one eviction read a slot: 32-byte fields into a      high     a second eviction read in metadata cycle 3           bench +test=workload
+4   one eviction read a slot: 32-byte fields into a      high     a second eviction read in metadata cycle 3           bench test=workload: 4.00
     table of 33-byte entries take 8 cycles a field
-5   fields over 64 bytes verified from a 64-byte buffer: high     only fields of at most 64 bytes are matched in full  bench +test=latency
+5   fields over 64 bytes verified from a 64-byte buffer: high     only fields of at most 64 bytes are matched in full  bench test=latency: 15 cycles
     a repeated 100-byte field needs 7 verify rows and 22          or inserted, longer ones by name alone, with three
     cycles                                                        field buffers
-6   a 13 + 1,020-byte field overruns the staging macro   high     fields over 512 bytes are decided at their first     bench +test=oversized
+6   a 13 + 1,020-byte field overruns the staging macro   high     fields over 512 bytes are decided at their first     bench test=oversized: passes
     before its representation is chosen, or deadlocks             beat and stream through staging as literals without
     ingest                                                        Huffman coding
-7   a capacity change applied but never signalled, and a high     HPACK size updates at the next block, and a QPACK    bench +test=capacity
+7   a capacity change applied but never signalled, and a high     HPACK size updates at the next block, and a QPACK    bench test=capacity: passes
     QPACK reduction that needs evictions above the floor          reduction stays pending behind the floors before Set
                                                                   Dynamic Table Capacity
-8   a register reset alone returns mode and capacity to  high     the core takes mode and capacity only from register  bench +test=register_reset
-    reset values, which the core applies to live                  writes, and a mode change empties the table and
+8   a register reset alone returns mode and capacity to  high     the core takes mode and capacity only from register  bench test=register_reset:
+    reset values, which the core applies to live                  writes, and a mode change empties the table and      passes
     contexts                                                      zeroes the insert count
-9   a core reset in mid-field: the next continuation     high     a first-beat flag in s_field_tuser, ingest discards  bench +test=core_reset
+9   a core reset in mid-field: the next continuation     high     a first-beat flag in s_field_tuser, ingest discards  bench test=core_reset: passes
     beat is taken as a first beat with garbage lengths            after a core reset, receivers drop a packet without
                                                                   tlast
-10  9,600 scan flops leave 0.057 um2 for each other cell medium   cells re-estimated with the scan flops (H = 136 um), floorplan check script
-    at 52%                                                        the outline computed again from the netlist at RTL
+10  9,600 scan flops leave 0.057 um2 for each other cell medium   cells re-estimated with the scan flops (H = 136 um), floorplan check, utilization:
+    at 52%                                                        the outline computed again from the netlist at RTL   51.84% at run place-3
                                                                   freeze
-11  the 84 um macro row drawn in the 66 um north half    medium   the row placed from y = H - 84 um, every west pin    floorplan check script (pin sides)
+11  the 84 um macro row drawn in the 66 um north half    medium   the row placed from y = H - 84 um, every west pin    floorplan check, pin sides:
                                                                   below it
-12  a 32-byte field that does not compress gives 35      medium   the rate holds for representations of at most 32     bench +test=workload
+12  a 32-byte field that does not compress gives 35      medium   the rate holds for representations of at most 32     bench test=workload: 4.00
     bytes, 4.4 beats of the output                                bytes, and the output bound of other fields is
                                                                   stated
 13  the reduced technology LEF carries no resistances    medium   sign-off takes the kit's layer and via figures       first sign-off drop run with a
-                                                                                                                       grid
+                                                                                                                       grid: not run yet
 === ==================================================== ======== ==================================================== ==================================
 
 Second review
@@ -58,30 +58,31 @@ Second review
 === ==================================================== ======== ==================================================== ==================================
 #   failing case                                         severity fix                                                  covered by
 === ==================================================== ======== ==================================================== ==================================
-14  the Required Insert Count is encoded modulo twice    high     a PEER_MAXIMUM register for each context, MaxEntries bench +test=review (peer 16,384,
-    the programmed capacity's entries, not the peer's:            taken at restart, the insert count kept modulo 2     capacity 4,096, 300 inserts)
+14  the Required Insert Count is encoded modulo twice    high     a PEER_MAXIMUM register for each context, MaxEntries bench test=review (peer 16,384,
+    the programmed capacity's entries, not the peer's:            taken at restart, the insert count kept modulo 2     capacity 4,096, 300 inserts): passes
     with a peer maximum of 16,384, RIC 300 is sent as 45          MaxEntries
     and decoded as 44
-15  a context reused for a new connection in the same    high     a restart bit in CONTROL, applied at the next        bench +test=capacity
+15  a context reused for a new connection in the same    high     a restart bit in CONTROL, applied at the next        bench test=review, test=capacity:
     mode keeps its entries and insert count, so its               section start, which restores the protocol's initial
-    first insert is an error at the new peer                      capacity
-16  a section's prefix leaves while the next section's   high     floor_sequence in the first beat counts the prefixes Murphi message model, bench
-    first beat waits with a floor that does not count             in the eviction floor, and the block's own floor     +test=review
+    first insert is an error at the new peer                      capacity                                             passes
+16  a section's prefix leaves while the next section's   high     floor_sequence in the first beat counts the prefixes Murphi message model: passes;
+    first beat waits with a floor that does not count             in the eviction floor, and the block's own floor     bench test=review: passes
     it, and an insert evicts an entry that the first              covers every later prefix
     section references
-17  a never-indexed field that matches in full is sent   medium   never-indexed fields skip full matches and always    bench +test=review, which checks
-    indexed, which loses the marking for later hops               leave as the never-indexed literal                   the marking
-18  after a core reset the rest of a cut section leaves  high     ingest discards each context's beats until a first   bench +test=core_reset
-    as a complete section with its first fields missing           beat with section_start on that context
-19  a failed pair candidate followed by a name lookup    medium   a failed pair candidate's name is used when it       bench +test=latency (colliding 40
-    takes a field of 40 + 24 bytes to 22 cycles                   matches, and fields over 32 bytes get no second      + 24-byte field)
+17  a never-indexed field that matches in full is sent   medium   never-indexed fields skip full matches and always    bench test=review, which checks
+    indexed, which loses the marking for later hops               leave as the never-indexed literal                   the marking: passes
+18  after a core reset the rest of a cut section leaves  high     ingest discards each context's beats until a first   bench test=core_reset, test=review:
+    as a complete section with its first fields missing           beat with section_start on that context               passes
+19  a failed pair candidate followed by a name lookup    medium   a failed pair candidate's name is used when it       bench test=review (colliding 40
+    takes a field of 40 + 24 bytes to 22 cycles                   matches, and fields over 32 bytes get no second      + 24-byte field): 19 cycles
                                                                   lookup
 === ==================================================== ======== ==================================================== ==================================
 
-Checked and found sound: ring sizing with 16-byte rows, 128 entries a context,
+The design review also found these parts of the plan sound: ring sizing with 16-byte rows, 128 entries a context,
 wrap of entry numbers and of the Known Received Count, zero-length fields,
 back-pressure on either output, unknown memory contents at power-up, scan
 shift with every clock gate forced on, the generated register clock and its
 1.0 ns paths, pin counts on every edge, port budgets, hold room in the macro
-channels, the 320-bit packer window and the latency of 10 cycles for fields
-of up to 32 bytes.
+channels, and the 320-bit packer window. The plan's latency of 10 cycles for
+fields of up to 32 bytes was also found sound, but the RTL takes 14 to 16
+(bench test=latency).
