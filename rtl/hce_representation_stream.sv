@@ -260,18 +260,26 @@ module hce_representation_stream #(
     end
   end
 
+  // tlast is a control output, so it is reset and never unknown, although it is read only with tvalid
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      m_tlast <= 1'b0;
+    else if (main_free && spare_valid)
+      m_tlast <= spare_last;
+    else if (main_free && emit)
+      m_tlast <= beat_last;
+  end
+
   always_ff @(posedge clk) begin
     if (main_free) begin
       if (spare_valid) begin
         m_tdata <= spare_data;
         m_tkeep <= spare_keep;
-        m_tlast <= spare_last;
         m_tuser <= spare_user;
         m_tid <= spare_tid;
       end else if (emit) begin
         m_tdata <= beat_data;
         m_tkeep <= beat_keep;
-        m_tlast <= beat_last;
         m_tuser <= beat_user;
         m_tid <= beat_tid;
       end
