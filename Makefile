@@ -1,15 +1,16 @@
 include flow.mk
 -include model/model.mk
 include tb/sim/bench.mk
+include checks.mk
 
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 
-.PHONY: doc-picture model-variants all ci ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest bench model signoff
+.PHONY: doc-picture model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest bench model signoff
 
 all: place
 
 # continuous integration, one step a target; every step runs, and the sum decides
-CI_STEPS := ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest
+CI_STEPS := ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-checks ci-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -35,6 +36,8 @@ ci-floorplan: check-floorplan
 	scripts/slvt_share $(FLOW_DIR)/9_detail_place.v
 
 ci-selftest: flow-selftest
+
+ci-checks: xcheck track-share checks-selftest
 
 # bench alone, while working
 bench:
