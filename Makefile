@@ -4,6 +4,7 @@ include tb/sim/bench.mk
 include checks.mk
 
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
+SIGNOFF_CORES ?= 14
 
 .PHONY: doc-picture model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest bench model signoff
 
@@ -23,14 +24,14 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
 
 ci-flow: flow-ci place
 
 ci-equiv: equiv
 
 ci-early: $(FLOW_DIR)/9_detail_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/9_detail_place.def
 
 ci-floorplan: check-floorplan
 	scripts/slvt_share $(FLOW_DIR)/9_detail_place.v
