@@ -66,7 +66,8 @@ $(eval $(call layout_step,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call layout_step,5_grid,grid,$(FLOW_DIR)/4_taps.odb))
 $(eval $(call layout_step,6_scan,scan,$(FLOW_DIR)/5_grid.odb))
 $(eval $(call layout_step,7_global_place,global_place,$(FLOW_DIR)/6_scan.odb))
-$(eval $(call layout_step,8_repair,repair,$(FLOW_DIR)/7_global_place.odb))
+$(eval $(call layout_step,7_stitch,stitch,$(FLOW_DIR)/7_global_place.odb))
+$(eval $(call layout_step,8_repair,repair,$(FLOW_DIR)/7_stitch.odb))
 $(eval $(call layout_step,9_detail_place,detail_place,$(FLOW_DIR)/8_repair.odb))
 
 floorplan: $(FLOW_DIR)/6_scan.odb

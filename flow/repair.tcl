@@ -1,4 +1,4 @@
-set stage_input 7_global_place
+set stage_input 7_stitch
 source flow/load.tcl
 
 estimate_parasitics -placement

@@ -80,6 +80,9 @@ set strap_track_share_limit 0.20
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_port scan_en
 set scan_chain_count 16
+set register_clock axil_clk
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_fanout 24
 
 # placement and routing layers
 set place_density 0.62
