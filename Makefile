@@ -6,7 +6,7 @@ include checks.mk
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 SIGNOFF_CORES ?= 14
 
-.PHONY: doc-picture model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest bench model signoff
+.PHONY: power-sources doc-picture model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest bench model signoff
 
 all: place
 
@@ -52,3 +52,7 @@ model-variants: model-qpack-variants
 # the layout picture of the documents, made from the flow's picture
 doc-picture: $(FLOW_DIR)/place.png
 	convert $< -resize 560x -strip -colors 16 doc/images/place.png
+
+# supply feed points of the drop analysis, written from the grid into the sign-off configuration
+power-sources: $(FLOW_DIR)/5_grid.def
+	scripts/feed_points --def $< --out signoff/power_sources.toml
