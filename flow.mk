@@ -12,6 +12,7 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/load.tcl flow/rc.tcl co
 PLATFORM_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: stack synth floorplan place check-floorplan early-def flow-ci flow-selftest FORCE
+.PHONY: route gds final clock-report clock-report-selftest
 
 # Each stage depends on a file of its inputs' sums, which is rewritten only when a sum changes,
 # so a stage reruns when the content of an input changes and never for its date alone.
@@ -71,6 +72,61 @@ $(eval $(call layout_step,8_repair,repair,$(FLOW_DIR)/7_stitch.odb))
 $(eval $(call layout_step,9_detail_place,detail_place,$(FLOW_DIR)/8_repair.odb))
 
 floorplan: $(FLOW_DIR)/6_scan.odb
+
+# clock tree and routing
+$(eval $(call layout_step,10_cts,cts,flow/figures.tcl $(FLOW_DIR)/9_detail_place.odb))
+$(eval $(call layout_step,11_global_route,global_route,flow/figures.tcl $(FLOW_DIR)/10_cts.odb))
+$(eval $(call layout_step,12_detail_route,detail_route,flow/figures.tcl $(FLOW_DIR)/11_global_route.odb))
+$(eval $(call layout_step,13_eco,eco,flow/figures.tcl $(FLOW_DIR)/12_detail_route.odb))
+$(eval $(call layout_step,14_fill,fill,flow/figures.tcl $(FLOW_DIR)/13_eco.odb))
+
+# GDS from the kit's drawn cells, found at run time
+KIT_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MEMORY_LEFS = $(foreach master,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(FLOW_DIR)/gds.sums: scripts/gds_merge $(FLOW_DIR)/14_fill.def $(TECH_LEF) FORCE
+	$(input_sums)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sums
+	$(call timed,$(FLOW_DIR)/gds.time) $(GDS_PYTHON) scripts/gds_merge --def $(FLOW_DIR)/14_fill.def --top $(DESIGN_TOP) \
+	    --tech $(KLAYOUT_TECH) $(addprefix --lef ,$(TECH_LEF) $(KIT_CELL_LEFS) $(MEMORY_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+	    --abstract 'fake*' --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/gds.log
+
+# final files, figures and stage times
+LAYOUT_STAGES = 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan 7_global_place 7_stitch 8_repair 9_detail_place \
+    10_cts 11_global_route 12_detail_route 13_eco 14_fill
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.%: $(FLOW_DIR)/14_fill.odb
+	cp $(FLOW_DIR)/14_fill.$* $@
+
+$(FLOW_DIR)/figures.txt: $(addprefix $(FLOW_DIR)/final.,odb def v gds)
+	{ echo "# stage seconds"; for stage in $(LAYOUT_STAGES) gds; do printf '%-18s %s\n' $$stage "$$(cat $(FLOW_DIR)/$$stage.time)"; done; \
+	  echo "# stage figure value"; for stage in $(LAYOUT_STAGES); do cat $(FLOW_DIR)/reports/$$stage*.figures 2>/dev/null; done; } > $@
+	@cat $@
+
+route: $(FLOW_DIR)/13_eco.odb
+
+gds: $(FLOW_DIR)/final.gds
+
+final: $(FLOW_DIR)/figures.txt clock-report
+
+# clock insertion delay and skew; the report must fail on a database without a tree
+clock-report: $(FLOW_DIR)/14_fill.odb
+	CLOCK_DB=14_fill $(call layout_stage,flow/clock_report.tcl,$(FLOW_DIR)/clock_report.log) || { tail -5 $(FLOW_DIR)/clock_report.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/clock_report.rpt
+
+clock-report-selftest: $(FLOW_DIR)/9_detail_place.odb $(FLOW_DIR)/10_cts.odb
+	@mkdir -p $(FLOW_DIR)/selftest
+	! CLOCK_DB=9_detail_place $(call layout_stage,flow/clock_report.tcl,$(FLOW_DIR)/selftest/clock_placed.log)
+	grep -h '^FAIL' $(FLOW_DIR)/reports/clock_report.rpt
+	$(call layout_stage,tests/cases/clock_bad_tree.tcl,$(FLOW_DIR)/selftest/clock_bad_tree.log)
+	! CLOCK_DB=selftest/clock_bad_tree $(call layout_stage,flow/clock_report.tcl,$(FLOW_DIR)/selftest/clock_bad.log)
+	grep -h '^FAIL' $(FLOW_DIR)/reports/clock_report.rpt
+	@echo "clock-report-selftest passed: the report failed without a tree and with a register on the clock port"
 
 # placed timing and picture
 $(FLOW_DIR)/place_report.sums: flow/place_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_detail_place.odb FORCE

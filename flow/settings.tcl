@@ -11,6 +11,7 @@ set tech_lef $kit_dir/asap7_tech_m7.lef
 set vt_list {LVT RVT SLVT}
 set vt_tags {LVT L RVT R SLVT SL}
 set lib_corner SS
+set corner_tags {slow SS fast FF}
 set memory_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 
 # barred cells
@@ -84,8 +85,28 @@ set register_clock axil_clk
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_fanout 24
 
+# clock tree and its repair
+# Hold is padded a little beyond zero at both corners, since the estimates of placement read
+# hold a few ps better than extraction.
+set clock_port clk
+set cts_max_skew 30
+set cts_setup_margin 5
+set hold_margin 5
+
 # placement and routing layers
 set place_density 0.62
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
+
+# global and detailed routing
+set route_adjustments {M2-M7 0.25}
+set route_setup_margin 3
+set bottom_routing_layer M2
+set route_iterations 64
+set route_time_limit 3600
+
+# fill
+# Rows take the implant of their cells' Vt, so each Vt needs its own fillers.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
