@@ -560,6 +560,37 @@ macro row blocks M1 to M4 above it. The field flows west to east along the
 south band, and the Huffman lanes, packer and staging macro fill the narrow
 arm under the notch, next to the south output pins.
 
+Layout stages after placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================== ============================================================
+stage                work
+==================== ============================================================
+scan stitching       16 chains by location, ``scan_en`` on a buffer tree
+clock tree           one tree from ``clk``, repair of setup and hold
+global routing       M2 to M7, repair on the global routes, antenna check
+detailed routing     M2 to M7, then extraction
+ECO                  hold on the routed wires, nets at router markers routed again
+fill                 filler cells in every gap of the rows
+GDS                  the kit's drawn cells merged into the routed DEF
+==================== ============================================================
+
+The chains are stitched after the first global placement. Each of the first
+15 chains runs east through the southern half of a band of flops and back
+west through its northern half, and the 230 flops of ``axil_clk`` share the
+last chain with the core flops nearest to them, so that a chain crosses
+between the clocks at most once. The chain order is written with the layout.
+
+The tree carries the ``axil_clk`` branch, every clock gate and the clock pins
+of the memories, which hang on leaves of the register tree. Its skew is
+bounded to 30 ps. Timing is then repaired at the slow and the fast corner in
+one session, with the constraints read again so that the port delays follow
+the tree.
+
+The memories have no drawn view, so they enter the GDS as their LEF
+abstract: the outline on the boundary layer and the pin shapes, without the
+obstructions.
+
 Metal stack and power
 ---------------------
 

@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/bunting_hce.v"
-def = "build/flow/9_detail_place.def"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # the reduced stack, derived from the kit at build time
 [platform]
