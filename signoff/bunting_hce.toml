@@ -1,4 +1,4 @@
-include = "signoff/bunting_hce.limits.toml"
+include = ["signoff/bunting_hce.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
