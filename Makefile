@@ -2,6 +2,7 @@ include flow.mk
 -include model/model.mk
 include tb/sim/bench.mk
 include checks.mk
+include scan.mk
 
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 SIGNOFF_CORES ?= 14
