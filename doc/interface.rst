@@ -71,8 +71,11 @@ tuser bits name             meaning
 63:61      floor_sequence   QPACK section start: prefixes counted in the eviction floor, modulo 8
 ========== ================ ==========================================================
 
-``s_field_tready`` is low during a core reset and for the 256 cycles of the
-bucket sweep after it. Ingest then discards each context's beats until a
+``s_field_tready`` comes from a register, so in the first cycle of a core
+reset it still shows its value from before the reset. A beat taken in that
+cycle is dropped with the fields in flight. From the second cycle of the
+reset to the end of the 256 cycles of the bucket sweep after it,
+``s_field_tready`` is low. Ingest then discards each context's beats until a
 first beat with ``section_start`` arrives on that context. A beat with
 ``first`` set that arrives where a continuation beat is expected is taken as
 the start of a new field.
@@ -156,5 +159,10 @@ section start while a QPACK reduction is pending          the reduction is tried
 core reset in mid-field or mid-section                    outputs stop without ``tlast``, input is discarded
                                                           up to the next section start of each context
 register reset during an access                           the access is dropped, no response is given
-access in the first cycle after either reset              served normally
+address, data or response handshake in the first cycle    an address or data handshake is dropped with
+of a register reset                                       the access; a response handshake completes it
+beat taken in the first cycle of a core reset             dropped with the fields in flight, so its
+                                                          section is cut
+access in the first cycle after either reset              served normally, the AXI4-Lite readies one
+                                                          cycle after a register reset ends
 ========================================================= ==================================================

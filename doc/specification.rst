@@ -346,10 +346,20 @@ low for its 256 cycles, and ingest then discards each context's beats until a
 first beat with ``section_start`` arrives on that context, so that the rest of
 a cut section is dropped whole.
 
+Every ready and valid output comes straight from a register, because the
+port budgets leave too little time for a gate between a reset input and an
+output once the clock tree's latency is derated. In the first cycle of a
+reset these outputs therefore keep their values from before it. A beat or
+an AXI4-Lite address or data transfer taken in that cycle is dropped, and a
+response taken in that cycle completes its access. From the second cycle of
+a reset the ready and valid outputs are low, and the AXI4-Lite readies rise
+one cycle after a register reset ends.
+
 A register reset (``axil_rst_n``) alone returns the registers to their reset
-values. ``s_axil_*`` accepts nothing while it lasts. It creates no write, so
-the core goes on with the modes and capacities that it holds. A transfer in
-the first cycle after either reset ends is served normally.
+values. ``s_axil_*`` accepts nothing from the second cycle of the reset. It
+creates no write, so the core goes on with the modes and capacities that it
+holds. A transfer offered in the first cycle after either reset ends is
+served normally, an AXI4-Lite transfer one cycle later than otherwise.
 
 Literal staging
 ---------------

@@ -57,22 +57,32 @@ module hce_registers
   logic write_fire;
   logic read_fire;
 
-  // ready and valid are gated with the reset itself, to take no transfer in the first
-  // reset cycle. This leaves one gate between axil_rst_n and these outputs.
-  assign s_axil_awready = axil_rst_n & ~aw_held;
-  assign s_axil_wready = axil_rst_n & ~w_held;
-  assign s_axil_arready = axil_rst_n & ~read_done;
-  assign s_axil_bvalid = axil_rst_n & write_done;
-  assign s_axil_rvalid = axil_rst_n & read_done;
+  // Ready and valid come from registers with no gate from axil_rst_n, because the port budgets
+  // leave no room for one. The readies are low from the second reset cycle until the first
+  // cycle after the reset, and a transfer taken in the first reset cycle is dropped.
+  logic accepting;
+
+  always_ff @(posedge axil_clk) begin
+    if (!axil_rst_n)
+      accepting <= 1'b0;
+    else
+      accepting <= 1'b1;
+  end
+
+  assign s_axil_awready = accepting & ~aw_held;
+  assign s_axil_wready = accepting & ~w_held;
+  assign s_axil_arready = accepting & ~read_done;
+  assign s_axil_bvalid = write_done;
+  assign s_axil_rvalid = read_done;
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
 
-  assign aw_take = s_axil_awvalid & ~aw_held;
-  assign w_take = s_axil_wvalid & ~w_held;
+  assign aw_take = s_axil_awvalid & s_axil_awready;
+  assign w_take = s_axil_wvalid & s_axil_wready;
   assign have_address = aw_held | aw_take;
   assign have_data = w_held | w_take;
   assign write_fire = have_address & have_data & (~write_done | s_axil_bready);
-  assign read_fire = s_axil_arvalid & ~read_done;
+  assign read_fire = s_axil_arvalid & s_axil_arready;
 
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
