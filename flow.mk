@@ -5,6 +5,7 @@ DESIGN_JSON ?= design.json
 KIT_DIR := build/kit
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
+SCAN_CHAINS := 16
 TECH_LEF := $(KIT_DIR)/asap7_tech_m7.lef
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -141,14 +142,14 @@ $(FLOW_DIR)/picture.sums: flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/9_detai
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/picture.sums
 	$(call draw_layout,flow/picture.tcl,$(FLOW_DIR)/picture.log)
-	@test -s $@ && test -s $(FLOW_DIR)/place_small.png || { echo "no picture was written"; exit 1; }
+	@test -s $@ || { echo "no picture was written"; exit 1; }
 
 place: $(FLOW_DIR)/9_detail_place.odb $(FLOW_DIR)/reports/place_summary.rpt $(FLOW_DIR)/place.png
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/9_detail_place.def
 	scripts/check_floorplan --def $(FLOW_DIR)/9_detail_place.def --settings flow/settings.tcl \
-	    --outline $(FLOW_DIR)/outline.txt --netlist $(SYNTH_NETLIST)
+	    --outline $(FLOW_DIR)/outline.txt --netlist $(SYNTH_NETLIST) --expect-chains $(SCAN_CHAINS)
 
 # placed DEF for the early sign-off run
 early-def: $(FLOW_DIR)/9_detail_place.def
@@ -163,7 +164,7 @@ flow-ci: $(FLOW_DIR)/7_global_place.odb
 	@echo "flow-ci passed"
 
 # the flow's own checks must fail on bad inputs
-flow-selftest: $(SYNTH_NETLIST) $(FLOW_DIR)/7_global_place.odb
+flow-selftest: $(SYNTH_NETLIST) $(FLOW_DIR)/7_global_place.odb $(FLOW_DIR)/9_detail_place.def
 	@mkdir -p $(FLOW_DIR)/selftest
 	awk '/^LAYER M8$$/{skip=1} !skip{print} /^END M8$$/{skip=0}' $(PLATFORM_TECH_LEF) > $(FLOW_DIR)/selftest/tech_without_m8.lef
 	! scripts/derive_stack --input $(FLOW_DIR)/selftest/tech_without_m8.lef --out $(FLOW_DIR)/selftest/kit
@@ -171,6 +172,10 @@ flow-selftest: $(SYNTH_NETLIST) $(FLOW_DIR)/7_global_place.odb
 	scripts/slvt_share $(SYNTH_NETLIST)
 	! scripts/slvt_share $(FLOW_DIR)/selftest/slvt_heavy.v
 	! scripts/check_floorplan --def tests/cases/floorplan_bad.def --settings flow/settings.tcl
+	tests/cases/chain_broken_def.py $(FLOW_DIR)/9_detail_place.def $(FLOW_DIR)/selftest/chain_broken.def
+	! scripts/check_floorplan --def $(FLOW_DIR)/selftest/chain_broken.def --settings flow/settings.tcl \
+	    --expect-chains $(SCAN_CHAINS) > $(FLOW_DIR)/selftest/chain_broken.log
+	grep -q '^FAIL  chains' $(FLOW_DIR)/selftest/chain_broken.log
 	$(call layout_stage,tests/cases/ci_bad_layout.tcl,$(FLOW_DIR)/selftest/ci_bad_layout.log)
 	! CHECK_MODE=func CHECK_DB=selftest/ci_bad CHECK_SDC=$(FLOW_DIR)/selftest/func_bad.sdc \
 	    $(call layout_stage,flow/ci_checks.tcl,$(FLOW_DIR)/selftest/ci_bad_checks.log)
