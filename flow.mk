@@ -9,7 +9,7 @@ SCAN_CHAINS := 16
 TECH_LEF := $(KIT_DIR)/asap7_tech_m7.lef
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/load.tcl flow/rc.tcl constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/load.tcl flow/rc.tcl constraints/func.sdc tools/layout_hooks.tcl
 PLATFORM_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: stack synth floorplan place check-floorplan early-def flow-ci flow-selftest FORCE

@@ -8,9 +8,9 @@ set_propagated_clock [all_clocks]
 
 # The time limit stops a route that does not converge, with its violations left for the report.
 detailed_route -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
-    -droute_end_iter $route_iterations -droute_time_limit $route_time_limit \
+    -droute_end_iter $route_iterations {*}[route_time_options $route_time_limit] \
     -output_drc $flow_dir/reports/route_drc.rpt
-detailed_route -check_only -output_drc $flow_dir/reports/route_drc_check.rpt
+check_routes $flow_dir/reports/route_drc_check.rpt
 lassign [router_markers $flow_dir/reports/route_drc_check.rpt] markers notch_markers
 record_figure 12_detail_route drc_markers $markers
 record_figure 12_detail_route drc_markers_at_notch $notch_markers

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/libraries.tcl
+source $::env(FLOW_HOOKS)
 read_db $flow_dir/$stage_input.odb
 if {![info exists mode_sdc]} {
     set mode_sdc $func_sdc

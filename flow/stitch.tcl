@@ -228,9 +228,10 @@ while {[llength $loads] > $scan_enable_fanout} {
             set sum_y [expr {$sum_y + $y}]
             lappend groups [[$iterm getInst] getGroup]
         }
-        set name "scan_enable_${level}_$added"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        # A buffer and its net take different names, because a netlist reader rejects a cell
+        # and a wire of one name.
+        set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${level}_$added"]
+        set net [odb::dbNet_create $block "scan_enable_${level}_$added"]
         foreach item $group {
             set iterm [lindex $item 2]
             $iterm disconnect
