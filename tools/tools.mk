@@ -10,7 +10,7 @@ simulate = poppy sim -f $(1) --top $(2) $(3)
 synthesize = $(pinned) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
 
 # layout stage: $(call layout_stage,SCRIPT,LOG)
-layout_stage = FLOW_HOOKS=tools/layout_hooks.tcl $(pinned) laypnr -threads $(FLOW_THREADS) -no_init -no_splash -log $(2) -exit $(1) > /dev/null
+layout_stage = env FLOW_HOOKS=tools/layout_hooks.tcl $(pinned) laypnr -threads $(FLOW_THREADS) -no_init -no_splash -log $(2) -exit $(1) > /dev/null
 
 # picture of a DEF: $(call draw_layout,SCRIPT,LOG)
 draw_layout = QT_QPA_PLATFORM=offscreen $(pinned) openroad -no_init -no_splash -gui -exit $(1) > $(2) 2>&1
