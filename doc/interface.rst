@@ -54,7 +54,9 @@ Field input
 -----------
 
 A field arrives as max(1, ceil(L/8)) beats, L being its name and value
-lengths together, with its description in ``s_field_tuser`` of the first beat.
+lengths together, with its description in ``s_field_tuser`` of the first beat. The
+block takes the field's size from these lengths alone, so ``s_field_tkeep``
+and ``s_field_tlast`` are not read.
 
 ========== ================ ==========================================================
 tuser bits name             meaning

@@ -29,6 +29,27 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# ports that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_field_tkeep", "s_field_tlast"]
+reason = "a field's size comes from the name and value lengths of its first beat, so tkeep and tlast carry nothing more"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "no writable register field lies above bit 19, so these bits and the strobe of the top byte are never stored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every access, to a register or to an empty address, is answered with OKAY"
+
 # modes
 [[mode]]
 name = "func"
