@@ -74,11 +74,13 @@ foreach column $macro_row_columns {
         place_under $inst $x $top $orient
         # halo
         odb::dbBox_create $inst $halo $halo $halo $halo
-        set top [um [[$inst getBBox] yMin]]
+        set bottom [um [[$inst getBBox] yMin]]
+        set top [expr {$bottom - $macro_stack_gap}]
         set column_width [expr {max($column_width, [um [$master getWidth]])}]
     }
-    if {$top < $row_base - 0.1} {
-        error [format "column %d reaches down to %.3f um, below the row base at %.3f um" $column_index $top $row_base]
+    set lowest [expr {$row_base - ([llength $column] - 1) * $macro_stack_gap - 0.1}]
+    if {$bottom < $lowest} {
+        error [format "column %d reaches down to %.3f um, below the row base at %.3f um" $column_index $bottom $row_base]
     }
     set gap [expr {$facing_east ? $macro_channel : $macro_back_gap}]
     set x [expr {$x + $column_width + $gap}]

@@ -41,6 +41,10 @@ set core_margin 1.08
 set macro_row_depth 84.0
 set macro_channel 12.0
 set macro_back_gap 2.0
+# Macros stacked in a column stand two M4 tracks apart. Their M4 obstructions count as wide metal,
+# which must keep 0.072 um from any other M4 shape, and the lowest pin of a memory lies only
+# 0.048 um above its edge.
+set macro_stack_gap 0.096
 set macro_halo 2.0
 set macro_row_columns {
     {*u_table_ram_0*}
