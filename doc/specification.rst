@@ -563,7 +563,9 @@ bucket macros so that the buckets lie nearest the control logic. The row is
 6 x 16.72 + 3 x 12 + 2 x 2 = 140 um wide: macros in mirrored pairs, their pins
 facing a shared channel of 12 um, and backs 2 um apart. That leaves about
 23 um of the west part's 163 um for the register unit, at the east end of the
-row against the notch edge where the AXI4-Lite pins are. The 12 um channels
+row against the notch edge where the AXI4-Lite pins are. These pins stop
+0.072 um short of the notch edge, the M4 spacing to wide metal, because the
+router counts the notch as an obstruction. The 12 um channels
 hold about five hold buffers for each of the 992 macro inputs. The south band
 under the row is about 50 um tall, and every west pin lies in it, because the
 macro row blocks M1 to M4 above it. The field flows west to east along the

@@ -91,7 +91,11 @@ foreach name $names x $positions {
 puts [format "south edge: %d pins from %.2f to %.2f um" [llength $names] [lindex $positions 0] [lindex $positions end]]
 
 # notch inner edge
-set edge_x [dict get $outline die_notch_x]
+# The router takes the notch for a wide obstruction, so these pins stop short of the edge by the
+# M4 spacing to wide metal, 0.072 um. A pin that reaches the edge leaves a short and an end-of-line
+# marker there that no wire mends.
+set notch_inset 0.072
+set edge_x [expr {[dict get $outline die_notch_x] - $notch_inset}]
 set names [ports_matching $notch_pins]
 set positions [spread_on_tracks $names [expr {[dict get $outline die_notch_y] + $corner_space}] \
     [expr {[dict get $outline die_y1] - $corner_space}] [track_positions $side_pin_layer]]
