@@ -3,6 +3,8 @@ source flow/load.tcl
 
 estimate_parasitics -placement
 
+# a buffer at every port, so that the outside sees one known load and drive
+buffer_ports -inputs -outputs
 repair_design
 
 # setup repair on the placed wires, so that the placed timing judges the RTL and floorplan
