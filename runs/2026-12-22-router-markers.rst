@@ -60,28 +60,29 @@ column to reach lower by one gap for each macro stacked.
 Result
 ------
 
-Both commits ran first through every layout stage in a copy of the flow, with no marker, and
-then in ``make final`` at commit 08a5a4c. Synthesis ran again there, since the settings file is
-one of its inputs, and the netlist had 53,441 cells after the clock tree against 52,985 before.
-Slacks are those of the ECO stage, in ps.
+The scripts of 08a5a4c ran first through every layout stage in a copy of the flow, from the
+netlist of 816a7a4. ``make final`` then ran at commit f7bbd6a, which also has placement repair
+buffer every port. Synthesis ran again there, since the settings file is one of its inputs, and
+the netlist had 53,441 cells after the clock tree against 52,985 before. Slacks are those of
+the ECO stage, in ps.
 
-=============================  ===========  ===========
-figure                         816a7a4      08a5a4c
-=============================  ===========  ===========
-markers after detailed route   218          0
-markers after the ECO          218          0
-of them at the notch           216          0
-global-route overflow          0            0
-setup, slow                    +28.2        +26.5
-setup, fast                    +262.1       +254.5
-hold, slow                     +16.7        +14.6
-hold, fast                     +7.2         +7.1
-cells after the ECO            54,112       54,723
-=============================  ===========  ===========
+=============================  ===========  ================  ===========
+figure                         816a7a4      08a5a4c, copy     f7bbd6a
+=============================  ===========  ================  ===========
+markers after detailed route   218          0                 0
+markers after the ECO          218          0                 0
+of them at the notch           216          0                 0
+global-route overflow          0            0                 0
+setup, slow                    +28.2        +24.9             +26.5
+setup, fast                    +262.1       +260.6            +254.5
+hold, slow                     +16.7        +17.5             +14.6
+hold, fast                     +7.2         +7.6              +7.1
+cells after the ECO            54,112       54,510            54,723
+=============================  ===========  ================  ===========
 
 The ECO found no marked net to route again (``eco: 0 nets at router markers routed again``),
 and ``check_wiring`` on the filled database of the copy found no fault. The sign-off routing
-check alone (``--only routing``) then passed on the final layout of 08a5a4c:
+check alone (``--only routing``) then passed on the final layout of f7bbd6a:
 
 ::
 
