@@ -16,6 +16,13 @@ foreach layer {M5 M6 M7} {
     add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
         -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
+# macro row
+# The macro row draws about two thirds of the power, so it gets M6 straps between those of the
+# core grid. They also cross the register unit, which leaves the share of M6 over logic just under
+# the limit.
+add_pdn_stripe -grid core -layer M6 -width [dict get $m6_row_strap width] -spacing [dict get $m6_row_strap spacing] \
+    -pitch [dict get $m6_row_strap pitch] -offset [dict get $m6_row_strap offset] \
+    -number_of_straps [dict get $m6_row_strap count]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -23,9 +30,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # memories
-# The M5 straps of the core grid cross every macro and land on its M4 supply pins.
+# Every macro gets M5 straps of its own at a fine pitch over its M4 supply pins, under the M6 and
+# M7 straps of the core grid. M6 straps in this grid would replace those of the core grid over the
+# macro, and the drop analysis then feeds the macro from the edge of its grid alone.
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo $macro_halo
+add_pdn_stripe -grid memories -layer M5 -width [dict get $macro_m5_strap width] \
+    -spacing [dict get $macro_m5_strap spacing] -pitch [dict get $macro_m5_strap pitch] \
+    -offset [dict get $macro_m5_strap offset]
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 

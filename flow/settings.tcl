@@ -76,8 +76,10 @@ set power_net VDD
 set ground_net VSS
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 1.0}
-set m7_strap {width 0.544 spacing 0.32 pitch 10.8 offset 2.0}
+set m6_strap {width 0.544 spacing 0.32 pitch 8.1 offset 1.0}
+set m7_strap {width 0.544 spacing 0.32 pitch 8.1 offset 2.0}
+set m6_row_strap {width 0.544 spacing 0.32 pitch 8.1 offset 78.25 count 7}
+set macro_m5_strap {width 0.504 spacing 0.24 pitch 2.16 offset 0.3}
 set m6_m7_cut_pitch {0.34 0.08}
 set strap_track_share_limit 0.20
 
