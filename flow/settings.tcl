@@ -75,7 +75,7 @@ set tap_distance 25
 set power_net VDD
 set ground_net VSS
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set m6_strap {width 0.544 spacing 0.32 pitch 8.1 offset 1.0}
 set m7_strap {width 0.544 spacing 0.32 pitch 8.1 offset 2.0}
 set m6_row_strap {width 0.544 spacing 0.32 pitch 8.1 offset 78.25 count 7}
