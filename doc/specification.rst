@@ -609,12 +609,15 @@ Metal stack and power
 The product's stack ends at M7, so the kit's technology LEF is cut at build
 time by removing V7, M8, V8, M9, V9 and Pad and every via and via rule on
 them, and the flow and sign-off use that LEF. Signals and supply both stop at
-M7. The grid has M1 and M2 rails on every row, M5 vertical straps that cross
-the macros to reach their M4 supply pins, M6 horizontal straps and M7
-vertical straps. The SoC feeds each rail on M7 at points of a 40 um square
-array, with the VSS array offset by 20 um from the VDD array. The grid may
-take at most 20% of the M6 and M7 tracks over logic, and more over the macro
-row, where few signals pass.
+M7. The grid has M1 and M2 rails on every row and M5 vertical straps of
+0.12 um at a pitch of 2.7 um. Each macro has M5 straps of its own, 0.504 um
+wide at a pitch of 2.16 um, that land on its M4 supply pins. M6 horizontal and
+M7 vertical straps of 0.544 um come in VDD and VSS pairs at a pitch of 8.1 um.
+The macro row draws about two thirds of the power, so seven more M6 pairs lie
+between these from y = 79 um to y = 129 um. The SoC feeds each rail on M7 at
+points of a 40 um square array, with the VSS array offset by 20 um from the
+VDD array. The grid may take at most 20% of the M6 and M7 tracks over logic,
+and more over the macro row, where few signals pass.
 
 The static drop must be within 2.5% of the supply on each rail at the typical
 corner, with 3 mW for each 256x128 macro, 2 mW for each 256x64 macro and
