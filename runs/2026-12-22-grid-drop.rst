@@ -22,8 +22,8 @@ kit's sheet and cut resistances, with an ideal source in a 0.544 um square at ea
 The same script, run by hand on the sign-off run's own DEF, gave 45.9 mV on VDD, as the
 sign-off did. The drop analysis of the router's tool gave 63.0 mV on VDD and 62.5 mV on VSS for
 that layout, so the options were first ranked with it and then run again in the solver that
-the sign-off uses. Every figure below comes from
-that solver, with the sign-off run's instance powers.
+the sign-off uses. The figures below come from that solver, with the sign-off run's instance
+powers, where no other tool is named.
 
 With the M5, M6 or M7 resistance set near zero, the worst VDD drop of the old grid fell from
 45.9 to 28.4, 20.7 and 26.6 mV. With M4, or with the V4 to V6 cuts, near zero it fell only to
@@ -45,7 +45,7 @@ Commits 2cf483a and 7b62126 change the grid:
 * Seven more M6 pairs over the macro row, between those of the core grid, from y = 79 to 129 um.
 * M5 straps of each macro's own grid, 0.504 um at a pitch of 2.16 um, over its M4 supply pins.
 * Core M5 straps at a pitch of 2.7 um instead of 5.4 um, which took the cells in the 12 um
-  channels from 19.1 to 13.8 mV on VDD.
+  channels from 19.1 to 13.8 mV on VDD (on the later routed database).
 
 M6 straps in the macros' own grid were tried and dropped. They replace the core grid's M6 over
 each macro, and the analysis then fed the macro from the edge of its grid alone, with over
