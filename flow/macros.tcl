@@ -93,12 +93,19 @@ if {$row_end + $macro_halo + $register_region_gap >= [dict get $outline notch_x]
 }
 
 # literal staging macro
-# It stands in the northeast corner of the narrow arm, flush with the east edge and the notch, so
-# that no short row is left beside it and its pins face the packer to the west.
+# It stands flush with the notch in the narrow arm, with its pins facing the packer to the west.
+# It draws the most current of the arm, so it is centred on the easternmost column of the VSS
+# feed array, which lies off the VDD array, rather than at the east edge, where its VSS drop was
+# three times the limit.
 set inst [find_macro $staging_macro]
 set master [$inst getMaster]
 set orient [expr {[pins_face_west $master] ? "R0" : "MY"}]
-set staging_x [expr {[dict get $outline x1] - [um [$master getWidth]]}]
+set staging_width [um [$master getWidth]]
+set feed_column [expr {$feed_pitch / 2 + $vss_feed_offset}]
+while {$feed_column + $feed_pitch + $staging_width / 2 + $macro_halo <= [dict get $outline x1]} {
+    set feed_column [expr {$feed_column + $feed_pitch}]
+}
+set staging_x [expr {$feed_column - $staging_width / 2}]
 place_under $inst $staging_x [dict get $outline notch_y] $orient
 # halo
 odb::dbBox_create $inst $halo $halo $halo $halo

@@ -82,6 +82,8 @@ set m6_row_strap {width 0.544 spacing 0.32 pitch 8.1 offset 78.25 count 7}
 set macro_m5_strap {width 0.504 spacing 0.24 pitch 2.16 offset 0.3}
 set m6_m7_cut_pitch {0.34 0.08}
 set strap_track_share_limit 0.20
+set feed_pitch 40.0
+set vss_feed_offset 20.0
 
 # scan
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
