@@ -10,6 +10,8 @@ parser.add_argument("output")
 parser.add_argument("--drop-port", action="append", default=[], metavar="PORT")
 parser.add_argument("--invert-data", metavar="CELL",
                     help="inverter cell, with pins A and Y, put before the first flop's D pin")
+parser.add_argument("--flop", metavar="TEXT", default="",
+                    help="the inverted flop is the first whose instance name holds this text")
 args = parser.parse_args()
 
 with open(args.netlist) as source:
@@ -33,9 +35,14 @@ head = head[:open_paren + 1] + ",\n    ".join(ports) + ")"
 
 # inverted flop data
 if args.invert_data:
-    pin = re.search(r"\.D\(([^()]+)\)", body)
+    pin = None
+    for candidate in re.finditer(r"\.D\(([^()]+)\)", body):
+        start = body.rindex(";", 0, candidate.start()) + 1
+        if args.flop in body[start:candidate.start()].split("(")[0]:
+            pin = candidate
+            break
     if not pin:
-        sys.exit(f"{args.netlist}: no flop with a D pin")
+        sys.exit(f"{args.netlist}: no flop with a D pin whose name holds '{args.flop}'")
     net = pin.group(1).strip()
     if net.startswith("\\"):
         net += " "
