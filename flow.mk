@@ -190,6 +190,8 @@ EQUIV_CLOCKS := clk
 EQUIV_CONSTANTS := scan_en=0
 EQUIV_REMOVED_PORTS := scan_out
 EQUIV_INVERTER := INVx1_ASAP7_75t_R
+# a register that drives an output, so that the planted fault shows within a cycle
+EQUIV_PLANTED_FLOP := u_regs.s_axil_rdata
 LIBERTY_FILES = $(shell echo 'proc read_liberty {file} {puts $$file}; source flow/settings.tcl; source flow/libraries.tcl' | tclsh)
 
 .PHONY: equiv equiv-selftest
@@ -229,7 +231,7 @@ flow-selftest: equiv-selftest
 
 equiv-selftest: $(EQUIV_DIR)/equiv.passed
 	@rm -f $(EQUIV_DIR)/planted.*
-	tools/netlist_copy.py $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/planted.v --invert-data $(EQUIV_INVERTER)
+	tools/netlist_copy.py $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/planted.v --invert-data $(EQUIV_INVERTER) --flop $(EQUIV_PLANTED_FLOP)
 	$(call equiv_job,$(EQUIV_DIR)/planted.yaml,planted.v,planted,$(DESIGN_TOP),$(LIBERTY_FILES),$(EQUIV_CLOCKS),$(EQUIV_CONSTANTS))
 	(cd "$$(realpath $(EQUIV_DIR))" && { $(call equiv_check,planted.yaml,planted.out); test $$? -eq 1; }) \
 	    || { tail -3 $(EQUIV_DIR)/planted.out; echo "the planted fault was not found"; exit 1; }
