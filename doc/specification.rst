@@ -570,10 +570,9 @@ hold about five hold buffers for each of the 992 macro inputs. The south band
 under the row is about 50 um tall, and every west pin lies in it, because the
 macro row blocks M1 to M4 above it. The field flows west to east along the
 south band, and the Huffman lanes, packer and staging macro fill the narrow
-arm under the notch, next to the south output pins. The staging macro stands flush with
-the notch, centred on the easternmost column of the VSS feed array, because
-it draws the most current of the arm and its drop at the east edge was
-three times the limit.
+arm under the notch, next to the south output pins. The staging macro is centred on the
+arm's easternmost VSS feed point, because it draws the most current of the
+arm and its drop at the east edge was three times the limit.
 
 Layout stages after placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

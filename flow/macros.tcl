@@ -93,20 +93,21 @@ if {$row_end + $macro_halo + $register_region_gap >= [dict get $outline notch_x]
 }
 
 # literal staging macro
-# It stands flush with the notch in the narrow arm, with its pins facing the packer to the west.
-# It draws the most current of the arm, so it is centred on the easternmost column of the VSS
-# feed array, which lies off the VDD array, rather than at the east edge, where its VSS drop was
-# three times the limit.
+# It draws the most current of the narrow arm, so it is centred on the arm's easternmost feed
+# point of the VSS array, which lies off the VDD array. At the east edge its VSS drop was three
+# times the limit, and flush with the notch above the feed point still 25% over it.
 set inst [find_macro $staging_macro]
 set master [$inst getMaster]
 set orient [expr {[pins_face_west $master] ? "R0" : "MY"}]
 set staging_width [um [$master getWidth]]
+set staging_height [um [$master getHeight]]
 set feed_column [expr {$feed_pitch / 2 + $vss_feed_offset}]
 while {$feed_column + $feed_pitch + $staging_width / 2 + $macro_halo <= [dict get $outline x1]} {
     set feed_column [expr {$feed_column + $feed_pitch}]
 }
-set staging_x [expr {$feed_column - $staging_width / 2}]
-place_under $inst $staging_x [dict get $outline notch_y] $orient
+set feed_row [expr {$feed_pitch / 2 + $vss_feed_offset}]
+set staging_top [expr {min($feed_row + $staging_height / 2, [dict get $outline notch_y])}]
+place_under $inst [expr {$feed_column - $staging_width / 2}] $staging_top $orient
 # halo
 odb::dbBox_create $inst $halo $halo $halo $halo
 
