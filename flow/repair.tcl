@@ -5,12 +5,16 @@ estimate_parasitics -placement
 
 # a buffer at every port, so that the outside sees one known load and drive
 buffer_ports -inputs -outputs
+# A port net that ends on its one buffer is held, because later repairs would otherwise hang
+# logic beside the buffer, as setup repair did on s_axil_wstrb[1]. The ports that the buffering
+# leaves out, such as scan_en with its constant in the functional mode, stay open to repair.
 set port_nets {}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    lappend port_nets [get_nets -of_objects $port]
+    set net [get_nets -of_objects $port]
+    if {[llength [get_pins -of_objects $net]] == 1} {
+        lappend port_nets $net
+    }
 }
-# Later repairs would otherwise hang logic beside a port's buffer, as setup repair did on
-# s_axil_wstrb[1].
 set_dont_touch $port_nets
 repair_design
 
