@@ -70,7 +70,8 @@
       "+test=core_reset",
       "+test=register_reset",
       "+test=registers",
-      "+test=review"
+      "+test=review",
+      "+test=static"
     ]
   },
   "spec": "doc/specification.rst",
