@@ -545,6 +545,26 @@ gives H = 136 um and W = 272 um. The outline is computed again from the
 synthesized netlist at RTL freeze and then fixed, snapped to the 0.27 um rows
 and 0.054 um sites.
 
+The RTL was frozen at commit 4afff40. Its synthesized netlist with scan
+flops takes 7,131.0 um\ :sup:`2` of cells, and with the 8,707.8
+um\ :sup:`2` of macros the outline at 52% is:
+
+======================== =========================================
+quantity                 value
+======================== =========================================
+core W x H               276.480 x 138.240 um
+core notch               110.592 x 69.120 um
+core area (L)            30,576.5 um\ :sup:`2` (51.80% utilization)
+core bounding box        38,220.6 um\ :sup:`2`
+die W x H                278.640 x 140.400 um (core margin 1.08 um)
+die notch                110.592 x 69.120 um
+die area (L)             31,476.9 um\ :sup:`2`
+die bounding box         39,121.1 um\ :sup:`2`
+======================== =========================================
+
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test.
+
 ::
 
    y=H      +------+------+-----+-----+------+------+------+
