@@ -11,8 +11,17 @@ run        commit   stage             WNS (ps)  TNS (ps)   hold (ps)  overflow  
 place-1    d25b24c  detailed place    -31.2     -106.6     -7.2       n/a       n/a    16,241     n/a     2026-12-22-placement.rst
 place-2    67b484a  detailed place    -81.0     -2,403.4   -7.1       n/a       n/a    16,207     n/a     2026-12-22-placement.rst
 place-3    b27e532  detailed place    -30.0     -82.8      -7.1       n/a       n/a    16,177     49,433  2026-12-22-placement.rst
+signoff-1  816a7a4  routed, sign-off  +37.6     0          +6.5       0         96     16,614     54,112  2026-12-22-signoff-1.rst
+signoff-2  b80d400  routed, sign-off  +30.9     0          +4.0       0         180    16,638     54,674  2026-12-22-signoff-2.rst
+signoff-3  c326819  routed, sign-off  +34.3     0          +0.5       0         166    16,702     54,976  2026-12-22-signoff-3.rst
 =========  =======  ================  ========  =========  =========  ========  =====  =========  ======  ============================
 
-Area is the standard-cell and macro area that the placer reports. Cells counts every instance of
-the placed netlist, taps and scan flops included, and is given only where the netlist of that run
-was counted. Overflow and DRC count are not applicable before routing.
+Area is the standard-cell and macro area. For the placed runs, cells counts every instance of the
+placed netlist, taps and scan flops included; for the routed runs it counts the cells after the
+ECO without taps and fillers. Slacks of the routed runs are the sign-off command's: setup at SS
+and hold at FF, with extracted parasitics. Overflow is that of global routing, and DRC is the
+count of M4.S.2 markers of the deck in its sampled windows. Overflow and DRC count are not
+applicable before routing. Other records: ``2026-12-22-cells.rst``,
+``2026-12-22-early-and-drop.rst``, ``2026-12-22-router-markers.rst``, ``2026-12-22-grid-drop.rst``
+and ``2026-12-22-drc-m4.rst``. ``signoff.csv`` holds the figures of the last run made with
+``--record``.
