@@ -25,7 +25,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage
 
 ci-flow: flow-ci place
 
