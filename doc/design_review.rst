@@ -5,7 +5,7 @@ The design review of the plan found the thirteen failing cases of the first tabl
 reading of the plan and the requirements found the six of the second. Each row gives the case,
 the fix that the specification now states, and the test or run that covers it, with its result.
 Bench runs are named by their plusargs. Results are those of the sign-off bench run at commit
-67b484a, where all eleven runs passed, unless the row says otherwise.
+9addb95, where all twelve runs passed, unless the row says otherwise.
 
 First review
 ------------
@@ -48,8 +48,10 @@ First review
 12  a 32-byte field that does not compress gives 35      medium   the rate holds for representations of at most 32     bench test=workload: 4.00
     bytes, 4.4 beats of the output                                bytes, and the output bound of other fields is
                                                                   stated
-13  the reduced technology LEF carries no resistances    medium   sign-off takes the kit's layer and via figures       first sign-off drop run with a
-                                                                                                                       grid: not run yet
+13  the reduced technology LEF carries no resistances    medium   sign-off takes the kit's layer and via figures       drop run of the first whole sign-off
+                                                                                                                       run: the analysis ran on the reduced stack
+                                                                                                                       and reported a drop (a run on the grid alone
+                                                                                                                       stops without routed nets)
 === ==================================================== ======== ==================================================== ==================================
 
 Second review

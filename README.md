@@ -16,26 +16,29 @@ unit against the notch, staging macro in the narrow arm on its VSS feed point), 
 
 ## Targets and results
 
-Figures of the whole sign-off run are from the second run (layout of commit b80d400, checkout
-of commit 82363ef), recorded in `runs/2026-12-22-signoff-2.rst` and `runs/signoff.csv`.
+Figures of the whole sign-off run are from the third run (layout of commit c326819, checkout
+of commit 5eb22f2), recorded in `runs/2026-12-22-signoff-3.rst` and `runs/signoff.csv`. Bench,
+coverage and mutant figures of the current testbench come from the run named in their rows.
 
 | item | target | measured | run, commit | status |
 |---|---|---|---|---|
-| clock `clk` | 1.0 ns at SS, both modes | setup +30.9 ps (SS), hold +4.0 ps (FF) | whole run 2, b80d400 | met |
-| clock `axil_clk` | 2.0 ns | within the same slack check | whole run 2, b80d400 | met |
-| throughput at 8 Huffman lanes | at most 4.0 cycles a field | 4.00 | bench `test=workload`, whole run 2 | met |
-| field latency, idle block | at most 19 cycles | 19 (colliding 40 + 24-byte field) | bench `test=review`, whole run 2 | met, no margin |
-| cells | about 50,000 planned, at most 100,000 | 46,292 synthesized, 54,318 placed and routed without fill and taps | whole run 2; `make final` at df1fd33 | met |
+| clock `clk` | 1.0 ns at SS, both modes | setup +34.3 ps (SS), hold +0.5 ps (FF) | whole run 3, c326819 | met |
+| clock `axil_clk` | 2.0 ns | within the same slack check | whole run 3, c326819 | met |
+| throughput at 8 Huffman lanes | at most 4.0 cycles a field | 4.00 | bench `test=workload`, whole run 3 | met |
+| field latency, idle block | at most 19 cycles | 19 (colliding 40 + 24-byte field) | bench `test=review`, whole run 3 | met, no margin |
+| cells | about 50,000 planned, at most 100,000 | 46,292 synthesized, 54,976 routed without fill and taps | whole run 3, c326819 | met |
 | SLVT share | at most 35% of cells | 13.6% | `make ci-floorplan` at 40df5bd | met |
-| core utilization | 52% at floorplan | 51.80% with scan flops | `make final` at df1fd33 | met |
-| static drop | at most 2.5% per rail | VDD within 2.5%, VSS 3.13% | whole run 2, b80d400 | open, fix at df1fd33 not yet judged |
-| power | workload activity at 1.0 ns | 62.5 mW, 49.7 mW of it in the macros | whole run 2 | reported |
-| routing | no marker, open or short | none | whole run 2 | met |
-| DRC | clean | 180 M4.S.2 markers inside the memories' abstracts | whole run 2 | open, listed |
-| LVS | clean | traced to the cells' pins, clean | whole run 2 | met (the kit has no LVS deck) |
-| equivalence | equivalent | final netlist equal to the RTL (scan_en = 0) | whole run 2 | met |
-| port buffers | every port buffered | one port, `s_axil_wstrb[1]`, unbuffered | whole run 2 | open, fix at b4cca20 not yet judged |
-| bench, coverage, mutants, gate-level | pass, 90% coverage | core_reset run checks an old reset rule, so the rest could not run | whole run 2 | open, listed |
+| core utilization | 52% at floorplan | 51.80% with scan flops | `make final` at c326819 | met |
+| static drop | at most 2.5% per rail | VDD within 2.5%, VSS 2.65% at the staging macro | whole run 3, c326819 | open, listed |
+| power | workload activity at 1.0 ns | 62.8 mW, most of it in the macros | whole run 3 | reported |
+| routing | no marker, open or short | none | whole run 3 | met |
+| DRC | clean | 166 M4.S.2 markers inside the memories' abstracts | whole run 3 | open, listed |
+| LVS | clean | traced to the cells' pins, clean | whole run 3 | met (the kit has no LVS deck) |
+| equivalence | equivalent | final netlist equal to the RTL (scan_en = 0) | whole run 3 | met |
+| port buffers, slew, load | within limits | every port buffered, no slew or load over | whole run 3 | met |
+| bench | every run passes | 12 of 12 runs | `--only lock,design,bench,mutants,coverage` at 9addb95 | met |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches | same run | met |
+| mutants | 85% of all, 70% of control | 93.3% (28 of 30), 90% (18 of 20) | same run | met, 4 survivors listed in runs/ |
 
 The block is flat, so its timing is the flat timing of the single level `bunting_hce`. Open
 items stand in `signoff/pending` with their figures. Runs and their records are in
@@ -50,9 +53,12 @@ merge, timing at every corner in both modes, equivalence, LVS as the kit allows 
 project's own checks (GDS layers, grid track share, unknown outputs after reset, scan shift of
 the routed netlist, clock report, floorplan and SLVT share).
 
-Open: the VSS drop at the staging macro, the port buffer of `s_axil_wstrb[1]`, the M4.S.2
-markers inside the memories' abstracts, the bench's core_reset run, which still checks the old
-rule for the first reset cycle, and with it coverage, mutants and gate-level simulation.
+Open: the VSS drop at the staging macro (2.65% against 2.5%) and the M4.S.2 markers inside the
+memories' abstracts, both in `signoff/pending`, and four mutant survivors without a test
+(`runs/2026-12-22-bench.rst`). Gate-level simulation with the current testbench is reported in
+`runs/2026-12-22-signoff-3.rst` where it was run.
+
+The RTL is frozen at commit 4afff40 (`doc/specification.rst`, Floorplan).
 
 ## Building and testing
 
