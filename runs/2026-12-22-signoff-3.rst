@@ -44,6 +44,7 @@ in the vias and straps between the M7 feed and the macro's M4 pins, not in the s
 grid. It is listed in ``signoff/pending``. Hold at the fast corner is met with 0.5 ps to spare.
 
 The bench follows the rule of the registered readies from commit f50f4ff on, after this
-checkout. The bench, coverage and mutant results of the current testbench come from a separate
-run (``--only lock,design,bench,mutants,coverage``), and gate-level simulation was not run
-again with it.
+checkout. With the current testbench, ``--only lock,design,bench,mutants,coverage`` at commit
+9addb95 passed every check (``2026-12-22-bench.rst``), and ``--only gatesim`` at commit 2634acd
+on the same layout passed 24 of 24 items, the synthesized and the final netlist from several
+start states.

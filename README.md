@@ -55,8 +55,8 @@ the routed netlist, clock report, floorplan and SLVT share).
 
 Open: the VSS drop at the staging macro (2.65% against 2.5%) and the M4.S.2 markers inside the
 memories' abstracts, both in `signoff/pending`, and four mutant survivors without a test
-(`runs/2026-12-22-bench.rst`). Gate-level simulation with the current testbench is reported in
-`runs/2026-12-22-signoff-3.rst` where it was run.
+(`runs/2026-12-22-bench.rst`). Gate-level simulation with the current testbench passed 24 of 24 items
+(`--only gatesim` at 2634acd).
 
 The RTL is frozen at commit 4afff40 (`doc/specification.rst`, Floorplan).
 
