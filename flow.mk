@@ -5,7 +5,7 @@ DESIGN_JSON ?= design.json
 KIT_DIR := build/kit
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
-SCAN_CHAINS := 16
+SCAN_CHAIN_COUNT := 16
 TECH_LEF := $(KIT_DIR)/asap7_tech_m7.lef
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -149,7 +149,7 @@ place: $(FLOW_DIR)/9_detail_place.odb $(FLOW_DIR)/reports/place_summary.rpt $(FL
 # floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/9_detail_place.def
 	scripts/check_floorplan --def $(FLOW_DIR)/9_detail_place.def --settings flow/settings.tcl \
-	    --outline $(FLOW_DIR)/outline.txt --netlist $(SYNTH_NETLIST) --expect-chains $(SCAN_CHAINS)
+	    --outline $(FLOW_DIR)/outline.txt --netlist $(SYNTH_NETLIST) --expect-chains $(SCAN_CHAIN_COUNT)
 
 # placed DEF for the early sign-off run
 early-def: $(FLOW_DIR)/9_detail_place.def
@@ -174,7 +174,7 @@ flow-selftest: $(SYNTH_NETLIST) $(FLOW_DIR)/7_global_place.odb $(FLOW_DIR)/9_det
 	! scripts/check_floorplan --def tests/cases/floorplan_bad.def --settings flow/settings.tcl
 	tests/cases/chain_broken_def.py $(FLOW_DIR)/9_detail_place.def $(FLOW_DIR)/selftest/chain_broken.def
 	! scripts/check_floorplan --def $(FLOW_DIR)/selftest/chain_broken.def --settings flow/settings.tcl \
-	    --expect-chains $(SCAN_CHAINS) > $(FLOW_DIR)/selftest/chain_broken.log
+	    --expect-chains $(SCAN_CHAIN_COUNT) > $(FLOW_DIR)/selftest/chain_broken.log
 	grep -q '^FAIL  chains' $(FLOW_DIR)/selftest/chain_broken.log
 	$(call layout_stage,tests/cases/ci_bad_layout.tcl,$(FLOW_DIR)/selftest/ci_bad_layout.log)
 	! CHECK_MODE=func CHECK_DB=selftest/ci_bad CHECK_SDC=$(FLOW_DIR)/selftest/func_bad.sdc \
