@@ -172,6 +172,10 @@ flow-selftest: $(SYNTH_NETLIST) $(FLOW_DIR)/7_global_place.odb $(FLOW_DIR)/9_det
 	scripts/slvt_share $(SYNTH_NETLIST)
 	! scripts/slvt_share $(FLOW_DIR)/selftest/slvt_heavy.v
 	! scripts/check_floorplan --def tests/cases/floorplan_bad.def --settings flow/settings.tcl
+	tests/cases/outline_moved_def.py $(FLOW_DIR)/9_detail_place.def $(FLOW_DIR)/selftest/outline_moved.def
+	! scripts/check_floorplan --def $(FLOW_DIR)/selftest/outline_moved.def --settings flow/settings.tcl \
+	    > $(FLOW_DIR)/selftest/outline_moved.log
+	grep -q '^FAIL  outline' $(FLOW_DIR)/selftest/outline_moved.log
 	tests/cases/chain_broken_def.py $(FLOW_DIR)/9_detail_place.def $(FLOW_DIR)/selftest/chain_broken.def
 	! scripts/check_floorplan --def $(FLOW_DIR)/selftest/chain_broken.def --settings flow/settings.tcl \
 	    --expect-chains $(SCAN_CHAIN_COUNT) > $(FLOW_DIR)/selftest/chain_broken.log

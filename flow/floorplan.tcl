@@ -40,15 +40,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# L-shaped outline
-# The L keeps 0.8 of a box of W = 2H, so its area is 1.6 H squared. Height and width are rounded
-# up to whole rows and sites, and the notch to the nearest.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set height_rows [expr {int(ceil(sqrt($core_area / 1.6) / $row_height))}]
-set height [expr {$height_rows * $row_height}]
-set width [expr {int(ceil(2.0 * $height / $site_width)) * $site_width}]
-set notch_width [expr {round($notch_width_share * $width / $site_width) * $site_width}]
-set notch_height [expr {round($notch_height_share * $height_rows) * $row_height}]
+# L-shaped outline, frozen
+set width $core_width
+set height $core_height
 set notch_x [expr {$width - $notch_width}]
 set notch_y [expr {$height - $notch_height}]
 set core_outline [lmap {x y} [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height] {
@@ -58,7 +52,7 @@ set die_outline [lmap {x y} [list 0 0 $width 0 $width $notch_y $notch_x $notch_y
     list [format %.3f [expr {$x > 0 ? $x + 2 * $core_margin : 0}]] [format %.3f [expr {$y > 0 ? $y + 2 * $core_margin : 0}]]
 }]
 set outline_area [expr {$width * $height - $notch_width * $notch_height}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.1f um2 planned" $cell_area $macro_area $core_area]
+puts [format "outline: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "outline: W %.3f H %.3f notch %.3f x %.3f, L area %.1f um2, utilization %.2f%%" \
     $width $height $notch_width $notch_height $outline_area [expr {100.0 * ($cell_area + $macro_area) / $outline_area}]]
 
@@ -86,6 +80,7 @@ make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
 # outline record
 set record [open $flow_dir/outline.txt w]
 puts $record "cell_area_um2 [format %.3f $cell_area]"
+puts $record "utilization_percent [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $outline_area}]]"
 puts $record "macro_area_um2 [format %.3f $macro_area]"
 puts $record "width_um [format %.3f $width]"
 puts $record "height_um [format %.3f $height]"

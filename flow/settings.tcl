@@ -29,9 +29,13 @@ set clock_gate_cell ICGx1_ASAP7_75t_L
 set reset_inputs {rst_n axil_rst_n}
 
 # floorplan
+# The outline was sized at the RTL freeze for 52% of the core with scan flops, and is fixed
+# from then on: W = 2H in whole sites and rows, and the notch takes 0.4 of W and half of H.
 set core_utilization 0.52
-set notch_width_share 0.4
-set notch_height_share 0.5
+set core_width 276.480
+set core_height 138.240
+set notch_width 110.592
+set notch_height 69.120
 set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
