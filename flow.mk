@@ -94,7 +94,7 @@ $(FLOW_DIR)/gds.sums: scripts/gds_merge $(FLOW_DIR)/14_fill.def $(TECH_LEF) FORC
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sums
 	$(call timed,$(FLOW_DIR)/gds.time) $(GDS_PYTHON) scripts/gds_merge --def $(FLOW_DIR)/14_fill.def --top $(DESIGN_TOP) \
 	    --tech $(KLAYOUT_TECH) $(addprefix --lef ,$(TECH_LEF) $(KIT_CELL_LEFS) $(MEMORY_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
-	    --abstract 'fake*' --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
+	    --placeholder 'fake*' --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/gds.log
 
 # final files, figures and stage times
