@@ -453,11 +453,10 @@ The latency of a field is counted from the cycle of its last input beat's
 transfer to the cycle of the transfer of the output beat that holds its first
 representation byte. It must be at most 19 cycles on an idle block. The plan
 reaches 10 for a field of up to 32 bytes and 14 for one of 64 bytes.
-The table below is the plan; the RTL takes up to six cycles more, and where
-they go has not yet been traced stage by stage. The bench's latency run at commit 67b484a measured 10 to 16 cycles
-for single fields of 1 to 100 bytes, and the review run 19 cycles for a
-40 + 24-byte field whose pair candidate fails in its last row, which is the
-largest figure and meets the limit with no cycle to spare.
+The table below is the plan. The bench's latency run at commit 67b484a
+measured 10 to 16 cycles for single fields of 1 to 100 bytes, and the review
+run 19 cycles for a 40 + 24-byte field whose pair candidate fails in its last
+row, which is the largest figure and meets the limit with no cycle to spare.
 
 ============================= ====================================================
 cycle after the last beat     step
@@ -470,6 +469,72 @@ cycle after the last beat     step
 7 to 8                        prefix integers built, first staging row read
 9 to 10                       output packer, first byte on ``m_sec_tdata``
 ============================= ====================================================
+
+The RTL was traced in simulation with the latency trace bench
+(``latency_trace_tb``) at commit f763f8a, on the RTL of the freeze. The bench
+counts cycles as the bench's latency run does, one for each rising edge of
+``clk``, with both transfers taken at the edge that samples them. Each entry
+is the edge at which the named unit takes the field, counted from the edge
+that takes its last input beat. Every field is sent alone on context 0 in
+HPACK mode, as a section of one field, into a table that is far from full.
+
+================================================================ ========= ========= ========= ========= =========
+stage                                                            plain,    plain,    64 bytes, 64 bytes, colliding
+                                                                 indexed   literal   indexed   literal   40 + 24
+================================================================ ========= ========= ========= ========= =========
+``u_ingest`` input register takes the last beat                  0         0         0         0         0
+``u_ingest`` writes the field buffer, hashes final               1         1         1         1         1
+``u_dynamic`` takes the field: slot cycle 0, bucket read         2         2         2         2         2
+``u_dynamic`` slot cycle 1: hit select, candidate record read    3         3         3         3         3
+``u_dynamic`` slot cycles 2 and 3: verify rows 0 and 1 read      4, 5      4, 5      4, 5      4, 5      4, 5
+``u_static`` result                                              5         5         5         5         5
+``u_dynamic`` extra slot: verify rows 2 and 3 read               \-        \-        6 to 9    \-        6 to 9
+``u_dynamic`` decision in slot cycle 0                           6         6         10        6         10
+``u_repr.u_front`` takes the decision                            7         7         11        7         11
+``u_front`` pushes the first piece, ``u_huffman.u_reader`` reads 8         8         12        8         12
+``u_sec_stream`` takes the first piece                           9         9         13        9         13
+``u_huffman`` reads the row that completes the first word        \-        9         \-        9         13
+``u_huffman.u_lanes`` length and prefix stages                   \-        10, 11    \-        10, 11    14, 15
+``u_huffman.u_packer`` placement stage                           \-        12        \-        12        16
+``u_packer`` window holds the first word                         \-        13        \-        13        17
+``u_sec_stream`` forms the first beat                            9         14        13        14        18
+``m_sec`` transfers the first beat                               10        15        14        15        19
+margin against 19                                                9         4         5         4         0
+================================================================ ========= ========= ========= ========= =========
+
+The fields are ``:method: GET`` (a static full match) and a 14 + 15-byte
+field sent again (a dynamic full match) in the first column, a new 12 + 18-byte
+field with a literal name in the second, a new 32 + 32-byte field in the
+fourth and the same field sent again in the third. The colliding field has a
+40-byte name and a 24-byte value whose bytes 48 and 56 of the field differ
+from its pair candidate's, which keeps the pair hash, so it is sent with the
+candidate's name as a dynamic reference and inserted.
+
+The indexed forms take the plan's 10 and 14 cycles. A literal takes four to
+six more, all behind the decision. Its first beat holds the prefix bytes and
+the first whole 64-bit word of its first string, and ``u_huffman`` gives that
+word five cycles after the staging row that completes it is read. One row
+holds eight bytes of text, and at five to eight bits a byte the first word
+takes two rows for most text, one where the string is short, and three where
+the string starts at the last byte of a row and its bytes take five-bit codes.
+
+The same bench found fields that take more than the table shows, and three of
+them reach or pass the limit. They are open.
+
+======================================================== ======= ======
+field                                                    cycles  margin
+======================================================== ======= ======
+7 + 24 bytes, static name, value of five-bit codes       16      3
+64 bytes, new, three evictions from a full table         19      0
+39 + 25 bytes, colliding, value of five-bit codes        20      -1
+QPACK, 12 + 18 bytes, new, closing its section           18      1
+QPACK, 40 + 24 bytes, colliding, closing its section     22      -3
+======================================================== ======= ======
+
+A new 64-byte field that needs three evictions takes an extra slot, as the
+colliding field does. In QPACK mode the decision of a field that closes its
+section leaves ``u_dynamic`` only with the section prefix, four cycles after
+the field is decided.
 
 A single HPACK context sustains a field every four cycles for fields of up to
 32 bytes with eight Huffman lanes, where the field's representation also takes
