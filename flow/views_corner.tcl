@@ -1,0 +1,27 @@
+set corner $::env(VIEWS_CORNER)
+set suffix [dict get {slow ss fast ff} $corner]
+set views_dir build/views
+set stage_input 14_fill
+set timing_corners [list $corner]
+set ::clock_tree_built 1
+set mode_sdc $views_dir/func_without_driving_cell.sdc
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+
+# parasitics
+# The kit's rules hold one process corner, so both corners' files come from the same model.
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/bunting_hce_$suffix.spef
+read_spef -corner $corner $views_dir/bunting_hce_$suffix.spef
+
+# constraints again on the routed wires
+# The port budgets count from the registers' mean clock arrival, which the SDC's helper reads
+# from the timer, so the SDC is read again once the wires are annotated.
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+
+# timing model
+write_timing_model -corner $corner -library_name bunting_hce_$suffix -cell_name $design_top $views_dir/bunting_hce_$suffix.lib
