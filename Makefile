@@ -3,6 +3,7 @@ include flow.mk
 include tb/sim/bench.mk
 include checks.mk
 include scan.mk
+include views.mk
 
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 SIGNOFF_CORES ?= 14
