@@ -60,7 +60,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: flow/views_sdc.tcl $(VIEWS_COMMON) $(VIEWS_DIR
 
 $(VIEWS_DIR)/README.rst: doc/views.rst $(VIEWS_FILES)
 	{ cat doc/views.rst; printf '\nThe views in this folder were made at commit %s%s.\n' "$$(git rev-parse --short HEAD)" \
-	    "$$(test -z "$$(git status --porcelain -- flow scripts views.mk constraints)" || echo ', with changes not yet committed')"; } > $@
+	    "$$(test -z "$$(git status --porcelain -- views.mk flow/views_*.tcl $(VIEWS_COMMON) scripts/lef_outline constraints)" || echo ', with changes not yet committed')"; } > $@
 
 # read-back: the abstract in the layout tool, the models in timing analysis beside flat timing of the views
 $(VIEWS_WORK)/lef_check.log: flow/views_lef_check.tcl $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_WORK)/die_outline.txt $(TECH_LEF)
