@@ -63,7 +63,7 @@ $(VIEWS_DIR)/README.rst: doc/views.rst $(VIEWS_FILES)
 	    "$$(test -z "$$(git status --porcelain -- views.mk flow/views_*.tcl $(VIEWS_COMMON) scripts/lef_outline constraints)" || echo ', with changes not yet committed')"; } > $@
 
 # read-back: the abstract in the layout tool, the models in timing analysis beside flat timing of the views
-$(VIEWS_WORK)/lef_check.log: flow/views_lef_check.tcl $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_WORK)/die_outline.txt $(TECH_LEF)
+$(VIEWS_WORK)/lef_check.log: flow/views_lef_check.tcl $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_WORK)/die_outline.txt
 	VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef VIEWS_OUTLINE=$(VIEWS_WORK)/die_outline.txt \
 	    $(call layout_stage,flow/views_lef_check.tcl,$@.new) || { grep -h '^FAIL' $@.new; exit 1; }
 	mv $@.new $@
