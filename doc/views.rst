@@ -1,0 +1,197 @@
+Bunting-HCE hand-off views
+==========================
+
+Bunting-HCE is handed to integration as a hard block on the reduced ASAP7 stack (M1 to M7),
+with the L-shaped outline of 278.640 x 140.400 um whose upper right notch of 110.592 x 69.120 um
+is left to the SoC. ``make views`` writes the views from the routed and filled database
+``build/flow/14_fill.odb`` and the merged GDS ``build/flow/final.gds`` into ``build/views``.
+The views are build products and are never committed. The target reads the flow's files as they
+stand and never makes them, so ``make final gds`` must have run first. It stops if the GDS was not
+made from the current ``14_fill.def``. On two cores (``FLOW_CPUS=12-13 FLOW_THREADS=2``) the target
+takes about 80 s from an empty folder.
+
+Views
+-----
+
+===========================  ==================================================  =====================================
+View                         Made by                                             Read back by
+===========================  ==================================================  =====================================
+``bunting_hce.gds``          copy of ``final.gds``                               byte comparison with its source
+``bunting_hce.lef``          abstract writer, then ``scripts/lef_outline``       layout tool, placed in a scratch design
+``bunting_hce_ss.lib``       timing model writer, slow corner alone              timing analysis, in a wrapper
+``bunting_hce_ff.lib``       timing model writer, fast corner alone              timing analysis, in a wrapper
+``bunting_hce.v``            netlist writer, fillers left out                    timing analysis, flat, with the SPEF
+``bunting_hce.pg.v``         netlist writer with supply connections              summary only (VDD and VSS counted)
+``bunting_hce_ss.spef``      extraction in the slow corner's session             timing analysis, flat
+``bunting_hce_ff.spef``      extraction in the fast corner's session             timing analysis, flat
+``bunting_hce_func.sdc``     SDC writer, functional mode, both corners loaded    timing analysis, flat
+``bunting_hce_shift.sdc``    SDC writer, shift mode, both corners loaded         summary only
+===========================  ==================================================  =====================================
+
+The scripts are ``flow/views_block.tcl`` (abstract, outline, netlists), ``flow/views_corner.tcl``
+(SPEF and timing model of one corner) and ``flow/views_sdc.tcl`` (one mode's SDC). The read-back
+scripts are ``flow/views_lef_check.tcl``, ``flow/views_flat.tcl`` and
+``flow/views_model_check.tcl``, and ``scripts/views_summary`` prints one line for each view. The
+tool that runs each step is listed in the tools' README (Tools, section Steps). The work files,
+logs and arc reports are kept in ``build/helper_views``, and ``build/views/README.rst`` is this
+text with the commit that made the views.
+
+Layout abstract
+---------------
+
+The abstract writer blocks every layer that the block uses over the whole die box, notch
+included. ``scripts/lef_outline`` replaces each of these boxes with the two rectangles of the L
+(0 to 278.640 by 0 to 71.280 um, and 0 to 168.048 by 71.280 to 140.400 um) and fails on any
+other obstruction shape, so a change in the writer cannot pass unnoticed. Every layer from the
+implants to M7 is obstructed over 31,476.9 um2, the area of the L. The supply pins VDD and VSS
+are the M7 straps.
+
+=====================  =====  =====  ==========================================
+Edge                   Layer  Pins   Distance from the edge
+=====================  =====  =====  ==========================================
+west                   M4     176    on the edge
+south                  M5     135    on the edge
+notch, facing east     M4     108    0.072 um inside
+=====================  =====  =====  ==========================================
+
+The read-back reads the reduced technology LEF and the abstract, places the macro in a scratch
+block, and fails if a pin or obstruction lies in the notch, a pin lies more than 0.5 um from the
+outline or above M7, a metal layer lacks its obstruction, or a layer's obstruction area differs
+from the L's. Note that the notch pins stop 0.072 um short of the notch edge, inside the M4
+obstruction, so the top's wire must reach into the block's outline to meet them.
+
+Timing models
+-------------
+
+Each model is written in a session with its corner alone loaded, because with both corners loaded
+the fast model takes the slow clock to output delay. The SDC of these sessions is a copy of
+``constraints/func.sdc`` without its ``set_driving_cell`` line, made at build time as
+``build/views/func_without_driving_cell.sdc``. The driver would otherwise be counted into every
+arc of the model. The constraints are read again once the extracted wires are annotated, so that
+the port budgets count from the routed tree.
+
+The setup and hold arcs of a model already hold the block's derates, while its clock to output
+arcs hold none, as a library cell's do. A top must therefore derate the block's cell as it derates
+every other cell (5% early and late). The response codes ``s_axil_bresp`` and ``s_axil_rresp``
+are tied to OKAY, so their four pins have no arc.
+
+Parasitics
+----------
+
+The kit's extraction rules (``rcx_patterns.rules`` of the ASAP7 platform) hold one process corner
+only, which the sign-off extraction also uses. Both SPEF files therefore come from the same model,
+each extracted in its own corner's session, and they differ only in rounding. The slow and fast
+corners differ in their cell libraries, not in RC. The SPEF gives times in ns and capacitance in
+pF.
+
+Mode constraints
+----------------
+
+Both SDC views are written from the committed mode SDC without ``set_driving_cell``, in a session
+with both corners loaded and both SPEF files annotated. They hold the budgets of ``constraints/``
+with the clocks propagated, and they are written for the flat netlist of the block.
+
+====================  ===================================================================
+SDC                   Assumes
+====================  ===================================================================
+both                  Each port budget counts from the mean clock arrival at the block's
+                      registers, given as the register named in ``-reference_pin``. That
+                      register was chosen on the routed tree, near the mean at both corners.
+both                  Inputs switch with zero transition, since the driving cell is left
+                      out, and every output carries 5 fF.
+both                  Derates of 5% on cells and nets, and 10% on the memories.
+func                  ``clk`` at 1.0 GHz, ``axil_clk`` generated on the register unit's
+                      clock gate, ``scan_en`` held at 0.
+shift                 ``clk`` at 100 MHz, ``scan_en``, ``rst_n`` and ``axil_rst_n`` held at
+                      1, every port budget at a fifth of the period.
+====================  ===================================================================
+
+The comments of ``constraints/`` are not carried into the written files. At integration the
+block's ports are driven by the top's cells, whose own transitions then replace the zero input
+transition.
+
+Arc comparison
+--------------
+
+The model of each corner is linked as the one instance of a wrapper, with the functional SDC's
+clock, uncertainty (30 ps setup, 8 ps hold), ``scan_en`` case, 5 fF output load and cell derates
+around it. Flat timing reads ``bunting_hce.v``, the corner's SPEF and ``bunting_hce_func.sdc``.
+In both sessions the compared ports are given zero budgets against ``clk`` in place of the SDC's,
+so that each figure is the block's own. For an input, setup is the latest arrival after the clock
+edge that its first register takes, and hold is the earliest. For an output group, the clock to
+output figure is the largest late arrival and the smallest early arrival over the group's ports.
+``scripts/compare_arcs`` fails when a figure is missing on either side or the two differ by more
+than 2 ps.
+
+The limit of 2 ps stays below the 5 ps hold margin that the flow pads at both corners, so a model
+error within it cannot turn a met hold check at the top into a miss. It leaves room for the table
+interpolation of the model at 5 fF and zero input transition, and for its derating of each whole
+arc rather than each stage, which together gave differences of up to 0.86 ps.
+
+The figures below come from ``make views`` at commit cbbdae5 on ``14_fill.odb`` with SHA-256
+2c6ee4bf4f23... (all values in ps).
+
+======  ===================  ==============  ========  ========  ==========
+Corner  Figure               Port or group   Flat      Model     Difference
+======  ===================  ==============  ========  ========  ==========
+slow    setup                s_field_tvalid  884.66    884.60    -0.06
+slow    hold                 s_field_tvalid  150.05    150.05    0.00
+slow    setup                m_sec_tready    981.63    981.63    0.00
+slow    hold                 m_sec_tready    221.52    221.52    0.00
+slow    setup                m_enc_tready    1004.13   1004.13   0.00
+slow    hold                 m_enc_tready    208.91    208.91    0.00
+slow    setup                axil_clk_en     1025.91   1025.91   0.00
+slow    hold                 axil_clk_en     220.89    220.89    0.00
+slow    clock to output max  field           625.75    626.61    +0.86
+slow    clock to output min  field           542.16    541.94    -0.22
+slow    clock to output max  section         551.02    551.50    +0.48
+slow    clock to output min  section         388.22    388.21    -0.01
+slow    clock to output max  encoder         545.45    545.84    +0.39
+slow    clock to output min  encoder         406.26    406.26    0.00
+slow    clock to output max  register        697.16    697.77    +0.61
+slow    clock to output min  register        425.79    425.64    -0.15
+slow    clock to output max  scan            598.29    599.10    +0.81
+slow    clock to output min  scan            401.43    401.38    -0.05
+fast    setup                s_field_tvalid  937.86    937.86    0.00
+fast    hold                 s_field_tvalid  101.24    101.24    0.00
+fast    setup                m_sec_tready    993.74    993.74    0.00
+fast    hold                 m_sec_tready    145.52    145.52    0.00
+fast    setup                m_enc_tready    1009.67   1009.67   0.00
+fast    hold                 m_enc_tready    136.68    136.68    0.00
+fast    setup                axil_clk_en     1019.86   1019.86   0.00
+fast    hold                 axil_clk_en     141.79    141.79    0.00
+fast    clock to output max  field           334.49    334.83    +0.34
+fast    clock to output min  field           290.88    290.68    -0.20
+fast    clock to output max  section         296.06    296.59    +0.53
+fast    clock to output min  section         214.22    214.11    -0.11
+fast    clock to output max  encoder         292.88    293.21    +0.33
+fast    clock to output min  encoder         225.16    225.04    -0.12
+fast    clock to output max  register        370.92    371.23    +0.31
+fast    clock to output min  register        238.12    237.95    -0.17
+fast    clock to output max  scan            336.31    336.77    +0.46
+fast    clock to output min  scan            219.48    219.48    0.00
+======  ===================  ==============  ========  ========  ==========
+
+All 36 figures agree within 2 ps. The inputs are taken on ``clk`` alone. The register side's
+inputs are captured by ``axil_clk`` in flat timing but by ``clk`` in the model, at a different
+edge, so they are not compared. The register group's outputs are compared, since their launch
+edge is the same in both.
+
+Self-test
+---------
+
+``make views-selftest`` moves every value of the setup table of ``m_sec_tready`` in a copy of the
+slow model by 10 ps (``tests/cases/liberty_moved_arc.py``) and requires the comparison to fail on
+that arc alone. It also runs the abstract read-back on the writer's own die box abstract, which
+must fail because its obstructions cover the notch.
+
+Open points
+-----------
+
+With zero input transition, the fast corner misses hold by 1.15 ps from ``s_axil_wdata[16]`` to
+``u_regs.w_data_held[16]`` (1.40 ps in flat timing of the views). With the functional SDC's BUFx2
+driver the same path meets by 3.18 ps. The fast model holds this arc as it is, so a top whose
+driver on that port is faster than BUFx2 will see the miss.
+
+The abstract has no antenna values, and its outline is given by the obstructions alone, since the
+reduced technology LEF has no overlap layer.
