@@ -91,5 +91,5 @@ views-selftest: views
 	grep -h '^FAIL' $(VIEWS_WORK)/selftest/compare_moved.log
 	! VIEWS_LEF=$(VIEWS_WORK)/$(DESIGN_TOP)_box.lef VIEWS_OUTLINE=$(VIEWS_WORK)/die_outline.txt \
 	    $(call layout_stage,flow/views_lef_check.tcl,$(VIEWS_WORK)/selftest/lef_box.log)
-	grep -h '^FAIL' $(VIEWS_WORK)/selftest/lef_box.log | sort | uniq -c | sort -rn | head -3
+	grep -h '^FAIL.*notch' $(VIEWS_WORK)/selftest/lef_box.log | head -3
 	@echo "views-selftest passed: the moved arc and the die box abstract were both found"

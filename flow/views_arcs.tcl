@@ -1,5 +1,6 @@
 # port arcs compared between the timing model and flat timing
-# Inputs are taken on clk alone, since the model gives the register side's arcs against clk too.
+# Inputs are taken on clk alone. The register side's inputs are captured by axil_clk in flat
+# timing but against clk, at another edge, in the model.
 set arc_clock clk
 set arc_inputs {s_field_tvalid m_sec_tready m_enc_tready axil_clk_en}
 # The response codes (s_axil_bresp, s_axil_rresp) are tied to OKAY and have no arc.
