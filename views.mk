@@ -1,5 +1,5 @@
 VIEWS_DIR := build/views
-VIEWS_WORK := build/helper_views
+VIEWS_WORK := build/views_work
 VIEWS_DB := $(FLOW_DIR)/14_fill.odb
 VIEWS_GDS := $(FLOW_DIR)/final.gds
 VIEWS_COMMON := flow/settings.tcl flow/libraries.tcl flow/load.tcl flow/rc.tcl tools/layout_hooks.tcl

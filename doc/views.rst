@@ -33,7 +33,7 @@ The scripts are ``flow/views_block.tcl`` (abstract, outline, netlists), ``flow/v
 scripts are ``flow/views_lef_check.tcl``, ``flow/views_flat.tcl`` and
 ``flow/views_model_check.tcl``, and ``scripts/views_summary`` prints one line for each view. The
 tool that runs each step is listed in the tools' README (Tools, section Steps). The work files,
-logs and arc reports are kept in ``build/helper_views``, and ``build/views/README.rst`` is this
+logs and arc reports are kept in ``build/views_work``, and ``build/views/README.rst`` is this
 text with the commit that made the views.
 
 Layout abstract

@@ -1,5 +1,5 @@
 set views_dir build/views
-set work_dir build/helper_views
+set work_dir build/views_work
 set stage_input 14_fill
 set mode_sdc $views_dir/func_without_driving_cell.sdc
 source flow/load.tcl

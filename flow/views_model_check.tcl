@@ -1,6 +1,6 @@
 set corner $::env(VIEWS_CORNER)
 set liberty $::env(VIEWS_LIBERTY)
-set work_dir build/helper_views
+set work_dir build/views_work
 source flow/settings.tcl
 source flow/views_arcs.tcl
 
