@@ -371,7 +371,9 @@ rows. A literal can leave the staging macro only once its field's
 representation is chosen, which needs the field's last beat, so a field that
 is not oversized must fit the ring whole: it takes at most 64 rows for
 L <= 512, and the older fields whose literals still wait drain without new
-input. An oversized field is decided at its first beat from its lengths and
+input. A field's rows are freed once the Huffman encoder has passed its last
+string, also for a field that is sent indexed or whose strings are empty, so
+a run of such fields never fills the ring. An oversized field is decided at its first beat from its lengths and
 streams through the ring as a FIFO. Its rows are freed as the Huffman
 encoder reads past them, and ingest stalls while the ring is full.
 
