@@ -373,9 +373,10 @@ is not oversized must fit the ring whole: it takes at most 64 rows for
 L <= 512, and the older fields whose literals still wait drain without new
 input. A field's rows are freed once the Huffman encoder has passed its last
 string, also for a field that is sent indexed or whose strings are empty, so
-a run of such fields never fills the ring. An oversized field is decided at its first beat from its lengths and
-streams through the ring as a FIFO. Its rows are freed as the Huffman
-encoder reads past them, and ingest stalls while the ring is full.
+a run of such fields never fills the ring. An oversized field is decided at
+its first beat from its lengths and streams through the ring as a FIFO. Its
+rows are freed as the Huffman encoder reads past them, and ingest stalls
+while the ring is full.
 
 Units and pipeline
 ------------------
