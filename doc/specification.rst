@@ -689,9 +689,9 @@ bounded to 30 ps. Timing is then repaired at the slow and the fast corner in
 one session, with the constraints read again so that the port delays follow
 the tree.
 
-The memories have no drawn view, so they enter the GDS as their LEF
-abstract: the outline on the boundary layer and the pin shapes, without the
-obstructions.
+The memories have no drawn view, so each enters the GDS as a placeholder cell
+that holds only its outline on the boundary layer. Their pins are taken from
+the LEF, and integration replaces the placeholders with the memories' own GDS.
 
 Metal stack and power
 ---------------------
@@ -706,7 +706,11 @@ M7 vertical straps of 0.544 um come in VDD and VSS pairs at a pitch of 8.1 um.
 The macro row draws about two thirds of the power, so seven more M6 pairs lie
 between these from y = 79 um to y = 129 um. The SoC feeds each rail on M7 at
 points of a 40 um square array, with the VSS array offset by 20 um from the
-VDD array. The grid may take at most 20% of the M6 and M7 tracks over logic,
+VDD array. A feed point over a macro that lies between two M6 crossings of its
+rail gets an M6 landing of its own rail through it, across the macro and its
+halo, with cut arrays up to the M7 strap and down to the macro's M5 straps.
+Without it the point's whole current runs along the M7 strap to the nearest
+crossings. Only the staging macro's VSS point is such a point. The grid may take at most 20% of the M6 and M7 tracks over logic,
 and more over the macro row, where few signals pass.
 
 The static drop must be within 2.5% of the supply on each rail at the typical

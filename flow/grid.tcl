@@ -41,6 +41,7 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
+source flow/feed_landings.tcl
 
 write_db $flow_dir/5_grid.odb
 write_def $flow_dir/5_grid.def
