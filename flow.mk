@@ -144,11 +144,20 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/picture.sums
 	$(call draw_layout,flow/picture.tcl,$(FLOW_DIR)/picture.log)
 	@test -s $@ || { echo "no picture was written"; exit 1; }
 
+$(FLOW_DIR)/picture_routed.sums: flow/picture_routed.tcl flow/settings.tcl $(FLOW_DIR)/final.def FORCE
+	$(input_sums)
+
+$(FLOW_DIR)/route.png: $(FLOW_DIR)/picture_routed.sums
+	$(call draw_layout,flow/picture_routed.tcl,$(FLOW_DIR)/picture_routed.log)
+	@test -s $@ || { echo "no picture was written"; exit 1; }
+
 place: $(FLOW_DIR)/9_detail_place.odb $(FLOW_DIR)/reports/place_summary.rpt $(FLOW_DIR)/place.png
 
 # floorplan and scan targets on the placed design
-check-floorplan: $(FLOW_DIR)/9_detail_place.def
-	scripts/check_floorplan --def $(FLOW_DIR)/9_detail_place.def --settings flow/settings.tcl \
+FLOORPLAN_DEF ?= $(FLOW_DIR)/9_detail_place.def
+
+check-floorplan: $(FLOORPLAN_DEF)
+	scripts/check_floorplan --def $(FLOORPLAN_DEF) --settings flow/settings.tcl \
 	    --outline $(FLOW_DIR)/outline.txt --netlist $(SYNTH_NETLIST) --expect-chains $(SCAN_CHAIN_COUNT)
 
 # placed DEF for the early sign-off run

@@ -1,0 +1,27 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach vt $vt_list {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
+}
+foreach master $memory_masters {
+    read_lef $platform_dir/lef/$master.lef
+}
+read_def $flow_dir/final.def
+
+# signal wiring and macros, cells and fill hidden
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/M1" visible false
+gui::set_display_controls "Layers/V1" visible false
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
+
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDefUnits]
+save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+    -resolution 0.25 $flow_dir/route.png
