@@ -11,6 +11,7 @@ clear_figures 10_cts
 # them on register leaves after the tree left the macros up to 130 um from their driver and
 # cost 380 ps of setup on the macro read paths.
 clock_tree_synthesis {*}[tree_skew_options $cts_max_skew]
+file mkdir $flow_dir/reports
 report_cts -out_file $flow_dir/reports/cts.rpt
 
 # constraints again on the built tree
