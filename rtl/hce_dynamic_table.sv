@@ -1425,6 +1425,9 @@ module hce_dynamic_table
   assign idle = ~l_valid_q & ~front_valid_q & ~c_valid_q & ~dc_valid_q & ~p_valid_q & ~p_late_q;
 
   // decision register
+  // The decision of a section's last QPACK field leaves at once, and its prefix is written into the
+  // register in cycle 3 with prefix_valid. No cycle 0 comes between, so the prefix stays with its own
+  // field, and the front takes it from here if it has taken the decision already.
   decision_t out_q;
 
   assign decision_valid = out_valid_q;
@@ -1436,9 +1439,7 @@ module hce_dynamic_table
     end else begin
       if (decision_valid && decision_ready)
         out_valid_q <= 1'b0;
-      if (decide_now && !(l_mode.qpack && l_field_q.section_end))
-        out_valid_q <= 1'b1;
-      if (p_late_q)
+      if (decide_now)
         out_valid_q <= 1'b1;
     end
   end
@@ -1464,6 +1465,7 @@ module hce_dynamic_table
       out_q.encoded_insert_count <= 16'd0;
       out_q.delta_base <= 16'd0;
       out_q.lowest_reference <= 16'd0;
+      out_q.prefix_valid <= 1'b0;
       out_q.kind <= kind;
       out_q.name_reference <= name_reference;
       out_q.insert <= insert;
@@ -1481,6 +1483,7 @@ module hce_dynamic_table
       out_q.lowest_reference <= p_lowest_full_q;
       out_q.encoded_insert_count <= p_referenced_q ? encoded_count : 16'd0;
       out_q.delta_base <= p_referenced_q ? delta_base : 16'd0;
+      out_q.prefix_valid <= 1'b1;
     end
   end
 

@@ -109,6 +109,7 @@ package hce_pkg;
     logic [15:0]     encoded_insert_count;
     logic [15:0]     delta_base;
     logic [15:0]     lowest_reference;
+    logic            prefix_valid;
   } decision_t;
 
   // core state of one context, shown in its STATE register

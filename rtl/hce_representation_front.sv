@@ -50,6 +50,8 @@ module hce_representation_front
   logic       commands_done;
   logic [2:0] sec_pending;
   logic [1:0] enc_pending;
+  logic       prefix_waiting;
+  logic       prefix_arrives;
 
   // field form
   logic        literal;
@@ -243,8 +245,11 @@ module hce_representation_front
     end
   end
 
+  // a section prefix taken after its field waits for the prefix fields
+  assign prefix_arrives = prefix_waiting && decision.prefix_valid;
+
   assign sec_tid = held.context_id;
-  assign sec_push = held_valid && sec_pending != 3'd0 && sec_ready;
+  assign sec_push = held_valid && sec_pending != 3'd0 && !(prefix_waiting && sec_pending == 3'b100) && sec_ready;
 
   // encoder stream pieces: capacity, insert
   assign enc_middle_valid = enc_select[1] && name_literal;
@@ -278,8 +283,13 @@ module hce_representation_front
   assign decision_ready = !held_valid || (commands_finish && sec_finish && enc_finish);
 
   always_ff @(posedge clk) begin
-    if (decision_valid && decision_ready)
+    if (decision_valid && decision_ready) begin
       held <= decision;
+    end else if (prefix_arrives) begin
+      held.encoded_insert_count <= decision.encoded_insert_count;
+      held.delta_base <= decision.delta_base;
+      held.lowest_reference <= decision.lowest_reference;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -289,13 +299,17 @@ module hce_representation_front
       commands_done <= 1'b0;
       sec_pending <= 3'd0;
       enc_pending <= 2'd0;
+      prefix_waiting <= 1'b0;
     end else if (decision_ready) begin
       held_valid <= decision_valid;
       command_step <= 1'b0;
       commands_done <= 1'b0;
       sec_pending <= decision_valid ? sec_present : 3'd0;
       enc_pending <= decision_valid ? enc_present : 2'd0;
+      prefix_waiting <= decision_valid && sec_present[2] && !decision.prefix_valid;
     end else begin
+      if (prefix_arrives)
+        prefix_waiting <= 1'b0;
       if (command_taken) begin
         command_step <= 1'b1;
         commands_done <= last_command;
