@@ -521,23 +521,34 @@ holds eight bytes of text, and at five to eight bits a byte the first word
 takes two rows for most text, one where the string is short, and three where
 the string starts at the last byte of a row and its bytes take five-bit codes.
 
-The same bench found fields that take more than the table shows, and three of
-them reach or pass the limit. They are open.
+In QPACK mode the decision of a field that closes its section leaves
+``u_dynamic`` at once, as in HPACK mode. Its section prefix is written into
+the decision register in slot cycle 3, before the next slot can load it, and
+``u_front`` holds the prefix piece until the prefix is in. The prefix beat
+therefore still follows the field line on ``m_sec``, and a closing field takes
+the cycles of the same field in HPACK mode.
+
+The same bench found fields that take more than the table shows. The figures
+below were traced at commit 456ecbf.
 
 ======================================================== ======= ======
 field                                                    cycles  margin
 ======================================================== ======= ======
 7 + 24 bytes, static name, value of five-bit codes       16      3
+QPACK, 12 + 18 bytes, new, closing its section           15      4
+QPACK, 40 + 24 bytes, colliding, closing its section     19      0
 64 bytes, new, three evictions from a full table         19      0
 39 + 25 bytes, colliding, value of five-bit codes        20      -1
-QPACK, 12 + 18 bytes, new, closing its section           18      1
-QPACK, 40 + 24 bytes, colliding, closing its section     22      -3
 ======================================================== ======= ======
 
 A new 64-byte field that needs three evictions takes an extra slot, as the
-colliding field does. In QPACK mode the decision of a field that closes its
-section leaves ``u_dynamic`` only with the section prefix, four cycles after
-the field is decided.
+colliding field does. The 39 + 25-byte field is open. Its value starts at the
+last byte of a staging row, so its first word takes three staging reads
+(cycles 12 to 14), and the word follows the last of them by five cycles. The
+first read comes one cycle after ``u_front`` takes the decision, and the
+decision cannot come before cycle 10 because of the extra slot. A new 64-byte
+field that needs three evictions and has such a value is expected to take 20
+cycles too, and has not been traced.
 
 A single HPACK context sustains a field every four cycles for fields of up to
 32 bytes with eight Huffman lanes, where the field's representation also takes
