@@ -626,7 +626,10 @@ and 0.054 um sites.
 
 The RTL was frozen at commit 4afff40. Its synthesized netlist with scan
 flops takes 7,131.0 um\ :sup:`2` of cells, and with the 8,707.8
-um\ :sup:`2` of macros the outline at 52% is:
+um\ :sup:`2` of macros the outline at 52% is as below. The outline stays
+fixed from then on. The one later RTL change (commit 456ecbf, a closing QPACK
+field's decision leaves before its section prefix) takes the cells to
+7,142.1 um\ :sup:`2` and the utilization to 51.84% in the same outline.
 
 ======================== =========================================
 quantity                 value
