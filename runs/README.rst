@@ -23,5 +23,5 @@ and hold at FF, with extracted parasitics. Overflow is that of global routing, a
 count of M4.S.2 markers of the deck in its sampled windows. Overflow and DRC count are not
 applicable before routing. Other records: ``2026-12-22-cells.rst``,
 ``2026-12-22-early-and-drop.rst``, ``2026-12-22-router-markers.rst``, ``2026-12-22-grid-drop.rst``,
-``2026-12-22-drc-m4.rst`` and ``2026-12-22-latency.rst``. ``signoff.csv`` holds the figures of the last run made with
+``2026-12-22-drc-m4.rst``, ``2026-12-22-latency.rst`` and ``2026-12-22-closure.rst``. ``signoff.csv`` holds the figures of the last run made with
 ``--record``.
