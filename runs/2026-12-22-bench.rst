@@ -130,3 +130,59 @@ Not done
 
 No formal proof was run for the three survivors. The sign-off command's own proof did not
 finish within its time for them.
+
+Latency cases
+-------------
+
+The latency run now also sends the fields that the latency trace bench found to be slower than
+its other fields, with the same contents as the trace bench. Each field is alone in its section
+and goes into an idle block. A context that has not been used before holds each group, so the
+table state matches the trace bench's. Every field passes through the decoders and the
+scoreboard as the other fields do. The bench also checks that each case is built as intended:
+the value starts at the last byte of a staging row and every value byte takes a five-bit code,
+the colliding field keeps its candidate's pair hash and is sent with a dynamic name reference and
+inserted, and the 64-byte field evicts exactly three entries. Each case prints its own
+``latency of`` line.
+
+=======================================================  =======  ==========  ==============
+field (label)                                            context  bench run1  trace bench
+=======================================================  =======  ==========  ==============
+7 + 24 bytes, static name, five-bit value (short-name)   3        16          16
+39 + 25 bytes, colliding, five-bit value (colliding-39)  3        20          20
+32 + 32 bytes, new, three evictions (evicting-64)        2        19          19
+QPACK static full match, closing (qpack-static)          1        10          10
+QPACK 12 + 18 bytes, new, closing (qpack-plain)          1        15          15
+QPACK 40 + 24 bytes, colliding, closing                  1        19          19
+=======================================================  =======  ==========  ==============
+
+The trace bench was run on all four of its tests at commit 25346f0, which has the same RTL as
+72392db. Its cycle counts are equal to the bench's for every field. The QPACK fields take the
+figures of commit 456ecbf, which sends the decision of a closing field without waiting for
+its prefix.
+
+``signoff run --only lock,design,bench,mutants,coverage`` at commit 72392db
+(build/bench_latency/run1) passed every requested check:
+
+=========  ==================================================  ==================================================
+check      commit 25346f0 (before)                             commit 72392db (run1)
+=========  ==================================================  ==================================================
+bench      latency 19 (simulator run of ``test=latency``)      15 of 15 items, 4.00 cycles a field, latency 20
+coverage   not run                                             99.808% of lines (1,560 of 1,563), 99.484% of
+                                                               branches (771 of 775)
+mutants    not run                                             29 of 30 caught (96.7%), control 19 of 20 (95%)
+=========  ==================================================  ==================================================
+
+The latency figure is now 20, from the colliding 39 + 25-byte field. ``signoff run --only
+design,bench,goals`` on the same commit (build/bench_latency/run2) fails the latency goal on it::
+
+   FAIL  goals        1 of 3 items passed, 0 s
+           fail bench_field_latency_cycles: 20 (at most 19)
+
+That case stays in the run and is a known miss. Two more cases have no margin (evicting-64 and
+qpack-colliding at 19). The die area goal errs in that run only because no layout check was
+requested, and the throughput goal passes (``cycles_per_field_at_8_lanes`` 4).
+
+The two survivors are the ones described above (``l_extra_evict_q`` and ``cycle_0`` in the load
+of ``l_freed_q``). Before this change the table of context 0 was already full in the latency run
+(22 evictions over its 76 fields), so the earlier fields were not measured against a nearly
+empty table.
