@@ -32,6 +32,7 @@ signoff-checks:
 	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) test "$$status" = 0 || failed=$$((failed + 1));; *) failed=$$((failed + 1));; esac; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	    line=$$(grep -hE '(PASS|FAIL|passed|failed)' $(SIGNOFF_LOGS)/$$check.log | tail -1); \
+	    test -n "$$line" || line=$$(grep -v '^[[:space:]]*$$' $(SIGNOFF_LOGS)/$$check.log | tail -1); \
 	    printf '%-16s %s: %s\n' $$check "$$(cat $(SIGNOFF_LOGS)/$$check.result)" "$$line"; \
 	done; \
 	echo "make signoff: $$failed failed"; test $$failed -eq 0
