@@ -14,13 +14,15 @@ place-3    b27e532  detailed place    -30.0     -82.8      -7.1       n/a       
 signoff-1  816a7a4  routed, sign-off  +37.6     0          +6.5       0         96     16,614     54,112  2026-12-22-signoff-1.rst
 signoff-2  b80d400  routed, sign-off  +30.9     0          +4.0       0         180    16,638     54,674  2026-12-22-signoff-2.rst
 signoff-3  c326819  routed, sign-off  +34.3     0          +0.5       0         166    16,702     54,976  2026-12-22-signoff-3.rst
+signoff-4  2deb5b5  routed, sign-off  +35.2     0          +7.5       0         0      16,678     55,071  2026-12-22-signoff-4.rst
 =========  =======  ================  ========  =========  =========  ========  =====  =========  ======  ============================
 
 Area is the standard-cell and macro area. For the placed runs, cells counts every instance of the
 placed netlist, taps and scan flops included; for the routed runs it counts the cells after the
 ECO without taps and fillers. Slacks of the routed runs are the sign-off command's: setup at SS
 and hold at FF, with extracted parasitics. Overflow is that of global routing, and DRC is the
-count of M4.S.2 markers of the deck in its sampled windows. Overflow and DRC count are not
+count of judged markers of the deck in its sampled windows (all M4.S.2 inside the memories'
+abstracts until the placeholders of signoff-4). Overflow and DRC count are not
 applicable before routing. Other records: ``2026-12-22-cells.rst``,
 ``2026-12-22-early-and-drop.rst``, ``2026-12-22-router-markers.rst``, ``2026-12-22-grid-drop.rst``,
 ``2026-12-22-drc-m4.rst``, ``2026-12-22-latency.rst`` and ``2026-12-22-closure.rst``. ``signoff.csv`` holds the figures of the last run made with
