@@ -11,9 +11,10 @@ in Bunting-HCE hand-off views. Ports and their protocols are listed in
 Bunting-HCE interface.
 
 Every figure below names the run and the commit of the layout that it was
-read from. Unless stated otherwise this is the third whole sign-off run
-(signoff-3), on the routed layout of commit c326819, and its pin, supply and
-scan figures come from that layout's DEF and chain record.
+read from. Unless stated otherwise this is the fourth whole sign-off run
+(signoff-4), made by ``make signoff`` on a clean checkout of commit 2deb5b5,
+and its pin, supply and scan figures come from that layout's DEF and chain
+record.
 
 Pins
 ----
@@ -72,24 +73,23 @@ square on M7 at the point. The phase of the SoC's arrays against the block is
 an assumption. If the SoC's arrays fall elsewhere over the block, the points
 move and the drop has to be analysed again.
 
-The figures of the next whole run will replace those in this table.
-
 ================================= ====================================== ========= =======
 figure                            value                                  run       commit
 ================================= ====================================== ========= =======
-power of the workload (TT)        62.8 mW, 49.7 mW of it in the memories signoff-3 c326819
-supply current at 0.7 V           89.7 mA, from the power above          signoff-3 c326819
-worst static drop on VDD          16.0 mV (2.29%) at the staging memory  signoff-3 c326819
+power of the workload (TT)        62.6 mW, 49.8 mW of it in the memories signoff-4 2deb5b5
+supply current at 0.7 V           89.5 mA, from the power above          signoff-4 2deb5b5
+worst static drop on VDD          15.9 mV (2.28%) at the staging memory  signoff-4 2deb5b5
                                   (240.0, 40.1)
-worst static drop on VSS          18.6 mV (2.65%) at the staging memory  signoff-3 c326819
-                                  (240.0, 39.7)
-feed points                       19 VDD, 17 VSS, as in the table above  signoff-3 5eb22f2
+worst static drop on VSS          11.9 mV (1.70%) at a clock buffer of   signoff-4 2deb5b5
+                                  the macro row (67.8, 97.2)
+feed points                       19 VDD, 17 VSS, as in the table above  signoff-4 2deb5b5
 ================================= ====================================== ========= =======
 
-The limit is 2.5% (17.5 mV) on each rail. VDD meets it and VSS does not, and
-the VSS drop is on the list of open items of the sign-off. It lies directly
-under the staging memory's VSS feed point, in the vias and straps between the
-M7 feed and the memory's M4 pins.
+The limit is 2.5% (17.5 mV) on each rail, and both rails meet it. The staging
+memory's VSS feed point stands on an M6 landing of the block's own, which takes
+its current straight down to the memory's straps. VDD has the least margin
+(1.6 mV) at the staging memory, where no VDD point lies over it, so an SoC
+array that puts fewer VDD points near the narrow arm needs the analysis again.
 
 Layers above M7
 ---------------
@@ -114,29 +114,29 @@ registers after the edge at the ``clk`` pin.
 ============ ========= ========= ========= ==========================================
 clock        SS (ps)   TT (ps)   FF (ps)   source
 ============ ========= ========= ========= ==========================================
-``clk``      325.8     237.5     186.8     sign-off run signoff-3, commit c326819
-``axil_clk`` 323.0     238.0     188.9     sign-off run signoff-3, commit c326819
+``clk``      358.8     255.1     196.4     sign-off run signoff-4, commit 2deb5b5
+``axil_clk`` 363.9     260.9     202.9     sign-off run signoff-4, commit 2deb5b5
 ============ ========= ========= ========= ==========================================
 
-The same run gave 19.5 ps of skew and 24.5 ps of clock slew at TT. The
+The same run gave 22.2 ps of skew and 31.6 ps of clock slew at TT. The
 flow's clock report on the same routed database, with wires estimated from
-placement, gives 346.1 ps at the slow corner (340.6 to 354.8 ps) and 198.1 ps
-at the fast one (189.8 to 205.7 ps) for the registers of ``clk``, and 349.4
-to 354.6 ps and 201.0 to 205.2 ps for the memories' clock pins.
+placement, gives 387.2 ps at the slow corner (374.0 to 400.9 ps) and 211.7 ps
+at the fast one (202.2 to 221.8 ps) for the registers of ``clk``, and 392.8
+to 400.9 ps and 215.3 to 221.0 ps for the memories' clock pins.
 
 The timing models (Bunting-HCE hand-off views, Timing models) carry this
 latency as the clock tree path arcs of their
 ``clk`` pin, and their setup, hold and clock to output arcs already count
 from the edge at the pin. The SoC's tree therefore takes the block's ``clk``
 pin as one sink with that latency, and no clock latency is set on it. The
-models of the views made at commit 0382d9d from the layout of commit c326819
+models of the views made by ``make views`` on a clean checkout of commit 2deb5b5
 give, at zero input transition:
 
 ========= =============== =============== ===============
 corner    model           earliest (ps)   latest (ps)
 ========= =============== =============== ===============
-slow      bunting_hce_ss  286.6           325.2
-fast      bunting_hce_ff  163.1           190.3
+slow      bunting_hce_ss  309.1           348.1
+fast      bunting_hce_ff  170.2           197.8
 ========= =============== =============== ===============
 
 The register clock is made inside the block and has no pin. The register
@@ -184,17 +184,21 @@ Scan
 
 The block has full scan on 16 chains, each from ``scan_in[i]`` to
 ``scan_out[i]``, with ``scan_en`` as the only test control. The chains are
-stitched by location after placement and hold 8,452 flops.
+stitched by location after placement and hold 8,454 flops.
 
 ============== ====== ============ ======================================================
 chains         flops  scan_out     note
 ============== ====== ============ ======================================================
-0 to 3         528    scan_in      core flops, a band each, east in its south half and
+0, 1           528    scan_in      core flops, a band each, east in its south half and
                                    back west in its north half
-4              529    inverted     as above
-5 to 8         528    scan_in      as above
-9              529    inverted     as above
-10 to 13       528    scan_in      as above
+2              529    inverted     as above
+3, 4           528    scan_in      as above
+5              529    inverted     as above
+6, 7           528    scan_in      as above
+8              529    inverted     as above
+9, 10          528    scan_in      as above
+11             529    inverted     as above
+12, 13         528    scan_in      as above
 14             529    inverted     as above
 15             529    inverted     the ``axil_clk`` flops and the core flops nearest to
                                    them, crossing between the clocks once
@@ -203,8 +207,8 @@ chains         flops  scan_out     note
 Each flop takes its scan input from the inverted output of the flop before
 it, so a chain of odd length gives ``scan_out`` inverted. The chain record
 (``scan_chains.txt`` of the layout) lists every chain's flops in shift order.
-A shift of every chain through the routed netlist of commit c326819 passed in
-simulation, with 657 shift cycles of 10 ns.
+A shift of every chain through the routed netlist of commit 2deb5b5 passed in
+simulation, with 657 shift cycles of 10 ns (``make signoff``).
 
 ================= ===================================================================
 shift mode        value
@@ -254,7 +258,11 @@ Port budgets
 The block was closed to the budgets below. Each counts from the mean clock
 arrival at the block's registers, every input is driven by
 ``BUFx2_ASAP7_75t_R`` and every output is loaded with 5 fF. The minimum
-delay is 0 on every port.
+delay is 0 on every port. Hold at the register inputs rests on that driver:
+with an ideal input transition the fast-corner model misses hold by about
+1 ps from ``s_axil_wdata[16]`` (Bunting-HCE hand-off views, Open points), so an SoC
+driver faster than ``BUFx2_ASAP7_75t_R`` on the ``s_axil_*`` inputs must add
+that much hold delay of its own.
 
 ================================= ============== ========================== ==================
 ports                             clock          external delay, max (ps)   note
