@@ -548,7 +548,8 @@ last byte of a staging row, so its first word takes three staging reads
 first read comes one cycle after ``u_front`` takes the decision, and the
 decision cannot come before cycle 10 because of the extra slot. A new 64-byte
 field that needs three evictions and has such a value is expected to take 20
-cycles too, and has not been traced.
+cycles too, and has not been traced. The bench's latency run sends every field
+of the table above, so its figure is 20 and the latency goal stays open.
 
 A single HPACK context sustains a field every four cycles for fields of up to
 32 bytes with eight Huffman lanes, where the field's representation also takes
