@@ -86,5 +86,9 @@ back-pressure on either output, unknown memory contents at power-up, scan
 shift with every clock gate forced on, the generated register clock and its
 1.0 ns paths, pin counts on every edge, port budgets, hold room in the macro
 channels, and the 320-bit packer window. The plan's latency of 10 cycles for
-fields of up to 32 bytes was also found sound, but the RTL takes 14 to 16
-(bench test=latency).
+fields of up to 32 bytes was also found sound. The stage-by-stage trace of the
+RTL gives 10 cycles for an indexed field and 15 for a literal, and found two
+slower cases: a closing QPACK field that waited for its section prefix (22
+cycles, brought to 19 at commit 456ecbf) and a colliding 39 + 25-byte field
+whose value starts at a staging row's last byte (20 cycles, open). Both are in
+the bench's latency run (Bunting-HCE specification, Latency and throughput).
