@@ -52,7 +52,13 @@ signed off.
 | gate-level simulation | every run | 24 of 24 on the synthesized and final netlists | signoff-4, 2deb5b5 | met |
 
 The block is flat, so its timing is the flat timing of the single level `bunting_hce`. Runs and
-their records are in [runs/](runs/README.rst). The release run is recorded there too.
+their records are in [runs/](runs/README.rst).
+
+Release 1.0 is commit fa865b5, tagged `v1.0`. From a clean checkout of it, `make signoff` gave
+SIGNOFF OPEN with the same figures as the fourth run (its record check held all 18 figures of
+`runs/signoff.csv`), and `signoff run signoff/bunting_hce.toml --release` gave SIGNOFF FAIL on
+the open latency row alone (`runs/2026-12-22-release.rst`). The figures above are those of
+release 1.0.
 
 ## What is signed off and what is open
 
