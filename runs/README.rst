@@ -25,5 +25,5 @@ count of judged markers of the deck in its sampled windows (all M4.S.2 inside th
 abstracts until the placeholders of signoff-4). Overflow and DRC count are not
 applicable before routing. Other records: ``2026-12-22-cells.rst``,
 ``2026-12-22-early-and-drop.rst``, ``2026-12-22-router-markers.rst``, ``2026-12-22-grid-drop.rst``,
-``2026-12-22-drc-m4.rst``, ``2026-12-22-latency.rst`` and ``2026-12-22-closure.rst``. ``signoff.csv`` holds the figures of the last run made with
+``2026-12-22-drc-m4.rst``, ``2026-12-22-latency.rst``, ``2026-12-22-closure.rst`` and ``2026-12-22-release.rst``. ``signoff.csv`` holds the figures of the last run made with
 ``--record``.
