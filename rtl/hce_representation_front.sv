@@ -120,34 +120,48 @@ module hce_representation_front
     end
   end
 
+  logic [6:0]  incoming_release_row;
+  logic        incoming_route_to_enc;
+
+  assign incoming_release_row = decision.staging_start[9:3] + incoming_rows;
+  assign incoming_route_to_enc = decision.qpack && decision.insert;
+
   always_ff @(posedge clk) begin
     if (decision_valid && decision_ready) begin
       first_command <= incoming_first;
       second_command <= incoming_second;
       two_commands <= incoming_name_literal;
-      release_row <= decision.staging_start[9:3] + incoming_rows;
-      route_to_enc <= decision.qpack && decision.insert;
+      release_row <= incoming_release_row;
+      route_to_enc <= incoming_route_to_enc;
     end
   end
 
+  // An empty front hands the first string command to the reader in the cycle that it takes the
+  // decision, so that the first staging row is read one cycle earlier. Once it holds a decision,
+  // its commands come from the registers. The bypass depends on held_valid alone, not on
+  // decision_ready, which depends on the command being taken.
+  logic     bypass;
   logic     last_command;
   command_t command;
+  logic [6:0] command_release_row;
 
-  assign last_command = command_step || !two_commands;
-  assign command = command_step ? second_command : first_command;
-  assign string_valid = held_valid && !commands_done && route_ready;
+  assign bypass = !held_valid && decision_valid;
+  assign last_command = bypass ? !incoming_name_literal : command_step || !two_commands;
+  assign command = bypass ? incoming_first : command_step ? second_command : first_command;
+  assign command_release_row = bypass ? incoming_release_row : release_row;
+  assign string_valid = (bypass || held_valid && !commands_done) && route_ready;
   assign string_start = command.start;
   assign string_length = command.length;
   assign string_huffman = command.huffman;
   assign string_emit = command.emit;
   assign string_release_valid = command.release_valid;
-  assign string_release_pointer = {1'b0, release_row};
+  assign string_release_pointer = {1'b0, command_release_row};
 
   logic command_taken;
 
   assign command_taken = string_valid && string_ready;
   assign route_push = command_taken && command.emit && command.length != 12'd0;
-  assign route_enc = route_to_enc;
+  assign route_enc = bypass ? incoming_route_to_enc : route_to_enc;
 
   // prefix integers
   integer_code_t name_string;
@@ -302,8 +316,8 @@ module hce_representation_front
       prefix_waiting <= 1'b0;
     end else if (decision_ready) begin
       held_valid <= decision_valid;
-      command_step <= 1'b0;
-      commands_done <= 1'b0;
+      command_step <= bypass && command_taken;
+      commands_done <= bypass && command_taken && last_command;
       sec_pending <= decision_valid ? sec_present : 3'd0;
       enc_pending <= decision_valid ? enc_present : 2'd0;
       prefix_waiting <= decision_valid && sec_present[2] && !decision.prefix_valid;
