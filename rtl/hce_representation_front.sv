@@ -136,13 +136,12 @@ module hce_representation_front
     end
   end
 
-  // An empty front hands the first string command to the reader in the cycle that it takes the
-  // decision, so that the first staging row is read one cycle earlier. Once it holds a decision,
-  // its commands come from the registers. The bypass depends on held_valid alone, not on
-  // decision_ready, which depends on the command being taken.
-  logic     bypass;
-  logic     last_command;
-  command_t command;
+  // first command straight from the decision
+  // The bypass is keyed on held_valid, not on decision_ready, which depends on the command being
+  // taken.
+  logic       bypass;
+  logic       last_command;
+  command_t   command;
   logic [6:0] command_release_row;
 
   assign bypass = !held_valid && decision_valid;
