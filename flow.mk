@@ -78,8 +78,14 @@ floorplan: $(FLOW_DIR)/6_scan.odb
 $(eval $(call layout_step,10_cts,cts,flow/figures.tcl $(FLOW_DIR)/9_detail_place.odb))
 $(eval $(call layout_step,11_global_route,global_route,flow/figures.tcl $(FLOW_DIR)/10_cts.odb))
 $(eval $(call layout_step,12_detail_route,detail_route,flow/figures.tcl $(FLOW_DIR)/11_global_route.odb))
-$(eval $(call layout_step,13_eco,eco,flow/figures.tcl $(FLOW_DIR)/12_detail_route.odb))
+$(eval $(call layout_step,13_eco,eco,flow/figures.tcl $(FLOW_DIR)/func_without_driving_cell.sdc $(FLOW_DIR)/12_detail_route.odb))
 $(eval $(call layout_step,14_fill,fill,flow/figures.tcl $(FLOW_DIR)/13_eco.odb))
+
+# constraints of the hold ECO, whose inputs switch with zero transition as in the timing model
+$(FLOW_DIR)/func_without_driving_cell.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -n set_driving_cell $@
 
 # GDS from the kit's drawn cells, found at run time
 KIT_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
