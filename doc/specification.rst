@@ -694,7 +694,7 @@ GDS                  the kit's drawn cells merged into the routed DEF
 
 The chains are stitched after the first global placement. Each of the first
 15 chains runs east through the southern half of a band of flops and back
-west through its northern half, and the 230 flops of ``axil_clk`` share the
+west through its northern half, and the 231 flops of ``axil_clk`` share the
 last chain with the core flops nearest to them, so that a chain crosses
 between the clocks at most once. The chain order is written with the layout.
 

@@ -78,5 +78,6 @@ netlist is 8.8% (limit 35%). Placed hold is -7.1 ps with ideal clocks and is rep
 the clock tree.
 
 Not checked in these runs: routing, the fast corner, the shift mode (checked only for
-unconstrained endpoints by ``make flow-ci``), and the picture, which was looked at for
-run place-3 only (``doc/images/place.png``).
+unconstrained endpoints by ``make flow-ci``), and the placement picture, which was looked at
+for run place-3 only. That picture is no longer in the repository. ``make place`` writes it to
+``build/flow/place.png``, and the README shows the routed layout instead.

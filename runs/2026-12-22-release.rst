@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit fa865b5, marked by the annotated tag ``v1.0``. It was built and judged
-from a clean checkout of that commit, with an empty ``build`` folder, in two steps:
+Release 1.0 is commit fa865b5 on main. The repository carries no tag for it. It was built and
+judged from a clean checkout of that commit, with an empty ``build`` folder, in two steps:
 
 ::
 
