@@ -86,6 +86,10 @@ module bunting_hce
   logic      decision_ready;
   decision_t decision;
 
+  // value row of the field in lookup
+  logic       value_hint_valid;
+  logic [6:0] value_hint_row;
+
   // strings to the huffman encoder and words back
   logic        string_valid;
   logic        string_ready;
@@ -178,6 +182,8 @@ module bunting_hce
     .decision_valid         (decision_valid),
     .decision               (decision),
     .decision_ready         (decision_ready),
+    .value_hint_valid       (value_hint_valid),
+    .value_hint_row         (value_hint_row),
     .register_write_valid   (register_write_valid),
     .register_write_context (register_write_context),
     .register_write_select  (register_write_select),
@@ -229,6 +235,8 @@ module bunting_hce
     .staging_write_data     (staging_write_data),
     .staging_write_pointer  (staging_write_pointer),
     .staging_read_pointer   (staging_read_pointer),
+    .value_hint_valid       (value_hint_valid),
+    .value_hint_row         (value_hint_row),
     .string_valid           (string_valid),
     .string_start           (string_start),
     .string_length          (string_length),

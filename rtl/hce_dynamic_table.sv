@@ -28,6 +28,9 @@ module hce_dynamic_table
   output decision_t                       decision,
   input  logic                            decision_ready,
 
+  output logic                            value_hint_valid,
+  output logic [6:0]                      value_hint_row,
+
   input  logic                            register_write_valid,
   input  logic [1:0]                      register_write_context,
   input  write_select_t                   register_write_select,
@@ -114,6 +117,8 @@ module hce_dynamic_table
   logic            l_extra_rows_q;
   logic            l_extra_name_q;
   logic            l_extra_evict_q;
+  logic [6:0]      l_value_row_q;
+  logic            l_value_inside_q;
   logic            l_extra_done_q;
   logic [63:0]     l_name_copy_q;
   logic [63:0]     l_pair_copy_q;
@@ -925,6 +930,8 @@ module hce_dynamic_table
         l_target_q <= TARGET_NAME;
       if (enter) begin
         l_field_q <= entering_field;
+        l_value_row_q <= entering_field.staging_start[9:3] + entering_field.name_length[9:3];
+        l_value_inside_q <= entering_field.name_length[2:0] != 3'd0 && entering_field.value_length != 12'd0;
         l_table_context_q <= entering_field.context_id;
         l_taken_q <= entering_taken;
         l_static_q <= front_static_valid_q ? front_static_q : static_result;
@@ -1423,6 +1430,10 @@ module hce_dynamic_table
   assign delta_base = p_known_received_q - p_required_q;
 
   assign idle = ~l_valid_q & ~front_valid_q & ~c_valid_q & ~dc_valid_q & ~p_valid_q & ~p_late_q;
+
+  // value row of the field in lookup, which the staging reader may read ahead
+  assign value_hint_valid = l_valid_q & l_value_inside_q;
+  assign value_hint_row = l_value_row_q;
 
   // decision register
   // The decision of a section's last QPACK field leaves at once, and its prefix is written into the

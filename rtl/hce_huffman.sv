@@ -11,6 +11,9 @@ module hce_huffman #(
   input  logic [7:0]  staging_write_pointer,
   output logic [7:0]  staging_read_pointer,
 
+  input  logic        value_hint_valid,
+  input  logic [6:0]  value_hint_row,
+
   input  logic        string_valid,
   input  logic [9:0]  string_start,
   input  logic [11:0] string_length,
@@ -42,6 +45,9 @@ module hce_huffman #(
   );
 
   logic       item_ready;
+  logic       item_valid;
+  logic       item_aligned;
+  logic [2:0] item_shift;
   logic       item_pass;
   logic [2:0] item_offset;
   logic [3:0] item_first_count;
@@ -67,9 +73,14 @@ module hce_huffman #(
     .string_ready           (string_ready),
     .staging_write_pointer  (staging_write_pointer),
     .staging_read_pointer   (staging_read_pointer),
+    .hint_valid             (value_hint_valid),
+    .hint_row               (value_hint_row),
     .item_ready             (item_ready),
     .read_enable            (read_enable),
     .read_address           (read_address),
+    .item_valid             (item_valid),
+    .item_aligned           (item_aligned),
+    .item_shift             (item_shift),
     .item_pass              (item_pass),
     .item_offset            (item_offset),
     .item_first_count       (item_first_count),
@@ -104,7 +115,9 @@ module hce_huffman #(
     .rst_n                (rst_n),
     .scan_en              (scan_en),
     .item_ready           (item_ready),
-    .item_valid           (read_enable),
+    .item_valid           (item_valid),
+    .item_aligned         (item_aligned),
+    .item_shift           (item_shift),
     .item_pass            (item_pass),
     .item_offset          (item_offset),
     .item_first_count     (item_first_count),

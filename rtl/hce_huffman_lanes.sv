@@ -7,6 +7,8 @@ module hce_huffman_lanes #(
 
   output logic                        item_ready,
   input  logic                        item_valid,
+  input  logic                        item_aligned,
+  input  logic [2:0]                  item_shift,
   input  logic                        item_pass,
   input  logic [2:0]                  item_offset,
   input  logic [3:0]                  item_first_count,
@@ -51,6 +53,8 @@ module hce_huffman_lanes #(
   assign item_ready = !read_valid || load_length;
 
   // item tags beside the read data
+  logic       read_aligned;
+  logic [2:0] read_shift;
   logic       read_pass;
   logic [2:0] read_offset;
   logic [3:0] read_first_count;
@@ -68,8 +72,19 @@ module hce_huffman_lanes #(
       read_valid <= item_valid;
   end
 
+  // An aligned item starts at the offset of its string in the row read before, which is held here
+  // as the macro's output is replaced.
+  logic [63:0] previous_data;
+
+  always_ff @(posedge clk) begin
+    if (item_ready && item_valid && item_aligned)
+      previous_data <= read_data;
+  end
+
   always_ff @(posedge clk) begin
     if (item_ready && item_valid) begin
+      read_aligned <= item_aligned;
+      read_shift <= item_shift;
       read_pass <= item_pass;
       read_offset <= item_offset;
       read_first_count <= item_first_count;
@@ -83,6 +98,11 @@ module hce_huffman_lanes #(
   end
 
   // lane bytes and code lengths
+  function automatic logic [7:0] aligned_byte(input logic [63:0] previous, input logic [63:0] current,
+                                              input logic [3:0] index);
+    return index[3] ? current[8 * index[2:0] +: 8] : previous[8 * index[2:0] +: 8];
+  endfunction
+
   logic [LANES-1:0]       lane_first;
   logic [LANES-1:0]       lane_second;
   logic [LANES-1:0][7:0]  lane_byte;
@@ -99,7 +119,10 @@ module hce_huffman_lanes #(
       second_end = first_end + read_second_count;
       lane_first[lane] = position >= {1'b0, read_offset} && position < first_end;
       lane_second[lane] = read_second_valid && position >= first_end && position < second_end;
-      lane_byte[lane] = position < 4'd8 ? read_data[8 * position[2:0] +: 8] : 8'd0;
+      if (read_aligned)
+        lane_byte[lane] = aligned_byte(previous_data, read_data, 4'(read_shift) + 4'(lane));
+      else
+        lane_byte[lane] = position < 4'd8 ? read_data[8 * position[2:0] +: 8] : 8'd0;
       huffman = lane_first[lane] ? read_first_huffman : read_second_huffman;
       lane_length[lane] = huffman ? huffman_length(lane_byte[lane]) : 5'd8;
     end

@@ -16,9 +16,15 @@ module hce_huffman_reader #(
   input  logic [7:0]  staging_write_pointer,
   output logic [7:0]  staging_read_pointer,
 
+  input  logic        hint_valid,
+  input  logic [6:0]  hint_row,
+
   input  logic        item_ready,
   output logic        read_enable,
   output logic [6:0]  read_address,
+  output logic        item_valid,
+  output logic        item_aligned,
+  output logic [2:0]  item_shift,
   output logic        item_pass,
   output logic [2:0]  item_offset,
   output logic [3:0]  item_first_count,
@@ -31,6 +37,7 @@ module hce_huffman_reader #(
 );
 
   localparam int DEPTH = 4;
+  localparam bit ALIGN = LANES >= 8;
 
   typedef struct packed {
     logic [9:0]  position;
@@ -99,26 +106,54 @@ module hce_huffman_reader #(
   assign second_count = second_last ? next.remaining[3:0] : room;
 
   // staged rows
-  logic [6:0]  row_distance;
   logic [7:0]  rows_written;
   logic        row_ready;
+  logic        next_row_ready;
+  logic        hint_ready;
   logic        issue;
   logic        skip;
 
-  assign row_distance = row - read_pointer[6:0];
+  function automatic logic row_live(input logic [6:0] candidate, input logic [6:0] base, input logic [7:0] count);
+    logic [6:0] distance;
+    distance = candidate - base;
+    return {1'b0, distance} < count;
+  endfunction
+
   assign rows_written = write_pointer - read_pointer;
-  assign row_ready = {1'b0, row_distance} < rows_written;
+  assign row_ready = row_live(row, read_pointer[6:0], rows_written);
+  assign next_row_ready = row_live(row + 7'd1, read_pointer[6:0], rows_written);
+  assign hint_ready = row_live(hint_row, read_pointer[6:0], rows_written);
   assign issue = head_valid && head_reads && row_ready && item_ready;
   assign skip = head_valid && !head_reads;
 
-  assign read_enable = issue;
-  assign read_address = row;
+  // aligned items
+  // The row on the macro's output is kept as the previous row of the next read. A string that
+  // starts inside that row then takes eight bytes an item across the row boundary, so its first
+  // word needs one read less. A row idle before a decision is read ahead for the next field's value.
+  logic        output_valid;
+  logic [6:0]  output_row;
+  logic        aligned;
+  logic        preread;
+  logic [3:0]  aligned_count;
+  logic        aligned_last;
+
+  assign aligned = ALIGN && offset != 3'd0 && !first_last && output_valid && output_row == row && next_row_ready;
+  assign aligned_last = head.remaining <= 12'd8;
+  assign aligned_count = aligned_last ? head.remaining[3:0] : 4'd8;
+  assign preread = ALIGN && hint_valid && !head_valid && item_ready && hint_ready
+                && !(output_valid && output_row == hint_row);
+
+  assign read_enable = issue || preread;
+  assign read_address = issue ? (aligned ? row + 7'd1 : row) : hint_row;
+  assign item_valid = issue;
+  assign item_aligned = aligned;
+  assign item_shift = offset;
   assign item_pass = pass;
-  assign item_offset = offset;
-  assign item_first_count = first_count;
-  assign item_first_last = first_last;
+  assign item_offset = aligned ? 3'd0 : offset;
+  assign item_first_count = aligned ? aligned_count : first_count;
+  assign item_first_last = aligned ? aligned_last : first_last;
   assign item_first_huffman = head.huffman;
-  assign item_second_valid = second_valid;
+  assign item_second_valid = !aligned && second_valid;
   assign item_second_count = second_count;
   assign item_second_last = second_last;
   assign item_second_huffman = next.huffman;
@@ -135,6 +170,14 @@ module hce_huffman_reader #(
     partial = head;
     if (skip) begin
       pop = 2'd1;
+    end else if (issue && aligned) begin
+      if (aligned_last) begin
+        pop = 2'd1;
+      end else begin
+        partial_head = 1'b1;
+        partial.position = head.position + 10'd8;
+        partial.remaining = head.remaining - 12'd8;
+      end
     end else if (issue) begin
       if (!first_last) begin
         partial_head = 1'b1;
@@ -210,6 +253,8 @@ module hce_huffman_reader #(
     release_row = head.release_row;
     if (skip) begin
       release_now = head.release_valid;
+    end else if (issue && aligned) begin
+      release_now = aligned_last && head.release_valid;
     end else if (issue && first_last && !second_valid) begin
       release_now = head.release_valid;
     end else if (issue && second_valid && second_last) begin
@@ -220,6 +265,30 @@ module hce_huffman_reader #(
 
   assign target_row = release_now ? release_row : row;
   assign advance = release_now || issue;
+
+  // the output row is dropped once the ring frees it, since ingest can then write it again
+  logic [6:0] freed_rows;
+  logic       read_freed;
+  logic       output_freed;
+
+  assign freed_rows = advance ? target_row - read_pointer[6:0] : 7'd0;
+  assign read_freed = read_address - read_pointer[6:0] < freed_rows;
+  assign output_freed = output_row - read_pointer[6:0] < freed_rows;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+    end else if (read_enable) begin
+      output_valid <= !read_freed;
+    end else if (output_freed) begin
+      output_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable)
+      output_row <= read_address;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
