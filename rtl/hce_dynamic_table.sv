@@ -931,7 +931,8 @@ module hce_dynamic_table
       if (enter) begin
         l_field_q <= entering_field;
         l_value_row_q <= entering_field.staging_start[9:3] + entering_field.name_length[9:3];
-        l_value_inside_q <= entering_field.name_length[2:0] != 3'd0 && entering_field.value_length != 12'd0;
+        l_value_inside_q <= entering_field.name_length[2:0] != 3'd0
+                          && 13'(entering_field.name_length[2:0]) + 13'(entering_field.value_length) > 13'd8;
         l_table_context_q <= entering_field.context_id;
         l_taken_q <= entering_taken;
         l_static_q <= front_static_valid_q ? front_static_q : static_result;
@@ -1431,7 +1432,7 @@ module hce_dynamic_table
 
   assign idle = ~l_valid_q & ~front_valid_q & ~c_valid_q & ~dc_valid_q & ~p_valid_q & ~p_late_q;
 
-  // value row of the field in lookup, which the staging reader may read ahead
+  // value row of the field in lookup, for the staging reader's read ahead
   assign value_hint_valid = l_valid_q & l_value_inside_q;
   assign value_hint_row = l_value_row_q;
 

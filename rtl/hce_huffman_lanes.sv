@@ -72,8 +72,7 @@ module hce_huffman_lanes #(
       read_valid <= item_valid;
   end
 
-  // An aligned item starts at the offset of its string in the row read before, which is held here
-  // as the macro's output is replaced.
+  // row read before an aligned item
   logic [63:0] previous_data;
 
   always_ff @(posedge clk) begin

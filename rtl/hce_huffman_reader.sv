@@ -106,45 +106,70 @@ module hce_huffman_reader #(
   assign second_count = second_last ? next.remaining[3:0] : room;
 
   // staged rows
+  logic [6:0]  row_distance;
   logic [7:0]  rows_written;
   logic        row_ready;
   logic        next_row_ready;
-  logic        hint_ready;
   logic        issue;
   logic        skip;
 
-  function automatic logic row_live(input logic [6:0] candidate, input logic [6:0] base, input logic [7:0] count);
-    logic [6:0] distance;
-    distance = candidate - base;
-    return {1'b0, distance} < count;
-  endfunction
-
+  assign row_distance = row - read_pointer[6:0];
   assign rows_written = write_pointer - read_pointer;
-  assign row_ready = row_live(row, read_pointer[6:0], rows_written);
-  assign next_row_ready = row_live(row + 7'd1, read_pointer[6:0], rows_written);
-  assign hint_ready = row_live(hint_row, read_pointer[6:0], rows_written);
+  assign row_ready = {1'b0, row_distance} < rows_written;
+  assign next_row_ready = {1'b0, row_distance} + 8'd1 < rows_written;
   assign issue = head_valid && head_reads && row_ready && item_ready;
   assign skip = head_valid && !head_reads;
 
   // aligned items
-  // The row on the macro's output is kept as the previous row of the next read. A string that
-  // starts inside that row then takes eight bytes an item across the row boundary, so its first
-  // word needs one read less. A row idle before a decision is read ahead for the next field's value.
+  // A string that starts inside the row on the macro's output takes eight bytes an item across the
+  // row boundary, so that its first word needs one read less. The hint names the value row of the
+  // field in lookup, which is read ahead while the reader is idle. It is advisory: a read of a live
+  // row cannot change what is read.
   logic        output_valid;
   logic [6:0]  output_row;
+  logic        hint_valid_q;
+  logic [6:0]  hint_row_q;
+  logic [6:0]  hint_distance;
+  logic        hint_ready;
+  logic        preread_held;
   logic        aligned;
   logic        preread;
   logic [3:0]  aligned_count;
   logic        aligned_last;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hint_valid_q <= 1'b0;
+    else
+      hint_valid_q <= hint_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    hint_row_q <= hint_row;
+  end
+
+  assign hint_distance = hint_row_q - read_pointer[6:0];
+  assign hint_ready = {1'b0, hint_distance} < rows_written;
+
   assign aligned = ALIGN && offset != 3'd0 && !first_last && output_valid && output_row == row && next_row_ready;
   assign aligned_last = head.remaining <= 12'd8;
   assign aligned_count = aligned_last ? head.remaining[3:0] : 4'd8;
-  assign preread = ALIGN && hint_valid && !head_valid && item_ready && hint_ready
-                && !(output_valid && output_row == hint_row);
+
+  // a row read ahead stays on the output until the next command is served
+  assign preread = ALIGN && hint_valid_q && !head_valid && !preread_held && item_ready && hint_ready
+                && !(output_valid && output_row == hint_row_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      preread_held <= 1'b0;
+    else if (issue || skip)
+      preread_held <= 1'b0;
+    else if (preread)
+      preread_held <= 1'b1;
+  end
 
   assign read_enable = issue || preread;
-  assign read_address = issue ? (aligned ? row + 7'd1 : row) : hint_row;
+  assign read_address = head_valid ? (aligned ? row + 7'd1 : row) : hint_row_q;
   assign item_valid = issue;
   assign item_aligned = aligned;
   assign item_shift = offset;
@@ -266,7 +291,7 @@ module hce_huffman_reader #(
   assign target_row = release_now ? release_row : row;
   assign advance = release_now || issue;
 
-  // the output row is dropped once the ring frees it, since ingest can then write it again
+  // output row, dropped once the ring frees it
   logic [6:0] freed_rows;
   logic       read_freed;
   logic       output_freed;
