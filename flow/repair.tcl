@@ -20,7 +20,7 @@ repair_design
 
 # setup repair on the placed wires, so that the placed timing judges the RTL and floorplan
 # rather than the first sizing of synthesis
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $place_setup_margin
 
 write_db $flow_dir/8_repair.odb
 write_def $flow_dir/8_repair.def

@@ -31,7 +31,10 @@ set reset_inputs {rst_n axil_rst_n}
 # floorplan
 # The outline was sized at the RTL freeze for 52% of the core with scan flops, and is fixed
 # from then on: W = 2H in whole sites and rows, and the notch takes 0.4 of W and half of H.
-set core_utilization 0.52
+# The freeze's netlist took 51.80% of it. Later RTL moves the utilization, which the floorplan
+# check reports and holds within a point of the freeze's.
+set freeze_utilization 0.5180
+set utilization_allowance 0.01
 set core_width 276.480
 set core_height 138.240
 set notch_width 110.592
@@ -106,7 +109,11 @@ set cts_setup_margin 5
 set hold_margin 5
 
 # placement and routing layers
+# Setup repair after placement works down to a margin of 35 ps, the slack that release 1.0 placed
+# on its packer and section-stream paths, so that a different mapping of that unchanged logic by
+# synthesis does not leave them longer.
 set place_density 0.62
+set place_setup_margin 35
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
