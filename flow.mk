@@ -191,6 +191,10 @@ flow-selftest: $(SYNTH_NETLIST) $(FLOW_DIR)/7_global_place.odb $(FLOW_DIR)/9_det
 	! scripts/check_floorplan --def $(FLOW_DIR)/selftest/outline_moved.def --settings flow/settings.tcl \
 	    > $(FLOW_DIR)/selftest/outline_moved.log
 	grep -q '^FAIL  outline' $(FLOW_DIR)/selftest/outline_moved.log
+	tests/cases/netlist_grown.py $(SYNTH_NETLIST) $(FLOW_DIR)/selftest/netlist_grown.v 1200
+	! scripts/check_floorplan --def $(FLOW_DIR)/9_detail_place.def --settings flow/settings.tcl \
+	    --netlist $(FLOW_DIR)/selftest/netlist_grown.v > $(FLOW_DIR)/selftest/netlist_grown.log
+	grep -q '^FAIL  utilization' $(FLOW_DIR)/selftest/netlist_grown.log
 	tests/cases/chain_broken_def.py $(FLOW_DIR)/9_detail_place.def $(FLOW_DIR)/selftest/chain_broken.def
 	! scripts/check_floorplan --def $(FLOW_DIR)/selftest/chain_broken.def --settings flow/settings.tcl \
 	    --expect-chains $(SCAN_CHAIN_COUNT) > $(FLOW_DIR)/selftest/chain_broken.log
