@@ -113,7 +113,8 @@ module latency_trace_tb;
       note($sformatf("u_huffman.u_reader: string command taken (length %0d, huffman %0d)",
                      dut.string_length, dut.string_huffman));
     if (dut.u_huffman.read_enable)
-      note($sformatf("u_huffman.u_literal_ram: staging row %0d read", dut.u_huffman.read_address));
+      note($sformatf("u_huffman.u_literal_ram: staging row %0d read%s", dut.u_huffman.read_address,
+                     !dut.u_huffman.item_valid ? " ahead" : dut.u_huffman.item_aligned ? ", aligned item" : ""));
     if (dut.u_huffman.u_lanes.read_valid && dut.u_huffman.u_lanes.load_length)
       note("u_huffman.u_lanes: length stage");
     if (dut.u_huffman.u_lanes.length_valid && dut.u_huffman.u_lanes.load_prefix)
