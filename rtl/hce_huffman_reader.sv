@@ -16,9 +16,15 @@ module hce_huffman_reader #(
   input  logic [7:0]  staging_write_pointer,
   output logic [7:0]  staging_read_pointer,
 
+  input  logic        hint_valid,
+  input  logic [6:0]  hint_row,
+
   input  logic        item_ready,
   output logic        read_enable,
   output logic [6:0]  read_address,
+  output logic        item_valid,
+  output logic        item_aligned,
+  output logic [2:0]  item_shift,
   output logic        item_pass,
   output logic [2:0]  item_offset,
   output logic [3:0]  item_first_count,
@@ -31,6 +37,7 @@ module hce_huffman_reader #(
 );
 
   localparam int DEPTH = 4;
+  localparam bit ALIGN = LANES >= 8;
 
   typedef struct packed {
     logic [9:0]  position;
@@ -102,23 +109,76 @@ module hce_huffman_reader #(
   logic [6:0]  row_distance;
   logic [7:0]  rows_written;
   logic        row_ready;
+  logic        next_row_ready;
   logic        issue;
   logic        skip;
 
   assign row_distance = row - read_pointer[6:0];
   assign rows_written = write_pointer - read_pointer;
   assign row_ready = {1'b0, row_distance} < rows_written;
+  assign next_row_ready = {1'b0, row_distance} + 8'd1 < rows_written;
   assign issue = head_valid && head_reads && row_ready && item_ready;
   assign skip = head_valid && !head_reads;
 
-  assign read_enable = issue;
-  assign read_address = row;
+  // aligned items
+  // A string that starts inside the row on the macro's output takes eight bytes an item across the
+  // row boundary, so that its first word needs one read less. The hint names the value row of the
+  // field in lookup, which is read ahead while the reader is idle. It is advisory: a read of a live
+  // row cannot change what is read.
+  logic        output_valid;
+  logic [6:0]  output_row;
+  logic        hint_valid_q;
+  logic [6:0]  hint_row_q;
+  logic [6:0]  hint_distance;
+  logic        hint_ready;
+  logic        preread_held;
+  logic        aligned;
+  logic        preread;
+  logic [3:0]  aligned_count;
+  logic        aligned_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hint_valid_q <= 1'b0;
+    else
+      hint_valid_q <= hint_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    hint_row_q <= hint_row;
+  end
+
+  assign hint_distance = hint_row_q - read_pointer[6:0];
+  assign hint_ready = {1'b0, hint_distance} < rows_written;
+
+  assign aligned = ALIGN && offset != 3'd0 && !first_last && output_valid && output_row == row && next_row_ready;
+  assign aligned_last = head.remaining <= 12'd8;
+  assign aligned_count = aligned_last ? head.remaining[3:0] : 4'd8;
+
+  // a row read ahead stays on the output until the next command is served
+  assign preread = ALIGN && hint_valid_q && !head_valid && !preread_held && item_ready && hint_ready
+                && !(output_valid && output_row == hint_row_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      preread_held <= 1'b0;
+    else if (issue || skip)
+      preread_held <= 1'b0;
+    else if (preread)
+      preread_held <= 1'b1;
+  end
+
+  assign read_enable = issue || preread;
+  assign read_address = head_valid ? (aligned ? row + 7'd1 : row) : hint_row_q;
+  assign item_valid = issue;
+  assign item_aligned = aligned;
+  assign item_shift = offset;
   assign item_pass = pass;
-  assign item_offset = offset;
-  assign item_first_count = first_count;
-  assign item_first_last = first_last;
+  assign item_offset = aligned ? 3'd0 : offset;
+  assign item_first_count = aligned ? aligned_count : first_count;
+  assign item_first_last = aligned ? aligned_last : first_last;
   assign item_first_huffman = head.huffman;
-  assign item_second_valid = second_valid;
+  assign item_second_valid = !aligned && second_valid;
   assign item_second_count = second_count;
   assign item_second_last = second_last;
   assign item_second_huffman = next.huffman;
@@ -135,6 +195,14 @@ module hce_huffman_reader #(
     partial = head;
     if (skip) begin
       pop = 2'd1;
+    end else if (issue && aligned) begin
+      if (aligned_last) begin
+        pop = 2'd1;
+      end else begin
+        partial_head = 1'b1;
+        partial.position = head.position + 10'd8;
+        partial.remaining = head.remaining - 12'd8;
+      end
     end else if (issue) begin
       if (!first_last) begin
         partial_head = 1'b1;
@@ -210,6 +278,8 @@ module hce_huffman_reader #(
     release_row = head.release_row;
     if (skip) begin
       release_now = head.release_valid;
+    end else if (issue && aligned) begin
+      release_now = aligned_last && head.release_valid;
     end else if (issue && first_last && !second_valid) begin
       release_now = head.release_valid;
     end else if (issue && second_valid && second_last) begin
@@ -220,6 +290,30 @@ module hce_huffman_reader #(
 
   assign target_row = release_now ? release_row : row;
   assign advance = release_now || issue;
+
+  // output row, dropped once the ring frees it
+  logic [6:0] freed_rows;
+  logic       read_freed;
+  logic       output_freed;
+
+  assign freed_rows = advance ? target_row - read_pointer[6:0] : 7'd0;
+  assign read_freed = read_address - read_pointer[6:0] < freed_rows;
+  assign output_freed = output_row - read_pointer[6:0] < freed_rows;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+    end else if (read_enable) begin
+      output_valid <= !read_freed;
+    end else if (output_freed) begin
+      output_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable)
+      output_row <= read_address;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
