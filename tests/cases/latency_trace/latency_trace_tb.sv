@@ -321,6 +321,9 @@ module latency_trace_tb;
       name = text("x-forwarded-client-certificate-h");
       value = text("By=http://frontend.example.com/l");
       trace("evicting-64", name, value);
+
+      // a short literal name, so that the first beat waits for the value's first word
+      trace("evicting-4", text("x-ab"), text("aeiostaeiostaeiostaeiostaeiostaeiostaeiostaeiostaeiostaeio"));
     end
 
     // QPACK on context 1, single-field sections, so each field is followed by its section prefix
