@@ -92,3 +92,40 @@ slower cases: a closing QPACK field that waited for its section prefix (22
 cycles, brought to 19 at commit 456ecbf) and a colliding 39 + 25-byte field
 whose value starts at a staging row's last byte (20 cycles, open). Both are in
 the bench's latency run (Bunting-HCE specification, Latency and throughput).
+
+Review of the latency changes
+-----------------------------
+
+Each RTL change made for the latency goal after release 1.0 was worked through from the
+specification and the change alone, cycle by cycle, for the traced fields and for the stalls (the
+staging ring full, back-to-back fields of one context, a reset in mid-field, a QPACK section that
+closes). The first change hands the first string command from ``u_front`` to the reader in the
+cycle that it takes the decision (commit fab2401), and the second reads a field's value row ahead
+and takes strings across row boundaries in aligned items (commit d93456f). No functional fault was
+found in either. The findings below are those that led to a change or a measurement. Bench
+results are those of ``make bench-runs`` at commit 4637b62, where all twelve runs passed.
+
+=== ==================================================== ======== ==================================================== ==================================
+#   failing case                                         severity fix                                                  covered by
+=== ==================================================== ======== ==================================================== ==================================
+20  the decision register now drives the staging macro's medium   none needed: timed at the ECO stage of the layout    the flow's ECO-stage timing:
+    read address through ``u_front`` and the reader in            of commit 4637b62                                    +109.6 ps on that path (slow)
+    one cycle
+21  a field decided right behind a field whose value     medium   a row read ahead stays on the macro's output until   bench test=latency, colliding
+    row was read ahead is hinted next, so a read ahead            the reader serves its next command                   39 + 25-byte field followed at
+    of its row replaces the first one and the first                                                                    once by a 7 + 3-byte field: 18
+    field loses its aligned items                                                                                      cycles
+22  the read address depends on the issue decision and   medium   the address is chosen by the head alone, the next    bench, all runs: pass; layout's
+    an incrementer, and the next row's check aliases at           row's check is exact at every distance, and the hint ECO-stage timing: +109.6 ps to
+    a distance of 127 rows; the hint crosses the die              is registered at the reader                          the macro, +53.6 ps from it
+    without a flop
+23  the hint also names values that fit their first row, low      the hint names only values that leave their first    bench test=latency: 18 cycles for
+    which costs reads and no cycles                               row                                                  the traced fields, as before
+=== ==================================================== ======== ==================================================== ==================================
+
+The second review also found the specification's latency text stale, which the rewritten
+Latency and throughput section answers with traced figures, and noted that the aligned items and
+the read ahead are built for eight lanes only. The bench runs at eight lanes, so lane counts of
+four to seven were not simulated after these changes. Its first finding, that the colliding
+40 + 24-byte field stays at 19 cycles, was made without the first change, with which that field
+takes 18 (latency trace bench).

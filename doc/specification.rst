@@ -456,10 +456,6 @@ The latency of a field is counted from the cycle of its last input beat's
 transfer to the cycle of the transfer of the output beat that holds its first
 representation byte. It must be at most 19 cycles on an idle block. The plan
 reaches 10 for a field of up to 32 bytes and 14 for one of 64 bytes.
-The table below is the plan. The bench's latency run at commit 67b484a
-measured 10 to 16 cycles for single fields of 1 to 100 bytes, and the review
-run 19 cycles for a 40 + 24-byte field whose pair candidate fails in its last
-row, which is the largest figure and meets the limit with no cycle to spare.
 
 ============================= ====================================================
 cycle after the last beat     step
@@ -474,7 +470,7 @@ cycle after the last beat     step
 ============================= ====================================================
 
 The RTL was traced in simulation with the latency trace bench
-(``latency_trace_tb``) at commit f763f8a, on the RTL of the freeze. The bench
+(``latency_trace_tb``) at commit 4637b62, the RTL of release 1.1. The bench
 counts cycles as the bench's latency run does, one for each rising edge of
 ``clk``, with both transfers taken at the edge that samples them. Each entry
 is the edge at which the named unit takes the field, counted from the edge
@@ -493,33 +489,33 @@ stage                                                            plain,    plain
 ``u_static`` result                                              5         5         5         5         5
 ``u_dynamic`` extra slot: verify rows 2 and 3 read               \-        \-        6 to 9    \-        6 to 9
 ``u_dynamic`` decision in slot cycle 0                           6         6         10        6         10
-``u_repr.u_front`` takes the decision                            7         7         11        7         11
-``u_front`` pushes the first piece, ``u_huffman.u_reader`` reads 8         8         12        8         12
+``u_front`` takes the decision, ``u_reader`` reads the first row 7         7         11        7         11
+``u_front`` pushes the first piece                               8         8         12        8         12
 ``u_sec_stream`` takes the first piece                           9         9         13        9         13
-``u_huffman`` reads the row that completes the first word        \-        9         \-        9         13
-``u_huffman.u_lanes`` length and prefix stages                   \-        10, 11    \-        10, 11    14, 15
-``u_huffman.u_packer`` placement stage                           \-        12        \-        12        16
-``u_packer`` window holds the first word                         \-        13        \-        13        17
-``u_sec_stream`` forms the first beat                            9         14        13        14        18
-``m_sec`` transfers the first beat                               10        15        14        15        19
-margin against 19                                                9         4         5         4         0
+``u_huffman`` reads the row that completes the first word        \-        8         \-        8         12
+``u_huffman.u_lanes`` length and prefix stages                   \-        9, 10     \-        9, 10     13, 14
+``u_huffman.u_packer`` placement stage                           \-        11        \-        11        15
+``u_packer`` window holds the first word                         \-        12        \-        12        16
+``u_sec_stream`` forms the first beat                            9         13        13        13        17
+``m_sec`` transfers the first beat                               10        14        14        14        18
+margin against 19                                                9         5         5         5         1
 ================================================================ ========= ========= ========= ========= =========
 
-The fields are ``:method: GET`` (a static full match) and a 14 + 15-byte
-field sent again (a dynamic full match) in the first column, a new 12 + 18-byte
-field with a literal name in the second, a new 32 + 32-byte field in the
-fourth and the same field sent again in the third. The colliding field has a
-40-byte name and a 24-byte value whose bytes 48 and 56 of the field differ
-from its pair candidate's, which keeps the pair hash, so it is sent with the
-candidate's name as a dynamic reference and inserted.
+The fields are a 14 + 15-byte field sent again (a dynamic full match) in the
+first column, a new 12 + 18-byte field with a literal name in the second, a new
+32 + 32-byte field in the fourth and the same field sent again in the third.
+The colliding field has a 40-byte name and a 24-byte value whose bytes 48 and
+56 of the field differ from its pair candidate's, which keeps the pair hash, so
+it is sent with the candidate's name as a dynamic reference and inserted.
 
-The indexed forms take the plan's 10 and 14 cycles. A literal takes four to
-six more, all behind the decision. Its first beat holds the prefix bytes and
-the first whole 64-bit word of its first string, and ``u_huffman`` gives that
-word five cycles after the staging row that completes it is read. One row
-holds eight bytes of text, and at five to eight bits a byte the first word
-takes two rows for most text, one where the string is short, and three where
-the string starts at the last byte of a row and its bytes take five-bit codes.
+A literal's first beat holds the prefix bytes and the first whole 64-bit word
+of its first string, or of the value where the literal name is too short to
+fill the beat. ``u_huffman`` gives that word five cycles after the staging row
+that completes it is read. An empty ``u_front`` hands the first string command
+to the reader in the cycle that it takes the decision, so the first row is
+read then. A value that starts inside a row is read in aligned items (Literal
+staging), and its row is read ahead while the field is in lookup, so a first
+word of five-bit codes needs two reads wherever the value starts.
 
 In QPACK mode the decision of a field that closes its section leaves
 ``u_dynamic`` at once, as in HPACK mode. Its section prefix is written into
@@ -528,28 +524,67 @@ the decision register in slot cycle 3, before the next slot can load it, and
 therefore still follows the field line on ``m_sec``, and a closing field takes
 the cycles of the same field in HPACK mode.
 
-The same bench found fields that take more than the table shows. The figures
-below were traced at commit 456ecbf.
+The bench's latency run searches the fields that set the latency, each sent
+alone on an idle block: the value's offset within a staging row (0 to 7),
+names and fields across every verify and staging step and the four size
+classes, five-bit, six-bit and 30-bit codes and raw literals, literal and
+indexed names, static and dynamic hits, misses and thirteen kinds of lookup
+with failing pair and name candidates, zero to three evictions (three is the
+most that an insertable entry of 96 bytes needs), HPACK and QPACK, and fields
+that open, continue or close a section. Before each field the bench predicts
+its lookup, form and evictions from the reference model, and checks them after
+it. At commit 4637b62 it times 2,398 fields, and none takes more than 19
+cycles (bench's latency run, ``FIGURE field_latency_cycles 19``).
+
+========== ======= ==========================================================
+cycles     fields  fields that take them
+========== ======= ==========================================================
+10 to 15   1,533   indexed fields, and literals decided without an extra slot
+17 to 18   741     literals decided after an extra slot
+19         124     short literal names in an extra slot, with a value of
+                   five- or six-bit codes
+========== ======= ==========================================================
+
+The fields at 19 cycles take an extra slot (three evictions, or for fields of
+up to 32 bytes a pair candidate that fails in its name and a name lookup), so
+their decision comes at cycle 10, and their literal name codes to at most four
+bytes in HPACK or five in QPACK. Their first beat then needs the value's first
+word, whose command follows the name's by one cycle. At eight bytes a cycle
+the lanes take the name and the value's first 13 bytes in no fewer than two
+items after the name's own, so the word is complete at cycle 13 and the beat
+leaves at 19. A cycle of margin for these fields needs the value's first
+bytes before the decision, or a section stream that fills its first beat from
+part of a word. The latency trace bench gives them as below, traced at commit
+4637b62.
 
 ======================================================== ======= ======
 field                                                    cycles  margin
 ======================================================== ======= ======
-7 + 24 bytes, static name, value of five-bit codes       16      3
-QPACK, 12 + 18 bytes, new, closing its section           15      4
-QPACK, 40 + 24 bytes, colliding, closing its section     19      0
-64 bytes, new, three evictions from a full table         19      0
-39 + 25 bytes, colliding, value of five-bit codes        20      -1
+7 + 24 bytes, static name, value of five-bit codes       14      5
+QPACK, 12 + 18 bytes, new, closing its section           14      5
+QPACK, 40 + 24 bytes, colliding, closing its section     18      1
+64 bytes, new, three evictions from a full table         18      1
+39 + 25 bytes, colliding, value of five-bit codes        18      1
+4 + 58 bytes, new, three evictions, five-bit value       19      0
 ======================================================== ======= ======
 
-A new 64-byte field that needs three evictions takes an extra slot, as the
-colliding field does. The 39 + 25-byte field is open. Its value starts at the
-last byte of a staging row, so its first word takes three staging reads
-(cycles 12 to 14), and the word follows the last of them by five cycles. The
-first read comes one cycle after ``u_front`` takes the decision, and the
-decision cannot come before cycle 10 because of the extra slot. A new 64-byte
-field that needs three evictions and has such a value is expected to take 20
-cycles too, and has not been traced. The bench's latency run sends every field
-of the table above, so its figure is 20 and the latency goal stays open.
+The latency goal was reached in three steps. A closing QPACK field's decision
+was made to leave before its section prefix (commit 456ecbf, 22 to 19 cycles
+for that field). The first string command was taken from the decision as
+``u_front`` takes it (commit fab2401), which brought the colliding 39 + 25-byte
+field from 20 to 19 cycles but left short literal names at 20. The read ahead
+and aligned items (commits d93456f and daca1b8) brought every field to 19 at
+most.
+
+A capacity reduction that a section applies evicts entries two a slot before
+the section's first field is decided, because the entries' sizes are read from
+the metadata macro one record a read. From a full table of 4,074 bytes reduced
+to 64 the field takes 250 cycles in HPACK mode, and 254 in QPACK mode. This is
+table maintenance that software orders through the registers, not the work of
+a field, so the latency run times it apart (``FIGURE
+capacity_change_latency_cycles 254``) and it is not in the field latency
+figure. Size updates and capacity changes that evict nothing take the latency
+of the same field without them.
 
 A single HPACK context sustains a field every four cycles for fields of up to
 32 bytes with eight Huffman lanes, where the field's representation also takes
