@@ -258,11 +258,10 @@ Port budgets
 The block was closed to the budgets below. Each counts from the mean clock
 arrival at the block's registers, every input is driven by
 ``BUFx2_ASAP7_75t_R`` and every output is loaded with 5 fF. The minimum
-delay is 0 on every port. Hold at the register inputs rests on that driver:
-with an ideal input transition the fast-corner model misses hold by about
-1 ps from ``s_axil_wdata[16]`` (Bunting-HCE hand-off views, Open points), so an SoC
-driver faster than ``BUFx2_ASAP7_75t_R`` on the ``s_axil_*`` inputs must add
-that much hold delay of its own.
+delay is 0 on every port. Input hold was closed with the inputs switching at
+zero transition as well, so it holds for any SoC driver. The worst input hold
+at the fast corner is then +6.28 ps, at ``s_axil_wdata[4]`` (Bunting-HCE
+hand-off views, Mode constraints).
 
 ================================= ============== ========================== ==================
 ports                             clock          external delay, max (ps)   note

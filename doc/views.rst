@@ -108,7 +108,11 @@ shift                 ``clk`` at 100 MHz, ``scan_en``, ``rst_n`` and ``axil_rst_
 
 The comments of ``constraints/`` are not carried into the written files. At integration the
 block's ports are driven by the top's cells, whose own transitions then replace the zero input
-transition.
+transition. The layout's hold ECO reads the functional SDC without its driving cell too, so input
+hold is closed at zero input transition. In flat timing of the views at the fast corner, with zero
+input transition and the fast SPEF alone loaded, the worst input hold is +6.28 ps
+(``s_axil_wdata[4]`` to ``u_regs.w_data_held[4]``), and ``s_axil_wdata[16]``, which missed by
+1.40 ps in release 1.0, meets by 7.17 ps (views of commit 64a9750).
 
 Arc comparison
 --------------
@@ -187,11 +191,6 @@ must fail because its obstructions cover the notch.
 
 Open points
 -----------
-
-With zero input transition, the fast corner misses hold by 1.15 ps from ``s_axil_wdata[16]`` to
-``u_regs.w_data_held[16]`` (1.40 ps in flat timing of the views). With the functional SDC's BUFx2
-driver the same path meets by 3.18 ps. The fast model holds this arc as it is, so a top whose
-driver on that port is faster than BUFx2 will see the miss.
 
 The abstract has no antenna values, and its outline is given by the obstructions alone, since the
 reduced technology LEF has no overlap layer.
