@@ -11,8 +11,8 @@ in Bunting-HCE hand-off views. Ports and their protocols are listed in
 Bunting-HCE interface.
 
 Every figure below names the run and the commit of the layout that it was
-read from. Unless stated otherwise this is the fourth whole sign-off run
-(signoff-4), made by ``make signoff`` on a clean checkout of commit 2deb5b5,
+read from. Unless stated otherwise this is the fifth whole sign-off run
+(signoff-5), made by ``make signoff`` on a clean checkout of commit 03b7279,
 and its pin, supply and scan figures come from that layout's DEF and chain
 record.
 
@@ -76,13 +76,13 @@ move and the drop has to be analysed again.
 ================================= ====================================== ========= =======
 figure                            value                                  run       commit
 ================================= ====================================== ========= =======
-power of the workload (TT)        62.6 mW, 49.8 mW of it in the memories signoff-4 2deb5b5
-supply current at 0.7 V           89.5 mA, from the power above          signoff-4 2deb5b5
-worst static drop on VDD          15.9 mV (2.28%) at the staging memory  signoff-4 2deb5b5
+power of the workload (TT)        62.2 mW, 49.7 mW of it in the memories signoff-5 03b7279
+supply current at 0.7 V           88.9 mA, from the power above          signoff-5 03b7279
+worst static drop on VDD          15.9 mV (2.27%) at the staging memory  signoff-5 03b7279
                                   (240.0, 40.1)
-worst static drop on VSS          11.9 mV (1.70%) at a clock buffer of   signoff-4 2deb5b5
-                                  the macro row (67.8, 97.2)
-feed points                       19 VDD, 17 VSS, as in the table above  signoff-4 2deb5b5
+worst static drop on VSS          11.9 mV (1.69%) at a clock buffer of   signoff-5 03b7279
+                                  the macro row (67.9, 96.7)
+feed points                       19 VDD, 17 VSS, as in the table above  signoff-5 03b7279
 ================================= ====================================== ========= =======
 
 The limit is 2.5% (17.5 mV) on each rail, and both rails meet it. The staging
@@ -114,29 +114,29 @@ registers after the edge at the ``clk`` pin.
 ============ ========= ========= ========= ==========================================
 clock        SS (ps)   TT (ps)   FF (ps)   source
 ============ ========= ========= ========= ==========================================
-``clk``      358.8     255.1     196.4     sign-off run signoff-4, commit 2deb5b5
-``axil_clk`` 363.9     260.9     202.9     sign-off run signoff-4, commit 2deb5b5
+``clk``      312.6     226.0     176.4     sign-off run signoff-5, commit 03b7279
+``axil_clk`` 316.9     232.2     183.5     sign-off run signoff-5, commit 03b7279
 ============ ========= ========= ========= ==========================================
 
-The same run gave 22.2 ps of skew and 31.6 ps of clock slew at TT. The
+The same run gave 31.2 ps of skew and 33.0 ps of clock slew at TT. The
 flow's clock report on the same routed database, with wires estimated from
-placement, gives 387.2 ps at the slow corner (374.0 to 400.9 ps) and 211.7 ps
-at the fast one (202.2 to 221.8 ps) for the registers of ``clk``, and 392.8
-to 400.9 ps and 215.3 to 221.0 ps for the memories' clock pins.
+placement, gives 339.3 ps at the slow corner (326.9 to 354.7 ps) and 191.8 ps
+at the fast one (180.7 to 202.3 ps) for the registers of ``clk``, and 337.0
+to 354.7 ps and 193.1 to 199.0 ps for the memories' clock pins.
 
 The timing models (Bunting-HCE hand-off views, Timing models) carry this
 latency as the clock tree path arcs of their
 ``clk`` pin, and their setup, hold and clock to output arcs already count
 from the edge at the pin. The SoC's tree therefore takes the block's ``clk``
 pin as one sink with that latency, and no clock latency is set on it. The
-models of the views made by ``make views`` on a clean checkout of commit 2deb5b5
+models of the views made by ``make views`` on a clean checkout of commit 03b7279
 give, at zero input transition:
 
 ========= =============== =============== ===============
 corner    model           earliest (ps)   latest (ps)
 ========= =============== =============== ===============
-slow      bunting_hce_ss  309.1           348.1
-fast      bunting_hce_ff  170.2           197.8
+slow      bunting_hce_ss  265.8           314.9
+fast      bunting_hce_ff  151.5           181.5
 ========= =============== =============== ===============
 
 The register clock is made inside the block and has no pin. The register
@@ -184,31 +184,25 @@ Scan
 
 The block has full scan on 16 chains, each from ``scan_in[i]`` to
 ``scan_out[i]``, with ``scan_en`` as the only test control. The chains are
-stitched by location after placement and hold 8,454 flops.
+stitched by location after placement and hold 8,547 flops.
 
 ============== ====== ============ ======================================================
 chains         flops  scan_out     note
 ============== ====== ============ ======================================================
-0, 1           528    scan_in      core flops, a band each, east in its south half and
+0 to 6         534    scan_in      core flops, a band each, east in its south half and
                                    back west in its north half
-2              529    inverted     as above
-3, 4           528    scan_in      as above
-5              529    inverted     as above
-6, 7           528    scan_in      as above
-8              529    inverted     as above
-9, 10          528    scan_in      as above
-11             529    inverted     as above
-12, 13         528    scan_in      as above
-14             529    inverted     as above
-15             529    inverted     the ``axil_clk`` flops and the core flops nearest to
+7              535    inverted     as above
+8 to 13        534    scan_in      as above
+14             535    inverted     as above
+15             535    inverted     the ``axil_clk`` flops and the core flops nearest to
                                    them, crossing between the clocks once
 ============== ====== ============ ======================================================
 
 Each flop takes its scan input from the inverted output of the flop before
 it, so a chain of odd length gives ``scan_out`` inverted. The chain record
 (``scan_chains.txt`` of the layout) lists every chain's flops in shift order.
-A shift of every chain through the routed netlist of commit 2deb5b5 passed in
-simulation, with 657 shift cycles of 10 ns (``make signoff``).
+A shift of every chain through the routed netlist of commit 03b7279 passed in
+simulation, with 663 shift cycles of 10 ns (``make signoff``).
 
 ================= ===================================================================
 shift mode        value
@@ -261,7 +255,11 @@ arrival at the block's registers, every input is driven by
 delay is 0 on every port. Input hold was closed with the inputs switching at
 zero transition as well, so it holds for any SoC driver. The worst input hold
 at the fast corner is then +6.28 ps, at ``s_axil_wdata[4]`` (Bunting-HCE
-hand-off views, Mode constraints).
+hand-off views, Mode constraints). In the shift mode the same input meets hold
+by 3.6 ps with the BUFx2 driver (signoff-5) and by 1.65 ps at zero transition
+(the flow's timing on the ECO stage's parasitics). The shift mode was not
+repaired at zero transition on its own, so that margin is what a faster
+driver leaves.
 
 ================================= ============== ========================== ==================
 ports                             clock          external delay, max (ps)   note

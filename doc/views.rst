@@ -112,7 +112,7 @@ transition. The layout's hold ECO reads the functional SDC without its driving c
 hold is closed at zero input transition. In flat timing of the views at the fast corner, with zero
 input transition and the fast SPEF alone loaded, the worst input hold is +6.28 ps
 (``s_axil_wdata[4]`` to ``u_regs.w_data_held[4]``), and ``s_axil_wdata[16]``, which missed by
-1.40 ps in release 1.0, meets by 7.17 ps (views of commit 64a9750).
+1.40 ps in release 1.0, meets by 7.17 ps (views of commit 03b7279).
 
 Arc comparison
 --------------
@@ -130,50 +130,50 @@ than 2 ps.
 The limit of 2 ps stays below the 5 ps hold margin that the flow pads at both corners, so a model
 error within it cannot turn a met hold check at the top into a miss. It leaves room for the table
 interpolation of the model at 5 fF and zero input transition, and for its derating of each whole
-arc rather than each stage, which together gave differences of up to 0.86 ps.
+arc rather than each stage, which together gave differences of up to 0.88 ps.
 
-The figures below come from ``make views`` at commit cbbdae5 on ``14_fill.odb`` with SHA-256
-2c6ee4bf4f23... (all values in ps).
+The figures below come from ``make views`` on a clean checkout of commit 03b7279, on
+``14_fill.odb`` with SHA-256 f8dd46c54246... (all values in ps).
 
 ======  ===================  ==============  ========  ========  ==========
 Corner  Figure               Port or group   Flat      Model     Difference
 ======  ===================  ==============  ========  ========  ==========
-slow    setup                s_field_tvalid  884.66    884.60    -0.06
-slow    hold                 s_field_tvalid  150.05    150.05    0.00
-slow    setup                m_sec_tready    981.63    981.63    0.00
-slow    hold                 m_sec_tready    221.52    221.52    0.00
-slow    setup                m_enc_tready    1004.13   1004.13   0.00
-slow    hold                 m_enc_tready    208.91    208.91    0.00
-slow    setup                axil_clk_en     1025.91   1025.91   0.00
-slow    hold                 axil_clk_en     220.89    220.89    0.00
-slow    clock to output max  field           625.75    626.61    +0.86
-slow    clock to output min  field           542.16    541.94    -0.22
-slow    clock to output max  section         551.02    551.50    +0.48
-slow    clock to output min  section         388.22    388.21    -0.01
-slow    clock to output max  encoder         545.45    545.84    +0.39
-slow    clock to output min  encoder         406.26    406.26    0.00
-slow    clock to output max  register        697.16    697.77    +0.61
-slow    clock to output min  register        425.79    425.64    -0.15
-slow    clock to output max  scan            598.29    599.10    +0.81
-slow    clock to output min  scan            401.43    401.38    -0.05
-fast    setup                s_field_tvalid  937.86    937.86    0.00
-fast    hold                 s_field_tvalid  101.24    101.24    0.00
-fast    setup                m_sec_tready    993.74    993.74    0.00
-fast    hold                 m_sec_tready    145.52    145.52    0.00
-fast    setup                m_enc_tready    1009.67   1009.67   0.00
-fast    hold                 m_enc_tready    136.68    136.68    0.00
-fast    setup                axil_clk_en     1019.86   1019.86   0.00
-fast    hold                 axil_clk_en     141.79    141.79    0.00
-fast    clock to output max  field           334.49    334.83    +0.34
-fast    clock to output min  field           290.88    290.68    -0.20
-fast    clock to output max  section         296.06    296.59    +0.53
-fast    clock to output min  section         214.22    214.11    -0.11
-fast    clock to output max  encoder         292.88    293.21    +0.33
-fast    clock to output min  encoder         225.16    225.04    -0.12
-fast    clock to output max  register        370.92    371.23    +0.31
-fast    clock to output min  register        238.12    237.95    -0.17
-fast    clock to output max  scan            336.31    336.77    +0.46
-fast    clock to output min  scan            219.48    219.48    0.00
+slow    setup                s_field_tvalid  943.83    943.79    -0.04
+slow    hold                 s_field_tvalid  162.46    162.46    0.00
+slow    setup                m_sec_tready    894.14    894.14    0.00
+slow    hold                 m_sec_tready    197.58    197.58    0.00
+slow    setup                m_enc_tready    963.74    963.74    0.00
+slow    hold                 m_enc_tready    193.09    193.09    0.00
+slow    setup                axil_clk_en     1013.18   1013.18   0.00
+slow    hold                 axil_clk_en     155.20    155.20    0.00
+slow    clock to output max  field           602.32    603.20    +0.88
+slow    clock to output min  field           512.64    512.42    -0.22
+slow    clock to output max  section         529.57    530.07    +0.50
+slow    clock to output min  section         371.14    371.14    0.00
+slow    clock to output max  encoder         524.34    525.20    +0.86
+slow    clock to output min  encoder         385.94    385.93    -0.01
+slow    clock to output max  register        670.27    670.94    +0.67
+slow    clock to output min  register        419.76    419.61    -0.15
+slow    clock to output max  scan            574.91    575.58    +0.67
+slow    clock to output min  scan            414.39    414.39    0.00
+fast    setup                s_field_tvalid  972.84    972.82    -0.02
+fast    hold                 s_field_tvalid  105.34    105.34    0.00
+fast    setup                m_sec_tready    945.69    945.69    0.00
+fast    hold                 m_sec_tready    122.12    122.12    0.00
+fast    setup                m_enc_tready    982.46    982.46    0.00
+fast    hold                 m_enc_tready    122.33    122.33    0.00
+fast    setup                axil_clk_en     1009.76   1009.76   0.00
+fast    hold                 axil_clk_en     114.27    114.27    0.00
+fast    clock to output max  field           319.52    319.88    +0.36
+fast    clock to output min  field           274.76    274.63    -0.13
+fast    clock to output max  section         280.01    280.32    +0.31
+fast    clock to output min  section         203.96    203.84    -0.12
+fast    clock to output max  encoder         282.73    282.85    +0.12
+fast    clock to output min  encoder         214.51    214.40    -0.11
+fast    clock to output max  register        350.63    351.01    +0.38
+fast    clock to output min  register        234.38    234.22    -0.16
+fast    clock to output max  scan            328.94    329.33    +0.39
+fast    clock to output min  scan            223.78    223.78    0.00
 ======  ===================  ==============  ========  ========  ==========
 
 All 36 figures agree within 2 ps. The inputs are taken on ``clk`` alone. The register side's

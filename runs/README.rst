@@ -15,6 +15,7 @@ signoff-1  816a7a4  routed, sign-off  +37.6     0          +6.5       0         
 signoff-2  b80d400  routed, sign-off  +30.9     0          +4.0       0         180    16,638     54,674  2026-12-22-signoff-2.rst
 signoff-3  c326819  routed, sign-off  +34.3     0          +0.5       0         166    16,702     54,976  2026-12-22-signoff-3.rst
 signoff-4  2deb5b5  routed, sign-off  +35.2     0          +7.5       0         0      16,678     55,071  2026-12-22-signoff-4.rst
+signoff-5  03b7279  routed, sign-off  +34.0     0          +3.6       0         0      16,749     55,688  2026-12-23-signoff-5.rst
 =========  =======  ================  ========  =========  =========  ========  =====  =========  ======  ============================
 
 Area is the standard-cell and macro area. For the placed runs, cells counts every instance of the
@@ -25,5 +26,6 @@ count of judged markers of the deck in its sampled windows (all M4.S.2 inside th
 abstracts until the placeholders of signoff-4). Overflow and DRC count are not
 applicable before routing. Other records: ``2026-12-22-cells.rst``,
 ``2026-12-22-early-and-drop.rst``, ``2026-12-22-router-markers.rst``, ``2026-12-22-grid-drop.rst``,
-``2026-12-22-drc-m4.rst``, ``2026-12-22-latency.rst``, ``2026-12-22-closure.rst`` and ``2026-12-22-release.rst``. ``signoff.csv`` holds the figures of the last run made with
-``--record``.
+``2026-12-22-drc-m4.rst``, ``2026-12-22-latency.rst``, ``2026-12-22-closure.rst``,
+``2026-12-22-release.rst`` and ``2026-12-23-latency.rst``. ``signoff.csv`` holds the figures of
+the last run made with ``--record``.
