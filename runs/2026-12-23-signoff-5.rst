@@ -155,7 +155,8 @@ throughput at 8 lanes                  4.00                  4.00
 setup, func SS / TT / FF (ps)          +35.2 / +177.1        +34.0 / +195.9
                                        / +236.2              / +250.3
 hold, func SS / TT / FF (ps)           +18.1 / +12.5 / +7.5  +18.5 / +11.7 / +6.6
-hold, shift FF (ps)                    +7.5                  +3.6
+setup, shift SS / TT / FF (ns)         +7.42 / +7.60 / +7.70 +7.33 / +7.54 / +7.66
+hold, shift SS / TT / FF (ps)          +18.1 / +12.5 / +7.5  +18.5 / +11.7 / +3.6
 synthesized cells                      46,409                47,945
 placed cells, ECO, no fill or taps     55,071                55,688
 cell area after the ECO (um2)          7,969.9               8,041.1
