@@ -146,26 +146,25 @@ tree is shallower than in the fourth run (358.8 ps at SS), and its skew larger (
 Before and after
 ----------------
 
-=====================================  ====================  ====================
-figure                                 signoff-4, 2deb5b5    signoff-5, 03b7279
-=====================================  ====================  ====================
-field latency (bench, max)             20 cycles             19 cycles
-fields timed by the latency run        82                    2,398
-throughput at 8 lanes                  4.00                  4.00
-setup, func SS / TT / FF (ps)          +35.2 / +177.1        +34.0 / +195.9
-                                       / +236.2              / +250.3
-hold, func SS / TT / FF (ps)           +18.1 / +12.5 / +7.5  +18.5 / +11.7 / +6.6
-setup, shift SS / TT / FF (ns)         +7.42 / +7.60 / +7.70 +7.33 / +7.54 / +7.66
-hold, shift SS / TT / FF (ps)          +18.1 / +12.5 / +7.5  +18.5 / +11.7 / +3.6
-synthesized cells                      46,409                47,945
-placed cells, ECO, no fill or taps     55,071                55,688
-cell area after the ECO (um2)          7,969.9               8,041.1
-utilization at floorplan, scan flops   51.84%                52.36%
-drop VDD / VSS                         2.28% / 1.70%         2.27% / 1.69%
-power, workload at TT                  62.64 mW              62.20 mW
-clock insertion, clk at SS             358.8 ps              312.6 ps
-SLVT share of the final cells          7.7%                  7.0%
-=====================================  ====================  ====================
+=====================================  ========================  ========================
+figure                                 signoff-4, 2deb5b5        signoff-5, 03b7279
+=====================================  ========================  ========================
+field latency (bench, max)             20 cycles                 19 cycles
+fields timed by the latency run        82                        2,398
+throughput at 8 lanes                  4.00                      4.00
+setup, func SS / TT / FF (ps)          +35.2 / +177.1 / +236.2   +34.0 / +195.9 / +250.3
+hold, func SS / TT / FF (ps)           +18.1 / +12.5 / +7.5      +18.5 / +11.7 / +6.6
+setup, shift SS / TT / FF (ns)         +7.42 / +7.60 / +7.70     +7.33 / +7.54 / +7.66
+hold, shift SS / TT / FF (ps)          +18.1 / +12.5 / +7.5      +18.5 / +11.7 / +3.6
+synthesized cells                      46,409                    47,945
+placed cells, ECO, no fill or taps     55,071                    55,688
+cell area after the ECO (um2)          7,969.9                   8,041.1
+utilization at floorplan, scan flops   51.84%                    52.36%
+drop VDD / VSS                         2.28% / 1.70%             2.27% / 1.69%
+power, workload at TT                  62.64 mW                  62.20 mW
+clock insertion, clk at SS             358.8 ps                  312.6 ps
+SLVT share of the final cells          7.7%                      7.0%
+=====================================  ========================  ========================
 
 Not run or not judged
 ---------------------
