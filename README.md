@@ -53,13 +53,18 @@ verdict is **SIGNOFF PASS**: 28 checks pass and nothing is pending.
 The block is flat, so its timing is the flat timing of the single level `bunting_hce`. Runs and
 their records are in [runs/](runs/README.rst).
 
-Release 1.0 is commit fa865b5. It was not signed off: `signoff run --release` failed on its open
-latency row (`runs/2026-12-22-release.rst`). The repository carries no tag, and releases are
-named by their commits.
+Release 1.1 is commit f607f3c, whose RTL, bench, constraints and flow are those of 03b7279. From
+a clean checkout of f607f3c, `make signoff` and then `signoff run signoff/bunting_hce.toml
+--release` both gave SIGNOFF PASS, 29 checks passed, with the figures above
+(`runs/2026-12-23-release.rst`), so release 1.1 is signed off. Release 1.0 is commit fa865b5.
+It was not signed off: `signoff run --release` failed on its open latency row
+(`runs/2026-12-22-release.rst`). The repository carries no tag, and releases are named by their
+commits. Later commits change the bench's structure, not its runs, and the records.
 
 ## What is signed off and what is open
 
-The fifth whole run gave SIGNOFF PASS, so the layout of commit 03b7279 is signed off. Nothing
+The fifth whole run gave SIGNOFF PASS, so the layout of commit 03b7279 is signed off, and the
+release run of release 1.1 (commit f607f3c, the same layout) gave SIGNOFF PASS too. Nothing
 stands in `signoff/pending`.
 
 The latency goal was open in release 1.0 and is met now. The bench's latency run searches the
@@ -84,17 +89,19 @@ bench and mutants in the sign-off command, synthesis and the flow through placem
 integration checks, equivalence of the placed netlist with the RTL, the early sign-off check of
 the placed DEF, the floorplan and scan targets, the check of unknown outputs after reset and
 of the grid's track share, and the self-tests of the project's own checks, each of which is
-seen to fail on a bad input under `tests/cases/`. CI passed in 1,127 s on a03708d, the last
-commit landed before the latency run's search, which lengthens the bench's build.
+seen to fail on a bad input under `tests/cases/`. `make ci` passed all seven steps in 66 min
+55 s on a clean checkout of f607f3c, with `-j 4` for the sign-off command and three cores for the
+flow, beside the release's `make signoff`. Its bench step took 3,056 s of that: the simulator's
+build of the bench with the latency run's search is slow, so CI no longer meets its 20-minute aim.
 
 `make signoff` is the sign-off of the level. From a clean checkout it builds the layout to the
 merged GDS, the ECO stage included, runs `signoff run signoff/bunting_hce.toml` and then the
 project's own checks (scan shift of all 16 chains, unknown control outputs after reset on the
 final netlist, GDS layer count, grid track share, clock report, floorplan, utilization and SLVT
 share on the final layout). It fails when any of them fails and ends with one summary line for
-each. On this machine it took 51 min 21 s (commit 03b7279, layout on 8 cores with 8 threads,
-the sign-off command with `-j 14`), of which the simulator's build of the bench with the latency
-run's search takes the largest share. `SIGNOFF_FLAGS` passes `--record` or `--release` on.
+each. On this machine it took 24 min 51 s on a clean checkout of f607f3c (layout on 8 cores
+with 8 threads, the sign-off command with `-j 14`, 1,372 s of it in the sign-off command).
+`SIGNOFF_FLAGS` passes `--record` or `--release` on.
 
 `make views` writes the hand-off views into `build/views/` (GDS, LEF abstract, Liberty at SS
 and FF, netlists, SPEF, SDC of each mode), reads each back and compares port arcs of the
