@@ -43,6 +43,11 @@ cycles at most over 2,398 fields, 254 cycles for the capacity reduction, 4.00 cy
 cd5337e byte for byte. ``signoff run --only lock,design,bench`` passed its three checks (15 of
 15 bench items) in 38 s.
 
+``.ci/run`` on a clean checkout of 1c87a14, with ``-j 14``, ran the bench, coverage and mutant
+step in 159 s, against 3,056 s on four cores at f607f3c. Its results equal the fifth run's:
+coverage 99.81% of lines and 99.51% of branches, 29 of 30 mutants caught with the same survivor
+(21) and 20 of 20 control mutants.
+
 Weaknesses of the bench
 -----------------------
 

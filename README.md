@@ -79,20 +79,22 @@ cycles from a full table) and are not in the field latency figure.
 Weaknesses that stand: VDD keeps 1.6 mV of drop margin at the staging macro; the shift mode's
 input hold meets by 3.6 ps with the BUFx2 driver and by 1.65 ps at zero input transition; the
 aligned reads were simulated at eight lanes only; one mutant survivor has a written argument
-(`runs/2026-12-22-bench.rst`). The outline is fixed at the freeze, and the RTL changes after it
+(`runs/2026-12-22-bench.rst`); the bench's own weaknesses are listed in
+`runs/2026-12-23-bench-build.rst`. The outline is fixed at the freeze, and the RTL changes after it
 are in `doc/specification.rst`, Floorplan.
 
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean checkout. It runs the
 bench and mutants in the sign-off command, synthesis and the flow through placement with its
-integration checks, equivalence of the placed netlist with the RTL, the early sign-off check of
-the placed DEF, the floorplan and scan targets, the check of unknown outputs after reset and
-of the grid's track share, and the self-tests of the project's own checks, each of which is
-seen to fail on a bad input under `tests/cases/`. `make ci` passed all seven steps in 66 min
-55 s on a clean checkout of f607f3c, with `-j 4` for the sign-off command and three cores for the
-flow, beside the release's `make signoff`. Its bench step took 3,056 s of that: the simulator's
-build of the bench with the latency run's search is slow, so CI no longer meets its 20-minute aim.
+integration checks, equivalence of the placed netlist with the RTL, the early sign-off check of the
+placed DEF, the floorplan and scan targets, the check of unknown outputs after reset and of the
+grid's track share, and the self-tests of the project's own checks, each of which is seen to fail on
+a bad input under `tests/cases/`. `.ci/run` passed all seven steps of `make ci` in 555 s on a clean
+checkout of 1c87a14 with an empty `HOME`, alone on the machine with the default `-j 14` for the
+sign-off command and eight threads for the flow. Its bench step (bench, coverage and mutants) took
+159 s, since the bench's tests became class methods (`runs/2026-12-23-bench-build.rst`). The same
+step had taken 3,056 s on four cores at f607f3c, before that change.
 
 `make signoff` is the sign-off of the level. From a clean checkout it builds the layout to the
 merged GDS, the ECO stage included, runs `signoff run signoff/bunting_hce.toml` and then the
