@@ -26,8 +26,10 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
+# the four-state runs too, since only they can see an unknown output
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage
+	$(MAKE) --no-print-directory bench-runs
 
 ci-flow: flow-ci place
 
