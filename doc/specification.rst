@@ -534,7 +534,10 @@ most that an insertable entry of 96 bytes needs), HPACK and QPACK, and fields
 that open, continue or close a section. Before each field the bench predicts
 its lookup, form and evictions from the reference model, and checks them after
 it. At commit 4637b62 it times 2,398 fields, and none takes more than 19
-cycles (bench's latency run, ``FIGURE field_latency_cycles 19``).
+cycles (bench's latency run, ``FIGURE field_latency_cycles 19``). The counts
+below are those of the sign-off command's run at seed 1. Each field's bytes
+are drawn within its code class from the seeded generator, and at seed 0 one
+field more takes 18 cycles and one fewer 19.
 
 ========== ======= ==========================================================
 cycles     fields  fields that take them
