@@ -51,17 +51,31 @@ coverage 99.81% of lines and 99.51% of branches, 29 of 30 mutants caught with th
 Weaknesses of the bench
 -----------------------
 
-Read in the bench while it was restructured, and not changed:
+Read in the bench while it was restructured. Commit 48cc00b mended three of them: case 6 of the
+``review`` run now compares with ``LATENCY_LIMIT`` instead of a literal 19, the colliding field of
+``colliding-39-followed`` and the field behind it are held to their predicted form, name source
+and evictions, and ``send_colliding_field`` prints a latency only for a measured field. Each new
+check failed once on a corrupted copy of the bench (a limit of 17, a wrong predicted form,
+eviction count, name source and timing serial). The field behind the colliding one arrives on a
+busy block, so it is timed apart and is not held to the limit. It takes 20 cycles, because its
+first beat waits behind the colliding field's representation on ``m_sec``.
+
+These stand:
 
 - The ``$isunknown`` checks of the output and register monitors can never fire in the sign-off
-  command's two-state build. Only the four-state simulator runs them.
-- Case 6 of the ``review`` run compares with a literal 19, not ``LATENCY_LIMIT``.
-- The followed field of ``send_colliding_pair`` is not timed or compared with the predicted form
-  and eviction count. Only its dynamic-name and insert checks remain.
-- ``send_colliding_field`` prints the last measured latency also when it is called without
-  measuring. Both callers measure.
-- The latency run's count of 2,398 fields is a fixed number, so a change of the search plan must
-  change it too.
+  command's two-state build. ``make ci`` now runs the bench in the four-state simulator too.
+- Case 6 of the ``review`` run reads the run's latency maximum, not its own field's, which holds
+  only while it is the run's one measured field.
+- ``send_colliding_field`` takes the pair candidate's number as 63, not from the model, and its
+  path without measuring is never called.
+- No check holds one field to the limit as it leaves. Only the maximum at the end of the run is
+  compared, so that failure names no field, though the worst fields are listed beside it.
+- The latency run's count of 2,398 fields is written twice as a fixed number, so a change of the
+  search plan must change both.
+- ``make bench-runs`` runs the unseeded runs at seed 0 and the sign-off command at seed 1, so
+  their logs can't be compared line by line.
+- The form check counts the scoreboard's totals, so it assumes that nothing else is sent while a
+  field is measured.
 - The ``register_reset`` run waits for its forked traffic without a limit of its own. Only the
   watchdog bounds it.
 - The string-argument rule above is a hazard for later edits. Breaking it crashes a run, and

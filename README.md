@@ -86,15 +86,16 @@ are in `doc/specification.rst`, Floorplan.
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean checkout. It runs the
-bench and mutants in the sign-off command, synthesis and the flow through placement with its
-integration checks, equivalence of the placed netlist with the RTL, the early sign-off check of the
-placed DEF, the floorplan and scan targets, the check of unknown outputs after reset and of the
-grid's track share, and the self-tests of the project's own checks, each of which is seen to fail on
-a bad input under `tests/cases/`. `.ci/run` passed all seven steps of `make ci` in 555 s on a clean
-checkout of 1c87a14 with an empty `HOME`, alone on the machine with the default `-j 14` for the
-sign-off command and eight threads for the flow. Its bench step (bench, coverage and mutants) took
-159 s, since the bench's tests became class methods (`runs/2026-12-23-bench-build.rst`). The same
-step had taken 3,056 s on four cores at f607f3c, before that change.
+bench and mutants in the sign-off command, the bench's runs again in the four-state simulator,
+synthesis and the flow through placement with its integration checks, equivalence of the placed
+netlist with the RTL, the early sign-off check of the placed DEF, the floorplan and scan targets,
+the check of unknown outputs after reset and of the grid's track share, and the self-tests of the
+project's own checks, each of which is seen to fail on a bad input under `tests/cases/`. `.ci/run`
+passed all seven steps of `make ci` in 622 s on a clean checkout of 48cc00b with an empty `HOME`,
+alone on the machine with the default `-j 14` for the sign-off command and eight threads for the
+flow. Its bench step (bench, coverage and mutants, then the four-state runs) took 176 s, since the
+bench's tests became class methods (`runs/2026-12-23-bench-build.rst`). The bench, coverage and
+mutant part had taken 3,056 s on four cores at f607f3c, before that change.
 
 `make signoff` is the sign-off of the level. From a clean checkout it builds the layout to the
 merged GDS, the ECO stage included, runs `signoff run signoff/bunting_hce.toml` and then the
