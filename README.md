@@ -59,7 +59,8 @@ a clean checkout of f607f3c, `make signoff` and then `signoff run signoff/buntin
 (`runs/2026-12-23-release.rst`), so release 1.1 is signed off. Release 1.0 is commit fa865b5.
 It was not signed off: `signoff run --release` failed on its open latency row
 (`runs/2026-12-22-release.rst`). The repository carries no tag, and releases are named by their
-commits. Later commits change the bench's structure, not its runs, and the records.
+commits. Commits after f607f3c change the bench, CI and the documents, and leave the RTL,
+constraints and flow as they are.
 
 ## What is signed off and what is open
 
