@@ -40,7 +40,7 @@ xcheck_run = $(checked) $(call simulate,$(1),$(XCHECK_TOP),) > $(2) 2>&1; status
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(XCHECK_MODELS) tb/sim/icg_model.v $(SYNTH_SOURCES) $(XCHECK_BENCH) > $(XCHECK_DIR)/rtl.f
+	@printf '%s\n' $(XCHECK_MODELS) tb/sim/icg_model.v tb/sim/tie_models.v $(SYNTH_SOURCES) $(XCHECK_BENCH) > $(XCHECK_DIR)/rtl.f
 	$(call xcheck_run,$(XCHECK_DIR)/rtl.f,$(XCHECK_DIR)/rtl.log)
 
 # The kit has cell models of its RVT library only. The LVT and SLVT cells have the same functions,
@@ -82,13 +82,13 @@ checks-selftest:
 
 	sed -f tests/cases/xcheck_lost_reset.sed $(XCHECK_MUTATED) > $(XCHECK_MUTANT)
 	test $$(diff $(XCHECK_MUTATED) $(XCHECK_MUTANT) | grep -c '^[<>]') -eq 1
-	@printf '%s\n' $(XCHECK_MODELS) tb/sim/icg_model.v $(patsubst $(XCHECK_MUTATED),$(XCHECK_MUTANT),$(SYNTH_SOURCES)) \
+	@printf '%s\n' $(XCHECK_MODELS) tb/sim/icg_model.v tb/sim/tie_models.v $(patsubst $(XCHECK_MUTATED),$(XCHECK_MUTANT),$(SYNTH_SOURCES)) \
 	    $(XCHECK_BENCH) > $(XCHECK_DIR)/mutant.f
 	grep -qx '$(XCHECK_MUTANT)' $(XCHECK_DIR)/mutant.f
 	! ( $(call xcheck_run,$(XCHECK_DIR)/mutant.f,$(XCHECK_DIR)/mutant.log) ) > /dev/null
 	grep -E '^xcheck: m_(sec|enc)_tvalid unknown' $(XCHECK_DIR)/mutant.log
 # The unedited RTL may fail on other outputs, but it must run and must not show these valids unknown.
-	@printf '%s\n' $(XCHECK_MODELS) tb/sim/icg_model.v $(SYNTH_SOURCES) $(XCHECK_BENCH) > $(SELFTEST_DIR)/rtl.f
+	@printf '%s\n' $(XCHECK_MODELS) tb/sim/icg_model.v tb/sim/tie_models.v $(SYNTH_SOURCES) $(XCHECK_BENCH) > $(SELFTEST_DIR)/rtl.f
 	@( $(call xcheck_run,$(SELFTEST_DIR)/rtl.f,$(SELFTEST_DIR)/rtl.log) ) > /dev/null || true
 	@grep -E '^(xcheck: .* unknown in|XCHECK)' $(SELFTEST_DIR)/rtl.log | sed 's/^/unedited RTL: /'
 	grep -q '^XCHECK ' $(SELFTEST_DIR)/rtl.log && ! grep -E '^xcheck: m_(sec|enc)_tvalid unknown' $(SELFTEST_DIR)/rtl.log

@@ -8,6 +8,7 @@
     "rtl/hce_dynamic_pkg.sv",
     "rtl/bunting_hce.sv",
     "rtl/hce_clock_gate.sv",
+    "rtl/hce_metal_bit.sv",
     "rtl/hce_dynamic_context.sv",
     "rtl/hce_dynamic_select.sv",
     "rtl/hce_dynamic_table.sv",

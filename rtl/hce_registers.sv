@@ -262,6 +262,16 @@ module hce_registers
   logic [31:0] status_word;
   logic [31:0] read_value;
   logic        read_clk;
+  logic [7:0]  version;
+
+  // version field, metal-programmable
+  for (genvar b = 0; b < 8; b++) begin : g_version
+    hce_metal_bit #(
+      .VALUE (ID_VALUE[b])
+    ) u_version_bit (
+      .value (version[b])
+    );
+  end
 
   assign read_word = s_axil_araddr[11:2];
   assign read_context = read_word[4:3];
@@ -279,7 +289,7 @@ module hce_registers
   always_comb begin
     read_value = 32'd0;
     if (read_word == REG_ID[11:2])
-      read_value = ID_VALUE;
+      read_value = {ID_VALUE[31:8], version};
     else if (read_word == REG_STATUS[11:2])
       read_value = status_word;
     else if (read_word[9:5] == REG_CONTEXT_BASE[11:7]) begin
