@@ -56,9 +56,23 @@ foreach inst [$block getInsts] {
 }
 
 # tie cells left without a load
+# The ties of the ID register's version field stay, the one without a load unconnected, so
+# that a change of the metal alone can move a bit to the other tie.
 set removed 0
+set version_ties 0
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {[string match *u_version_bit* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+                odb::dbNet_destroy $net
+            }
+        }
+        set_dont_touch [get_cells [$inst getName]]
+        incr version_ties
+        continue
+    }
     set loads 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -76,7 +90,7 @@ foreach inst [$block getInsts] {
 }
 
 global_connect
-puts "scan: $swapped flops swapped, $opened clock gates opened by scan_en, $removed tie cells removed"
+puts "scan: $swapped flops swapped, $opened clock gates opened by scan_en, $removed tie cells removed, $version_ties version ties kept"
 
 write_db $flow_dir/6_scan.odb
 write_def $flow_dir/6_scan.def
