@@ -3,8 +3,8 @@ FLOW_THREADS ?= 8
 FLOW_CPUS ?= 0-7
 pinned = taskset -c $(FLOW_CPUS)
 
-# simulation, compiled and run at once in four states: $(call simulate,FILE_LIST,TOP,PLUSARGS)
-simulate = poppy sim -f $(1) --top $(2) $(3)
+# simulation, compiled and run at once in four states: $(call simulate,FILE_LIST,TOP,PLUSARGS[,DEFINES])
+simulate = poppy sim -f $(1) --top $(2) $(addprefix +define+,$(4)) $(3)
 
 # synthesis: $(call synthesize,OUT_DIR,TOP,SDC,SOURCES,LOG)
 synthesize = $(pinned) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
