@@ -26,10 +26,11 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# the four-state runs too, since only they can see an unknown output
+# the four-state runs too, since only they can see an unknown output, and again at four lanes
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory bench-runs
+	$(MAKE) --no-print-directory bench-runs-lanes4
 
 ci-flow: flow-ci place
 

@@ -1,7 +1,11 @@
 package hce_pkg;
 
   // sizes
+`ifdef HCE_HUFFMAN_LANES
+  parameter int HUFFMAN_LANES = `HCE_HUFFMAN_LANES;
+`else
   parameter int HUFFMAN_LANES = 8;
+`endif
   parameter int CONTEXTS = 4;
   parameter int FIELD_BUFFER_BYTES = 64;
   parameter int FIELD_BUFFERS = 3;
