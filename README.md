@@ -87,9 +87,10 @@ are in `doc/specification.rst`, Floorplan.
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean checkout. It runs the
-bench and mutants in the sign-off command, the bench's runs again in the four-state simulator,
-synthesis and the flow through placement with its integration checks, equivalence of the placed
-netlist with the RTL, the early sign-off check of the placed DEF, the floorplan and scan targets,
+bench and mutants in the sign-off command, the bench's runs again in the four-state simulator at
+eight and at four Huffman lanes, synthesis and the flow through placement with its integration
+checks, equivalence of the placed netlist with the RTL, the early sign-off check of the placed
+DEF, the floorplan and scan targets,
 the check of unknown outputs after reset and of the grid's track share, and the self-tests of the
 project's own checks, each of which is seen to fail on a bad input under `tests/cases/`. `.ci/run`
 passed all seven steps of `make ci` in 622 s on a clean checkout of 48cc00b with an empty `HOME`,
@@ -115,6 +116,7 @@ cores at commit 64a9750, whose layout is that of 03b7279.
 | target | what it does |
 |---|---|
 | `make bench-runs` | the bench's runs side by side in the simulator (about 5 s) |
+| `make bench-runs-lanes4` | the same runs at four Huffman lanes, without the 8-lane latency limit (about 5 s) |
 | `make model` | the two Murphi models (outside CI, about 5 minutes) |
 | `make synth` | synthesis, with cell counts by unit |
 | `make floorplan` | floorplan, macros, pins, taps, grid and scan flops |
