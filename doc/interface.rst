@@ -55,8 +55,9 @@ Field input
 
 A field arrives as max(1, ceil(L/8)) beats, L being its name and value
 lengths together, with its description in ``s_field_tuser`` of the first beat. The
-block takes the field's size from these lengths alone, so ``s_field_tkeep``
-and ``s_field_tlast`` are not read.
+block takes the field's size from these lengths alone. ``s_field_tkeep``,
+``s_field_tlast`` and the first flag are only checked against them, and a beat
+that disagrees sets the framing fault of its context in STATUS (Framing check).
 
 ========== ================ ==========================================================
 tuser bits name             meaning
@@ -81,6 +82,34 @@ reset to the end of the 256 cycles of the bucket sweep after it,
 first beat with ``section_start`` arrives on that context. A beat with
 ``first`` set that arrives where a continuation beat is expected is taken as
 the start of a new field.
+
+Framing check
+~~~~~~~~~~~~~
+
+Every beat taken on ``s_field`` is checked once against the place that the
+lengths of its field give it. The beat is faulty if any of these holds:
+
+- ``tlast`` is 1 on a beat that is not the field's last, or 0 on its last beat.
+- ``tkeep`` differs from the bytes of the field in the beat: all ones on every
+  beat but the last, bytes 0 to (L-1) mod 8 on the last, and zero on the single
+  beat of an empty field.
+- The first flag (``tuser[0]``) is 0 on a beat where no field is open, or 1 on a
+  beat where a field is open and expects more beats.
+
+The lengths come from the first beat of the open field, or from the beat itself
+when its first flag is set and no field is open, so a beat with the first flag
+set inside an open field is checked against the open field. Beats that ingest
+discards after a core reset, up to a first beat with ``section_start`` on
+their context, are not checked. A beat taken in the first cycle of a core
+reset is dropped and not checked.
+
+A faulty beat sets bit 12 + ``tid`` of STATUS, the framing fault of its
+context, at the second ``clk`` edge after the edge that takes the beat. The bit stays set until
+software clears it. Framing still follows the lengths alone, so a faulty beat
+changes nothing else, and every output for well-framed input is the same as
+without the check, bit for bit and cycle for cycle. Software recovers a
+context by restarting it (CONTROL bit 1) once its producer is framing
+correctly again.
 
 Field section output
 --------------------
@@ -120,10 +149,11 @@ returns zero there. Context c (0 to 3) has its registers at 0x100 + 0x20 c.
 ======== ============== ====== ============ ======================================================
 offset   name           access reset        fields
 ======== ============== ====== ============ ======================================================
-0x000    ID             RO     0x48434501   block identifier and version
-0x004    STATUS         RO                  [0] bucket sweep done, [7:4] capacity reduction pending
-                                            for contexts 3 to 0, [11:8] restart pending, [23:16]
-                                            HUFFMAN_LANES
+0x000    ID             RO     0x48434502   [31:8] block identifier 0x484345, [7:0] version
+0x004    STATUS         RO,                 [0] bucket sweep done, [7:4] capacity reduction pending
+                        W1C                 for contexts 3 to 0, [11:8] restart pending, [15:12]
+                        15:12               framing fault for contexts 3 to 0 (write 1 to clear),
+                                            [23:16] HUFFMAN_LANES
 0x100+   CONTROL        RW     0x00000000   [0] mode (0 HPACK, 1 QPACK), [1] restart (write 1,
                                             reads 0)
 0x104+   CAPACITY       RW     0x00001000   [12:0] dynamic table capacity in bytes
@@ -135,6 +165,16 @@ offset   name           access reset        fields
 ======== ============== ====== ============ ======================================================
 
 STATUS and STATE show the core's copies, which only writes change. A write to
+STATUS with ``wstrb[1]`` set clears the framing fault of each context whose bit
+12 + c is 1, and leaves the rest of STATUS as it is. The clear is carried to
+the core like any write and takes effect at the first ``clk`` edge after the
+``axil_clk`` edge that accepts the write. A fault recorded at that edge leaves
+its bit set. A core
+reset clears every framing fault, and a register reset clears them from its
+second cycle until the AXI4-Lite readies rise again.
+
+The version field of ID is 0x01 in release 1.2 and 0x02 from release 1.3, the
+first release with the framing check. A write to
 CONTROL requests a restart if its mode differs from the core's mode or its
 restart bit is set. A write to CAPACITY requests a capacity change. Each write
 is carried to the core as it is accepted, and the core applies it at the

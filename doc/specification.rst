@@ -46,7 +46,10 @@ max(1, ceil(L/8)) beats, and ``tlast`` marks the last of them. ``tkeep`` is all
 ones on every beat but the last, where it marks bytes 0 to (L-1) mod 8, and it
 is zero on the single beat of an empty field. All beats of a field carry the
 same ``tid``. The block takes the field's size from the lengths in its first
-beat and does not use ``tkeep`` or ``tlast`` to delimit it.
+beat and does not use ``tkeep`` or ``tlast`` to delimit it. It checks them and
+the first flag against those lengths, and records a misframed beat as a
+framing fault of its context in STATUS (Bunting-HCE interface, Framing check).
+A fault changes nothing in the encoding.
 
 The first beat carries the field's description in ``s_field_tuser``. The
 other beats carry zero there.
