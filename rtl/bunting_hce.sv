@@ -112,6 +112,8 @@ module bunting_hce
   write_select_t                        register_write_select;
   logic [31:0]                          register_write_data;
   context_status_t [CONTEXTS-1:0]       context_status;
+  logic                                 framing_fault_valid;
+  logic [1:0]                           framing_fault_context;
 
   assign field_accept = field_valid & field_ready;
 
@@ -146,7 +148,9 @@ module bunting_hce
     .staging_read_pointer  (staging_read_pointer),
     .huffman_select        (huffman_select),
     .huffman_name_bytes    (huffman_name_bytes),
-    .huffman_value_bytes   (huffman_value_bytes)
+    .huffman_value_bytes   (huffman_value_bytes),
+    .framing_fault_valid   (framing_fault_valid),
+    .framing_fault_context (framing_fault_context)
   );
 
   hce_static_match u_static (
@@ -254,6 +258,7 @@ module bunting_hce
 
   hce_registers u_regs (
     .clk                    (clk),
+    .rst_n                  (rst_n),
     .axil_clk_en            (axil_clk_en),
     .axil_rst_n             (axil_rst_n),
     .scan_en                (scan_en),
@@ -279,7 +284,9 @@ module bunting_hce
     .register_write_select  (register_write_select),
     .register_write_data    (register_write_data),
     .context_status         (context_status),
-    .sweep_done             (sweep_done)
+    .sweep_done             (sweep_done),
+    .framing_fault_valid    (framing_fault_valid),
+    .framing_fault_context  (framing_fault_context)
   );
 
 endmodule

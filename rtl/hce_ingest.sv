@@ -35,7 +35,10 @@ module hce_ingest
 
   input  logic [1:0]   huffman_select,
   output logic [13:0]  huffman_name_bytes,
-  output logic [13:0]  huffman_value_bytes
+  output logic [13:0]  huffman_value_bytes,
+
+  output logic         framing_fault_valid,
+  output logic [1:0]   framing_fault_context
 );
 
   // per-buffer description, taken at the first beat
@@ -318,6 +321,42 @@ module hce_ingest
 
   // the pointer moves once the row is in the macro
   assign staging_write_pointer = staging_pointer_q;
+
+  // framing check
+  // Each beat is checked once, in its first cycle in the input register, against the place that
+  // the lengths give it. tkeep and tlast are sampled every cycle and read only in that cycle.
+  // Beats that are discarded after a core reset, up to a section start, are not checked.
+  logic [7:0] in_keep;
+  logic       in_last;
+  logic       in_new;
+  logic       beat_waiting;
+  logic       place_fault;
+  logic       framing_fault;
+
+  always_ff @(posedge clk) begin
+    in_keep <= s_field_tkeep;
+    in_last <= s_field_tlast;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      in_new <= 1'b0;
+    else
+      in_new <= accept_now;
+  end
+
+  assign beat_waiting = discard_q[in_tid] & ~(in_first & in_section_start);
+  assign place_fault = in_first == open_q;
+  assign framing_fault = in_new & ~beat_waiting
+                       & (place_fault | in_last != last_beat | in_keep != valid_mask);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      framing_fault_valid <= 1'b0;
+    else
+      framing_fault_valid <= framing_fault;
+    framing_fault_context <= in_tid;
+  end
 
   // field buffers
   // the first beat clears the rows after it

@@ -38,12 +38,13 @@ package hce_pkg;
   parameter logic [4:0] REG_CAPACITY = 5'h04;
   parameter logic [4:0] REG_PEER_MAXIMUM = 5'h08;
   parameter logic [4:0] REG_STATE = 5'h0C;
-  parameter logic [31:0] ID_VALUE = 32'h4843_4501;
+  parameter logic [31:0] ID_VALUE = 32'h4843_4502;
 
   typedef enum logic [1:0] {
     WRITE_CONTROL = 2'd0,
     WRITE_CAPACITY = 2'd1,
-    WRITE_PEER_MAXIMUM = 2'd2
+    WRITE_PEER_MAXIMUM = 2'd2,
+    WRITE_STATUS = 2'd3
   } write_select_t;
 
   typedef enum logic [1:0] {

@@ -2,6 +2,7 @@ module hce_registers
   import hce_pkg::*;
 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        axil_clk_en,
   input  logic        axil_rst_n,
   input  logic        scan_en,
@@ -29,7 +30,9 @@ module hce_registers
   output write_select_t                  register_write_select,
   output logic [31:0]                    register_write_data,
   input  context_status_t [CONTEXTS-1:0] context_status,
-  input  logic                           sweep_done
+  input  logic                           sweep_done,
+  input  logic                           framing_fault_valid,
+  input  logic [1:0]                     framing_fault_context
 );
 
   logic axil_clk;
@@ -159,6 +162,9 @@ module hce_registers
   logic [12:0] new_capacity;
   logic [19:0] new_peer_maximum;
 
+  logic        write_status;
+
+  assign write_status = write_fire & (write_word == REG_STATUS[11:2]);
   assign write_control = write_fire & write_in_contexts & (write_offset == REG_CONTROL[4:2]);
   assign write_capacity = write_fire & write_in_contexts & (write_offset == REG_CAPACITY[4:2]);
   assign write_peer_maximum = write_fire & write_in_contexts & (write_offset == REG_PEER_MAXIMUM[4:2]);
@@ -222,12 +228,12 @@ module hce_registers
     if (!axil_rst_n)
       event_pending <= 1'b0;
     else
-      event_pending <= write_control | write_capacity | write_peer_maximum;
+      event_pending <= write_control | write_capacity | write_peer_maximum | write_status;
   end
 
   hce_clock_gate u_event_gate (
     .clk         (axil_clk),
-    .enable      (write_control | write_capacity | write_peer_maximum),
+    .enable      (write_control | write_capacity | write_peer_maximum | write_status),
     .test_enable (scan_en),
     .gated_clk   (event_clk)
   );
@@ -241,8 +247,11 @@ module hce_registers
       event_select <= WRITE_CAPACITY;
       event_data <= {19'd0, new_capacity};
     end else begin
-      event_select <= WRITE_PEER_MAXIMUM;
-      event_data <= {12'd0, new_peer_maximum};
+      // a STATUS write shares the peer maximum's data, with its clear mask in bits 15:12
+      event_select <= write_status ? WRITE_STATUS : WRITE_PEER_MAXIMUM;
+      event_data <= {12'd0, new_peer_maximum[19:16],
+                     write_status ? write_data[15:12] & {4{write_strobe[1]}} : new_peer_maximum[15:12],
+                     new_peer_maximum[11:0]};
     end
   end
 
@@ -255,6 +264,25 @@ module hce_registers
   assign register_write_context = event_context;
   assign register_write_select = event_select;
   assign register_write_data = event_data;
+
+  // framing faults
+  // A register reset clears them while the readies are held low. A fault and a clear in the same
+  // cycle leave the bit set.
+  logic [CONTEXTS-1:0] framing_fault_q;
+  logic                status_clear;
+
+  assign status_clear = register_write_valid & (register_write_select == WRITE_STATUS);
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!rst_n || !accepting)
+        framing_fault_q[c] <= 1'b0;
+      else if (framing_fault_valid && framing_fault_context == 2'(c))
+        framing_fault_q[c] <= 1'b1;
+      else if (status_clear && register_write_data[12 + c])
+        framing_fault_q[c] <= 1'b0;
+    end
+  end
 
   // read decode
   logic [9:0]  read_word;
@@ -283,6 +311,7 @@ module hce_registers
     for (int c = 0; c < CONTEXTS; c++) begin
       status_word[4 + c] = context_status[c].reduction_pending;
       status_word[8 + c] = context_status[c].restart_pending;
+      status_word[12 + c] = framing_fault_q[c];
     end
   end
 
