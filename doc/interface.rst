@@ -97,19 +97,25 @@ lengths of its field give it. The beat is faulty if any of these holds:
   beat where a field is open and expects more beats.
 
 The lengths come from the first beat of the open field, or from the beat itself
-when its first flag is set and no field is open, so a beat with the first flag
-set inside an open field is checked against the open field. Beats that ingest
-discards after a core reset, up to a first beat with ``section_start`` on
+when it starts a field. A beat with the first flag set inside an open field is
+a fault whatever its ``tkeep`` and ``tlast``. Beats that ingest discards after
+a core reset, up to a beat with both the first flag and ``section_start`` on
 their context, are not checked. A beat taken in the first cycle of a core
 reset is dropped and not checked.
 
+The fault is charged to the ``tid`` of the beat that shows it. A producer that
+cuts a field short and sets ``tlast`` on its last beat therefore shows the
+fault on its own context at that beat, while a field of another context that
+cuts in without any ``tlast`` is charged to that other context.
+
 A faulty beat sets bit 12 + ``tid`` of STATUS, the framing fault of its
-context, at the second ``clk`` edge after the edge that takes the beat. The bit stays set until
-software clears it. Framing still follows the lengths alone, so a faulty beat
-changes nothing else, and every output for well-framed input is the same as
+context, at the second ``clk`` edge after the edge that takes the beat. The
+bit stays set until software clears it. Framing still follows the lengths
+alone, so a faulty beat changes nothing else. For well-framed input the field
+path (``s_field_tready``, ``m_sec_*`` and ``m_enc_*``) behaves exactly as
 without the check, bit for bit and cycle for cycle. Software recovers a
-context by restarting it (CONTROL bit 1) once its producer is framing
-correctly again.
+context by restarting it (CONTROL bit 1) once its producer frames correctly
+again.
 
 Field section output
 --------------------
@@ -169,9 +175,12 @@ STATUS with ``wstrb[1]`` set clears the framing fault of each context whose bit
 12 + c is 1, and leaves the rest of STATUS as it is. The clear is carried to
 the core like any write and takes effect at the first ``clk`` edge after the
 ``axil_clk`` edge that accepts the write. A fault recorded at that edge leaves
-its bit set. A core
-reset clears every framing fault, and a register reset clears them from its
-second cycle until the AXI4-Lite readies rise again.
+its bit set. The framing
+faults are 0 after either reset. A core reset clears them at every edge
+while ``rst_n`` is low, and the fault of a beat taken in the two cycles before
+it is dropped with the fields in flight. A register reset clears them at
+every ``clk`` edge from the one after its first ``axil_clk`` edge up to the
+edge at which the AXI4-Lite readies rise, that edge included.
 
 The version field of ID is 0x01 in release 1.2 and 0x02 from release 1.3, the
 first release with the framing check. A write to
