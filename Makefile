@@ -1,4 +1,5 @@
 include flow.mk
+include pictures.mk
 -include model/model.mk
 include tb/sim/bench.mk
 include checks.mk
@@ -9,7 +10,7 @@ include views.mk
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 SIGNOFF_CORES ?= 14
 
-.PHONY: power-sources doc-picture model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest bench model
+.PHONY: power-sources model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest bench model
 
 all: place
 
@@ -53,10 +54,6 @@ bench:
 model: model-slot model-qpack
 
 model-variants: model-qpack-variants
-
-# the layout picture of the documents, made from the flow's picture of the routed block
-doc-picture: $(FLOW_DIR)/route.png
-	convert $< -resize 560x -strip -colors 32 doc/images/route.png
 
 # supply feed points of the drop analysis, written from the grid into the sign-off configuration
 power-sources: $(FLOW_DIR)/5_grid.def

@@ -150,13 +150,6 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/picture.sums
 	$(call draw_layout,flow/picture.tcl,$(FLOW_DIR)/picture.log)
 	@test -s $@ || { echo "no picture was written"; exit 1; }
 
-$(FLOW_DIR)/picture_routed.sums: flow/picture_routed.tcl flow/settings.tcl $(FLOW_DIR)/final.def FORCE
-	$(input_sums)
-
-$(FLOW_DIR)/route.png: $(FLOW_DIR)/picture_routed.sums
-	$(call draw_layout,flow/picture_routed.tcl,$(FLOW_DIR)/picture_routed.log)
-	@test -s $@ || { echo "no picture was written"; exit 1; }
-
 place: $(FLOW_DIR)/9_detail_place.odb $(FLOW_DIR)/reports/place_summary.rpt $(FLOW_DIR)/place.png
 
 # floorplan and scan targets on the placed design
