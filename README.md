@@ -10,9 +10,11 @@ the block is flat, its timing is the flat timing of this one level.
 
 ![Routed layout](doc/images/route.png)
 
-The picture is the routed layout of commit 03b7279 (signal wiring on M2 to M7, the macro row
-along the north edge, the register unit against the notch and the staging macro in the narrow
-arm), made by `make final doc-picture`.
+The picture is the routed layout of commit 03b7279 (signal wiring on M2 to M7 with the supply
+straps in grey, the macro row along the north edge, the register unit against the notch and the
+staging macro in the narrow arm), made by `make final doc-pictures`. A placement picture coloured
+by unit and a picture of the spare cells are made with it, and
+[doc/images/README.rst](doc/images/README.rst) describes all three.
 
 ## Targets and results
 
