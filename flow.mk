@@ -13,7 +13,7 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/load.tcl flow/rc.tcl co
 PLATFORM_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: stack synth floorplan place check-floorplan early-def flow-ci flow-selftest FORCE
-.PHONY: route gds final clock-report clock-report-selftest
+.PHONY: route gds final clock-report clock-report-selftest spare-list spare-check spare-check-selftest
 
 # Each stage depends on a file of its inputs' sums, which is rewritten only when a sum changes,
 # so a stage reruns when the content of an input changes and never for its date alone.
@@ -69,7 +69,8 @@ $(eval $(call layout_step,5_grid,grid,flow/feed_landings.tcl $(FLOW_DIR)/4_taps.
 $(eval $(call layout_step,6_scan,scan,$(FLOW_DIR)/5_grid.odb))
 $(eval $(call layout_step,7_global_place,global_place,$(FLOW_DIR)/6_scan.odb))
 $(eval $(call layout_step,7_stitch,stitch,$(FLOW_DIR)/7_global_place.odb))
-$(eval $(call layout_step,8_repair,repair,$(FLOW_DIR)/7_stitch.odb))
+$(eval $(call layout_step,7_spares,spares,flow/figures.tcl $(FLOW_DIR)/7_stitch.odb))
+$(eval $(call layout_step,8_repair,repair,$(FLOW_DIR)/7_spares.odb))
 $(eval $(call layout_step,9_detail_place,detail_place,$(FLOW_DIR)/8_repair.odb))
 
 floorplan: $(FLOW_DIR)/6_scan.odb
@@ -104,7 +105,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sums
 	@tail -1 $(FLOW_DIR)/gds.log
 
 # final files, figures and stage times
-LAYOUT_STAGES = 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan 7_global_place 7_stitch 8_repair 9_detail_place \
+LAYOUT_STAGES = 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan 7_global_place 7_stitch 7_spares 8_repair 9_detail_place \
     10_cts 11_global_route 12_detail_route 13_eco 14_fill
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.%: $(FLOW_DIR)/14_fill.odb
@@ -119,7 +120,7 @@ route: $(FLOW_DIR)/13_eco.odb
 
 gds: $(FLOW_DIR)/final.gds
 
-final: $(FLOW_DIR)/figures.txt clock-report
+final: $(FLOW_DIR)/figures.txt clock-report spare-check
 
 # clock insertion delay and skew; the report must fail on a database without a tree
 clock-report: $(FLOW_DIR)/14_fill.odb
@@ -134,6 +135,24 @@ clock-report-selftest: $(FLOW_DIR)/9_detail_place.odb $(FLOW_DIR)/10_cts.odb
 	! CLOCK_DB=selftest/clock_bad_tree $(call layout_stage,flow/clock_report.tcl,$(FLOW_DIR)/selftest/clock_bad.log)
 	grep -h '^FAIL' $(FLOW_DIR)/reports/clock_report.rpt
 	@echo "clock-report-selftest passed: the report failed without a tree and with a register on the clock port"
+
+# spare cells: the list of the base layout is kept with the documents, and every spare on it
+# must reach the final database unchanged
+spare-list: $(FLOW_DIR)/7_spares.odb
+	cp $(FLOW_DIR)/reports/spares.csv doc/spares.csv
+
+spare-check: $(FLOW_DIR)/14_fill.odb
+	SPARES_DB=14_fill $(call layout_stage,flow/spares_check.tcl,$(FLOW_DIR)/spares_check.log) || { tail -5 $(FLOW_DIR)/spares_check.log; exit 1; }
+	@head -1 $(FLOW_DIR)/reports/spares_check.rpt
+
+flow-selftest: spare-check-selftest
+
+spare-check-selftest: $(FLOW_DIR)/14_fill.odb
+	@mkdir -p $(FLOW_DIR)/selftest
+	$(call layout_stage,tests/cases/spares_lost.tcl,$(FLOW_DIR)/selftest/spares_lost.log)
+	! SPARES_DB=selftest/spares_lost $(call layout_stage,flow/spares_check.tcl,$(FLOW_DIR)/selftest/spares_check.log)
+	grep -h '^FAIL spare_i01_nand2_1 is gone' $(FLOW_DIR)/reports/spares_check.rpt
+	@echo "spare-check-selftest passed: the check failed on a database without spare_i01_nand2_1"
 
 # placed timing and picture
 $(FLOW_DIR)/place_report.sums: flow/place_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_detail_place.odb FORCE

@@ -14,6 +14,9 @@ clock_tree_synthesis {*}[tree_skew_options $cts_max_skew]
 file mkdir $flow_dir/reports
 report_cts -out_file $flow_dir/reports/cts.rpt
 
+# The spare flops are sinks of the tree now, and held like the other spares from here on.
+set_dont_touch [get_cells spare_i*_flop_*]
+
 # constraints again on the built tree
 # The port delays count from the registers' mean clock arrival, which the sign-off helper of
 # the SDC reads from the tree once clock_tree_built is set.

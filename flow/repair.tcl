@@ -1,4 +1,4 @@
-set stage_input 7_stitch
+set stage_input 7_spares
 source flow/load.tcl
 
 estimate_parasitics -placement
