@@ -122,6 +122,7 @@ cores at commit 64a9750, whose layout is that of 03b7279.
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make route`, `make gds`, `make final` | clock tree, routing, ECO, fill, GDS merge |
 | `make clock-report` | insertion delay and skew of each clock at port registers and macros |
+| `make spare-check`, `make spare-list` | every spare cell unchanged in the final layout; the list copied to `doc/spares.csv` |
 | `make scan-shift` | shift through all 16 chains of the routed netlist |
 | `make xcheck`, `make xcheck-netlist` | no control output unknown after reset, RTL and routed netlist |
 | `make gds-layers`, `make track-share` | GDS layer count, grid track share on M6 and M7 |
