@@ -779,3 +779,79 @@ stitched by location after the first global placement, and ``scan_en`` gets a
 buffer tree. Clock gates are instantiated through the wrapper where the RTL
 has a wide enable (each table context, each Huffman lane group, the register
 bank), and inferred by synthesis elsewhere.
+
+Spare cells and metal changes
+-----------------------------
+
+The base layers of a release carry spare cells, so that a functional fix after
+the base masks are made needs new metal and via masks only. Spares stand in
+26 islands. 18 lie on a grid of 34 um over the logic, each moved to the nearest
+place within 11 um where its four rows fit, and 8 more stand in the densest
+part of ingest, the dynamic-table control, the representation builder and the
+register unit, two for each. No island lies within 4 um of a macro, in the
+12 um mouth of a channel between macros, or over the notch. Every island holds
+every kind, so the fix of a unit finds each kind close by.
+
+======== ======================= ========== =====
+kind     cell                    per island total
+======== ======================= ========== =====
+inverter INVx1, INVx3            3, 1       104
+buffer   BUFx2, BUFx4            1, 1       52
+NAND2    NAND2x1                 2          52
+NOR2     NOR2x1                  2          52
+AND      AND2x2, AND3x1          1, 1       52
+OR       OR2x2, OR3x1            1, 1       52
+AO, OA   AO21x1, OA21x2, AO22x1  1, 1, 1    78
+AOI, OAI AOI21x1, OAI21x1        1, 1       52
+XOR      XOR2x1, XNOR2x1         1, 1       52
+flop     SDFHx1 (LVT)            1 to 3     50
+tie      TIELOx1                 about 6    170
+======== ======================= ========== =====
+
+The mix follows the one fix known at the base's hand-off, the field input's
+framing check of release 1.3. Its RTL, synthesized on a branch and mapped onto
+these kinds, took 103 gates and 17 flops: 31 inverters, 20 AND and 14 OR gates,
+22 AO, OA and AO22 gates (AO22 serves as the multiplexer, which the library
+lacks), 8 XOR and XNOR gates and 8 NAND, NOR, AOI and OAI gates. The 546 spare
+gates are 1.1% of the synthesized cells and hold about five fixes of that
+size, since a fix draws on the islands near its logic and leaves the rest.
+Islands in the densest units have three flops and the others one. Islands of
+the register unit have none, because ``clk`` sinks at its fence, which is
+clocked by ``axil_clk``, made the tree two levels deeper and added about
+50 ps of insertion delay. The 50 flops cover the framing check's 17 three
+times over. The spares take 77.2 um\ :sup:`2`, 1.0% of the standard-cell
+area.
+
+Each spare's inputs are tied low through tie cells of its island, at most
+eight pins to a tie cell, and its output is open. Spares and their ties are
+placed after the scan chains are stitched, fixed in place, and held from
+repair by dont_touch. Spare flops have their clock pin on ``clk`` before the
+tree is built, so that they are sinks of the tree and a flop taken later needs
+no change to it. They are held only after the tree is built, since a held sink
+stops the tree builder. Spare flops stay outside the scan chains, with SE and
+SI tied low. A flop taken later has only its D and QN rewired, so it can never
+break a chain or change the chains' lengths and their shift test. A flop taken
+from the spares is therefore not scan-tested, and each metal change states how
+many it takes.
+
+The flow reports, for each kind, the largest distance from any logic cell to
+the nearest island that holds that kind (Manhattan, from the cell's centre to
+the island's). It is 105.4 um for every kind, since every island holds every
+kind, and the cells that set it lie at the head of the macro channels. The
+spares' stage writes their list (instance, kind, island and lower-left
+corner) to ``doc/spares.csv`` by ``make spare-list``, and the final layout is
+checked against that list.
+
+The version field of ID is metal-programmable. Each of its eight bits has a
+TIEHI and a TIELO cell placed side by side, both kept through synthesis and
+layout, and the bit's net is driven by the one that gives its value. A metal
+change moves the net to the other tie.
+
+A metal change is made on a copy of the routed base. The changed RTL is
+synthesized, and the patch is the fan-in of the registers, clock-gate enables
+and outputs whose function changed, cut wherever a net of the base computes
+the same function or its complement. The patch is mapped onto the spare kinds
+alone, each cell takes the free spare of its kind nearest its drivers and
+loads, and only the nets that gain or lose a pin are routed again. Timing can
+then be repaired only with spares and metal, because the base layers fix
+every cell's size and place.

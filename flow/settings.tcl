@@ -106,25 +106,29 @@ set scan_enable_fanout 24
 # to a listed unit, and every added island, takes its counts times spare_dense_scale, by kind,
 # 1 for a kind not named.
 set spare_mix {
-    nand2 NAND2x1_ASAP7_75t_R 3
-    nor2 NOR2x1_ASAP7_75t_R 3
-    inv1 INVx1_ASAP7_75t_R 2
+    inv1 INVx1_ASAP7_75t_R 3
     inv3 INVx3_ASAP7_75t_R 1
-    buf2 BUFx2_ASAP7_75t_R 2
+    buf2 BUFx2_ASAP7_75t_R 1
     buf4 BUFx4_ASAP7_75t_R 1
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2 NOR2x1_ASAP7_75t_R 2
+    and2 AND2x2_ASAP7_75t_R 1
+    or2 OR2x2_ASAP7_75t_R 1
+    and3 AND3x1_ASAP7_75t_R 1
+    or3 OR3x1_ASAP7_75t_R 1
+    ao21 AO21x1_ASAP7_75t_R 1
+    oa21 OA21x2_ASAP7_75t_R 1
     aoi21 AOI21x1_ASAP7_75t_R 1
     oai21 OAI21x1_ASAP7_75t_R 1
     ao22 AO22x1_ASAP7_75t_R 1
     xor2 XOR2x1_ASAP7_75t_R 1
     xnor2 XNOR2x1_ASAP7_75t_R 1
-    and2 AND2x2_ASAP7_75t_R 1
-    or2 OR2x2_ASAP7_75t_R 1
     flop SDFHx1_ASAP7_75t_L 1
 }
 set spare_pitch 34.0
 set spare_units {u_ingest u_dynamic u_repr u_regs}
 set spare_unit_islands 2
-set spare_dense_scale {flop 2}
+set spare_dense_scale {flop 3}
 # Islands in the register unit's fence or placed for that unit get no flop. The unit is clocked
 # by axil_clk, and clk sinks at its fence made the tree builder go two levels deeper, with about
 # 50 ps more insertion delay on both clocks.
