@@ -810,9 +810,9 @@ tie      TIELOx1                 about 6    170
 
 The mix follows the one fix known at the base's hand-off, the field input's
 framing check of release 1.3. Its RTL, synthesized on a branch and mapped onto
-these kinds, took 103 gates and 17 flops: 31 inverters, 20 AND and 14 OR gates,
+these kinds, took 103 gates and 17 flops: 31 inverters, 17 AND and 17 OR gates,
 22 AO, OA and AO22 gates (AO22 serves as the multiplexer, which the library
-lacks), 8 XOR and XNOR gates and 8 NAND, NOR, AOI and OAI gates. The 546 spare
+lacks), 8 XOR and XNOR gates and 8 NOR and OAI gates. The 546 spare
 gates are 1.1% of the synthesized cells and hold about five fixes of that
 size, since a fix draws on the islands near its logic and leaves the rest.
 Islands in the densest units have three flops and the others one. Islands of
