@@ -10,9 +10,11 @@ the block is flat, its timing is the flat timing of this one level.
 
 ![Routed layout](doc/images/route.png)
 
-The picture is the routed layout of commit 03b7279 (signal wiring on M2 to M7, the macro row
-along the north edge, the register unit against the notch and the staging macro in the narrow
-arm), made by `make final doc-picture`.
+The picture is the routed layout of commit 03b7279 (signal wiring on M2 to M7 with the supply
+straps in grey, the macro row along the north edge, the register unit against the notch and the
+staging macro in the narrow arm), made by `make final doc-pictures`. A placement picture coloured
+by unit and a picture of the spare cells are made with it, and
+[doc/images/README.rst](doc/images/README.rst) describes all three.
 
 ## Targets and results
 
@@ -124,6 +126,7 @@ cores at commit 64a9750, whose layout is that of 03b7279.
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make route`, `make gds`, `make final` | clock tree, routing, ECO, fill, GDS merge |
 | `make clock-report` | insertion delay and skew of each clock at port registers and macros |
+| `make spare-check`, `make spare-list` | every spare cell unchanged in the final layout; the list copied to `doc/spares.csv` |
 | `make scan-shift` | shift through all 16 chains of the routed netlist |
 | `make xcheck`, `make xcheck-netlist` | no control output unknown after reset, RTL and routed netlist |
 | `make gds-layers`, `make track-share` | GDS layer count, grid track share on M6 and M7 |
