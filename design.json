@@ -70,7 +70,7 @@
       "+test=oversized",
       "+test=core_reset",
       "+test=register_reset",
-      "+test=registers",
+      "+test=registers,framing",
       "+test=review",
       "+test=static"
     ]
