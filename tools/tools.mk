@@ -9,6 +9,9 @@ simulate = poppy sim -f $(1) --top $(2) $(addprefix +define+,$(4)) $(3)
 # synthesis: $(call synthesize,OUT_DIR,TOP,SDC,SOURCES,LOG)
 synthesize = $(pinned) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
 
+# a functional patch mapped onto spare kinds: $(call eco_map,OUT,PATCH,KINDS,LOG)
+eco_map = $(pinned) gatesyn tools/eco_map.tcl $(1) $(2) $(3) > $(4) 2>&1
+
 # layout stage: $(call layout_stage,SCRIPT,LOG)
 layout_stage = env FLOW_HOOKS=tools/layout_hooks.tcl $(pinned) laypnr -threads $(FLOW_THREADS) -no_init -no_splash -log $(2) -exit $(1) > /dev/null
 
