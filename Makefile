@@ -6,6 +6,7 @@ include checks.mk
 include scan.mk
 include signoff.mk
 include views.mk
+include eco.mk
 
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 SIGNOFF_CORES ?= 14

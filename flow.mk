@@ -173,10 +173,12 @@ place: $(FLOW_DIR)/9_detail_place.odb $(FLOW_DIR)/reports/place_summary.rpt $(FL
 
 # floorplan and scan targets on the placed design
 FLOORPLAN_DEF ?= $(FLOW_DIR)/9_detail_place.def
+FLOORPLAN_OUTLINE ?= $(FLOW_DIR)/outline.txt
+FLOORPLAN_NETLIST ?= $(SYNTH_NETLIST)
 
 check-floorplan: $(FLOORPLAN_DEF)
 	scripts/check_floorplan --def $(FLOORPLAN_DEF) --settings flow/settings.tcl \
-	    --outline $(FLOW_DIR)/outline.txt --netlist $(SYNTH_NETLIST) --expect-chains $(SCAN_CHAIN_COUNT)
+	    --outline $(FLOORPLAN_OUTLINE) --netlist $(FLOORPLAN_NETLIST) --expect-chains $(SCAN_CHAIN_COUNT)
 
 # placed DEF for the early sign-off run
 early-def: $(FLOW_DIR)/9_detail_place.def

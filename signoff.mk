@@ -1,10 +1,11 @@
 # sign-off of the level: the layout from scratch, the sign-off run, then the project's own checks
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS = build/signoff_logs
+SIGNOFF_BUILD = final
 
 .PHONY: signoff signoff-checks track-share-final floorplan-final slvt-final
 
-signoff: final
+signoff: $(SIGNOFF_BUILD)
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@start=$$(date +%s); \

@@ -1,11 +1,14 @@
 set stage_input [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "10_cts"}]
+if {[info exists ::env(CLOCK_DATABASE)]} {
+    set stage_database $::env(CLOCK_DATABASE)
+}
 set timing_corners {slow fast}
 set ::clock_tree_built 1
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set report_dir $flow_dir/reports
+set report_dir [expr {[info exists ::env(CLOCK_REPORTS)] ? $::env(CLOCK_REPORTS) : "$flow_dir/reports"}]
 file mkdir $report_dir
 set failures {}
 

@@ -1,7 +1,11 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source $::env(FLOW_HOOKS)
-read_db $flow_dir/$stage_input.odb
+if {[info exists stage_database]} {
+    read_db $stage_database
+} else {
+    read_db $flow_dir/$stage_input.odb
+}
 if {![info exists mode_sdc]} {
     set mode_sdc $func_sdc
 }

@@ -168,3 +168,21 @@ set route_time_limit 3600
 # Rows take the implant of their cells' Vt, so each Vt needs its own fillers.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# metal changes
+# A change wires on M2 to eco_top_layer alone, and cuts its patch at nets that the base wires
+# above that layer only where nothing else serves, so that the masks above change as little as
+# they can.
+set eco_top_layer M5
+# A patch is mapped onto the spare gates' cells, and its flops onto a flop that the spare
+# flops stand in for.
+set eco_flop_kind DFFHQNx1_ASAP7_75t_L
+proc spare_patch_kinds {} {
+    set kinds {}
+    foreach {kind master count} $::spare_mix {
+        if {$kind ne "flop"} {
+            lappend kinds $master
+        }
+    }
+    return [concat $kinds $::eco_flop_kind]
+}

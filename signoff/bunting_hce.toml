@@ -32,11 +32,6 @@ model = ["tb/models/fakeregfile_128x64.v"]
 # ports that the specification leaves unused
 [[allow]]
 what = "unread_input"
-names = ["s_field_tkeep", "s_field_tlast"]
-reason = "a field's size comes from the name and value lengths of its first beat, so tkeep and tlast carry nothing more"
-
-[[allow]]
-what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every register is a 32-bit word, so the byte address bits select nothing"
 
