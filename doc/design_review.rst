@@ -129,3 +129,54 @@ the read ahead are built for eight lanes only. The bench runs at eight lanes, so
 four to seven were not simulated after these changes. Its first finding, that the colliding
 40 + 24-byte field stays at 19 cycles, was made without the first change, with which that field
 takes 18 (latency trace bench).
+
+Framing check review
+--------------------
+
+The framing check of release 1.3 was reviewed from the interface document, the specification and
+the RTL change alone, case by case. No fault was found in the RTL. The findings changed the
+interface document's wording, and each case has a directed check in the bench run
+``test=registers,framing`` (``runs/2026-12-23-framing-bench.rst``), which passes at commit
+42d5354 in both simulators.
+
+=== ==================================================== ======== ==================================================== ==================================
+#   case                                                 severity answer                                               covered by
+=== ==================================================== ======== ==================================================== ==================================
+24  a field of zero length: one beat, ``tkeep`` 0,       none     the byte mask is zero and the beat is the last; the  framing, lengths: an empty field
+    ``tlast`` 1                                                   same beat with ``tkeep`` 0xFF or 0x01 is a fault     well framed, then without tlast
+25  lengths that are a multiple of 8, including 4,096    none     the last beat is full; a length kept in 12 bits      framing, lengths 8, 16, 64 and
+    bytes, which a 12-bit sum would wrap to 0                     would be wrong, and the sum has 13                   4095 + 4095 bytes
+26  the longest field (8,190 bytes, 1,024 beats), and a  low      the field streams through the ring; a first beat     framing, lengths: the longest
+    first beat that cuts it                                       that cuts it is a fault, and its padding rows are    field with a wrong last tkeep
+                                                                  not beats and are not checked
+27  back-to-back fields of different contexts, faults    none     at most one fault a cycle, each context's bit        framing, contexts: four contexts
+    in consecutive cycles                                         apart                                                back to back, every other one bad
+28  a fault on a section's first beat, also while the    low      a beat with both first and ``section_start`` ends    framing, contexts and core reset
+    context discards after a core reset                           the discard and is checked; the interface document
+                                                                  now says so
+29  a fault and a clear in the same cycle                low      the fault wins; the clear is one ``clk`` cycle long, framing, clear edge: faulty beats
+                                                                  at the first edge after the accepting              6 edges before to 3 after the
+                                                                  ``axil_clk`` edge                                    accepted write
+30  a clear while the fault repeats                      none     the bit stays set                                    framing, repeat: a clear inside a
+                                                                                                                       60-beat misframed field
+31  a core reset in mid-field, and a faulty beat just    low      the bits are 0 from the reset's first edge; the      framing, core reset, including a
+    before a short reset                                          fault of a beat taken in the two cycles before it    beat in the first reset cycle
+                                                                  is dropped with the fields in flight (now written)
+32  a register reset in mid-field                        low      the bits clear from the edge after its first         framing, register reset: faults
+                                                                  ``axil_clk`` edge up to the edge at which the        falling 6 edges before to 4 after
+                                                                  readies rise, that edge included (now written)       the readies rise
+33  a first beat of one context that cuts an open        medium   kept: the fault is charged to the beat's ``tid``.    framing, first flags: a field cut
+    field of another charges only the cutting context             A producer that cuts a field and marks its short     by the next context's first beat
+                                                                  last beat with ``tlast`` shows the fault on its own
+                                                                  context; the interface document says which context
+                                                                  is charged
+34  STATUS writes reach the core as context 0's event    medium   the core's decode leaves every context as it is for  framing: restarts pending on
+    with a fourth select value                                    that value, and a pending restart stays              contexts 0 and 3 stay through a
+                                                                                                                       STATUS write of ones
+35  ``tkeep`` and ``tlast`` are sampled every cycle,     low      they are read only in the beat's first cycle in the  not tested: the bench drives them
+    also while no beat is offered                                 input register                                       to 0 between beats
+=== ==================================================== ======== ==================================================== ==================================
+
+The review also noted that a change of ``tid`` inside a field is not checked, which the interface
+document does not ask for, and that the words "every output is the same" were too broad: ID, a
+STATUS write and the scan chains do change, so the document now names the field path.

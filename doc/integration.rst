@@ -150,6 +150,29 @@ each way. Paths
 between the two clocks are timed as synchronous paths of one ``clk`` period,
 with no exception.
 
+Release 1.3
+-----------
+
+Release 1.3 is the metal-only change of release 1.2 that adds the field
+input's framing check. Its pins, outline, cells and the masks of M7 and V6 are
+those of release 1.2, so the same floorplan, supply feeds and placeholders
+serve both. Software sees two changes in the registers.
+
+============ ======== ===================================================================
+register     bits     change
+============ ======== ===================================================================
+ID           7:0      version 0x02 (0x01 in release 1.2), so ID reads 0x48434502
+STATUS       15:12    framing fault of contexts 3 to 0, set by a misframed beat of the
+                      context and cleared by writing 1 with ``wstrb[1]`` set; 0 after
+                      either reset
+============ ======== ===================================================================
+
+Software that finds a framing fault restarts the context (CONTROL bit 1)
+once its producer frames correctly again, and then clears the bit. The
+encoding of well-framed input is the same as in release 1.2, cycle for
+cycle. ``s_field_tkeep`` and ``s_field_tlast`` are now read, and their budget is
+that of the other ``s_field_*`` inputs.
+
 Resets
 ------
 
