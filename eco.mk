@@ -11,7 +11,7 @@ ECO_TOP_LAYER = $(shell echo 'source flow/settings.tcl; puts $$eco_top_layer' | 
 ECO_LIBERTY = $(LIBERTY_FILES)
 ECO_KINDS = $(shell echo 'source flow/settings.tcl; puts [spare_patch_kinds]' | tclsh)
 
-.PHONY: base eco signoff-eco eco-slvt eco-clock-report eco-layers eco-selftest
+.PHONY: base eco views-eco signoff-eco eco-slvt eco-clock-report eco-layers eco-selftest
 
 # release 1.2 from its commit
 $(BASE_DIR)/commit: FORCE
@@ -112,3 +112,8 @@ eco-selftest: $(ECO_DIR)/final.def
 	    --lef $(TECH_LEF) --allowed M1,V1,M2,V2,M3,V3,M4 > $(ECO_DIR)/selftest/layers.log
 	grep -q 'NOT ALLOWED' $(ECO_DIR)/selftest/layers.log
 	@echo "eco-selftest passed: the layer check failed on a moved cell and on a layer outside its list"
+
+# hand-off views of the changed layout
+views-eco: eco
+	VIEWS_DATABASE=$(ECO_DIR)/final.odb $(MAKE) --no-print-directory views VIEWS_DB=$(ECO_DIR)/final.odb \
+	    VIEWS_GDS=$(ECO_DIR)/final.gds VIEWS_DEF=$(ECO_DIR)/final.def VIEWS_GDS_SUMS=$(ECO_DIR)/gds.sums

@@ -1,7 +1,9 @@
 VIEWS_DIR := build/views
 VIEWS_WORK := build/views_work
-VIEWS_DB := $(FLOW_DIR)/14_fill.odb
-VIEWS_GDS := $(FLOW_DIR)/final.gds
+VIEWS_DB ?= $(FLOW_DIR)/14_fill.odb
+VIEWS_GDS ?= $(FLOW_DIR)/final.gds
+VIEWS_DEF ?= $(FLOW_DIR)/14_fill.def
+VIEWS_GDS_SUMS ?= $(FLOW_DIR)/gds.sums
 VIEWS_COMMON := flow/settings.tcl flow/libraries.tcl flow/load.tcl flow/rc.tcl tools/layout_hooks.tcl
 VIEWS_ARC_LIMIT := 2
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef _ss.lib _ff.lib .v .pg.v _ss.spef _ff.spef _func.sdc _shift.sdc)
@@ -22,10 +24,10 @@ views: $(VIEWS_FILES) $(VIEWS_DIR)/README.rst $(VIEWS_WORK)/lef_check.log $(VIEW
 # and a change of either makes every view again.
 $(VIEWS_WORK)/inputs.sums: FORCE
 	@mkdir -p $(@D) $(VIEWS_DIR)
-	@for file in $(VIEWS_DB) $(VIEWS_GDS) $(FLOW_DIR)/14_fill.def $(FLOW_DIR)/gds.sums; do \
+	@for file in $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_DEF) $(VIEWS_GDS_SUMS); do \
 	    test -f $$file || { echo "$$file is missing: make final and gds first"; exit 1; }; done
-	@grep -qF "$$(sha256sum $(FLOW_DIR)/14_fill.def)" $(FLOW_DIR)/gds.sums \
-	    || { echo "$(VIEWS_GDS) was not made from the current 14_fill.def: make gds first"; exit 1; }
+	@grep -qF "$$(sha256sum $(VIEWS_DEF))" $(VIEWS_GDS_SUMS) \
+	    || { echo "$(VIEWS_GDS) was not made from the current $(VIEWS_DEF): make gds first"; exit 1; }
 	@sha256sum $(VIEWS_DB) $(VIEWS_GDS) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 

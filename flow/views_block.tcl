@@ -1,6 +1,9 @@
 set views_dir build/views
 set work_dir build/views_work
 set stage_input 14_fill
+if {[info exists ::env(VIEWS_DATABASE)]} {
+    set stage_database $::env(VIEWS_DATABASE)
+}
 set mode_sdc $views_dir/func_without_driving_cell.sdc
 source flow/load.tcl
 

@@ -2,6 +2,9 @@ set corner $::env(VIEWS_CORNER)
 set suffix [dict get {slow ss fast ff} $corner]
 set views_dir build/views
 set stage_input 14_fill
+if {[info exists ::env(VIEWS_DATABASE)]} {
+    set stage_database $::env(VIEWS_DATABASE)
+}
 set timing_corners [list $corner]
 set ::clock_tree_built 1
 set mode_sdc $views_dir/func_without_driving_cell.sdc

@@ -1,6 +1,9 @@
 set mode $::env(VIEWS_MODE)
 set views_dir build/views
 set stage_input 14_fill
+if {[info exists ::env(VIEWS_DATABASE)]} {
+    set stage_database $::env(VIEWS_DATABASE)
+}
 set timing_corners {slow fast}
 set ::clock_tree_built 1
 set mode_sdc $views_dir/${mode}_without_driving_cell.sdc
