@@ -277,6 +277,7 @@ proc row_under {y x0 x1} {
 }
 
 # islands
+file mkdir $flow_dir/reports
 set csv [open $flow_dir/reports/spares.csv w]
 puts $csv "# spare cells written by the 7_spares stage (flow/spares.tcl) and copied by make spare-list, lower-left corners in um"
 puts $csv "instance,master,island,x_um,y_um"
