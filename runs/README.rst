@@ -16,6 +16,7 @@ signoff-2  b80d400  routed, sign-off  +30.9     0          +4.0       0         
 signoff-3  c326819  routed, sign-off  +34.3     0          +0.5       0         166    16,702     54,976  2026-12-22-signoff-3.rst
 signoff-4  2deb5b5  routed, sign-off  +35.2     0          +7.5       0         0      16,678     55,071  2026-12-22-signoff-4.rst
 signoff-5  03b7279  routed, sign-off  +34.0     0          +3.6       0         0      16,749     55,688  2026-12-23-signoff-5.rst
+signoff-6  8ca5c9e  routed, sign-off  +48.0     0          +6.5       0         0      16,832     56,391  2026-12-23-signoff-6.rst
 =========  =======  ================  ========  =========  =========  ========  =====  =========  ======  ============================
 
 Area is the standard-cell and macro area. For the placed runs, cells counts every instance of the

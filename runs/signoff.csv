@@ -3,16 +3,16 @@ bunting_hce,bench_capacity_change_latency_cycles,254
 bunting_hce,bench_cycles_per_field,4
 bunting_hce,bench_field_latency_cycles,19
 bunting_hce,bench_huffman_lanes,8
-bunting_hce,cell_area_um2,8041.15
+bunting_hce,cell_area_um2,8124.37
 bunting_hce,core_area_um2,38220.6
 bunting_hce,cycles_per_field_at_8_lanes,4
 bunting_hce,die_area_um2,39121.1
 bunting_hce,excepted_endpoints,0
 bunting_hce,exceptions,4
-bunting_hce,hold_slack_ns,0.003597
+bunting_hce,hold_slack_ns,0.006473
 bunting_hce,period_ns,1
-bunting_hce,power_mw,62.1976
-bunting_hce,setup_slack_ns,0.034007
-bunting_hce,synth_cells,47945
-bunting_hce,timed_endpoints,37173
-bunting_hce,wire_length_um,419230
+bunting_hce,power_mw,62.6941
+bunting_hce,setup_slack_ns,0.048034
+bunting_hce,synth_cells,47690
+bunting_hce,timed_endpoints,37179
+bunting_hce,wire_length_um,426155

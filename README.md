@@ -10,81 +10,82 @@ the block is flat, its timing is the flat timing of this one level.
 
 ![Routed layout](doc/images/route.png)
 
-The picture is the routed layout of commit 03b7279 (signal wiring on M2 to M7 with the supply
-straps in grey, the macro row along the north edge, the register unit against the notch and the
-staging macro in the narrow arm), made by `make final doc-pictures`. A placement picture coloured
-by unit and a picture of the spare cells are made with it, and
-[doc/images/README.rst](doc/images/README.rst) describes all three.
+The picture is the routed layout of the sixth whole run (commit 8ca5c9e): signal wiring on M2 to
+M7, the supply straps on M5 to M7 in grey, the macro row along the north edge, the register unit
+against the notch and the staging macro in the narrow arm. `doc/images/place_units.png` shows the
+units in colour and `doc/images/spares.png` the 26 islands of spare cells. All three are made by
+`make final doc-pictures` ([doc/images/README.rst](doc/images/README.rst)).
 
 ## Targets and results
 
-Every figure below comes from the fifth whole sign-off run, made by `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 03b7279 and recorded in
-`runs/2026-12-23-signoff-5.rst` and `runs/signoff.csv`, unless its row names another run. Its
+Every figure below comes from the sixth whole sign-off run, made by `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 8ca5c9e and recorded in
+`runs/2026-12-23-signoff-6.rst` and `runs/signoff.csv`, unless its row names another run. Its
 verdict is **SIGNOFF PASS**: 28 checks pass and nothing is pending.
 
 | item | target | measured | run, commit | status |
 |---|---|---|---|---|
-| setup slack, func | at least 0 at 1.0 ns | SS +34.0 ps, TT +195.9 ps, FF +250.3 ps | signoff-5, 03b7279 | met |
-| hold slack, func | at least 0 | SS +18.5 ps, TT +11.7 ps, FF +6.6 ps | signoff-5, 03b7279 | met |
-| setup slack, shift | at least 0 at 10 ns | SS +7.33 ns, TT +7.54 ns, FF +7.66 ns | signoff-5, 03b7279 | met |
-| hold slack, shift | at least 0 | SS +18.5 ps, TT +11.7 ps, FF +3.6 ps | signoff-5, 03b7279 | met |
-| throughput at 8 Huffman lanes | at most 4.0 cycles a field | 4.00 | signoff-5, bench `test=workload` | met |
-| field latency, idle block | at most 19 cycles | 19, the maximum over 2,398 fields that the latency run searches | signoff-5, bench `test=latency` | met, no margin for 124 fields |
-| cells | about 50,000 planned, at most 150,000 | 47,945 synthesized, 55,688 placed without fill and taps | signoff-5, 03b7279 | met |
-| SLVT share | at most 35% of cells | 7.0% of the final cells | `make signoff`, 03b7279 | met |
-| die area | at most 39,121.1 um2 (frozen outline) | 39,121.1 um2 bounding box, L of 31,476.9 um2 | signoff-5, 03b7279 | met |
-| core utilization | 51.80% at the freeze, within a point | 52.36% with scan flops, 0.56 points over | `make signoff`, 03b7279 | met |
-| static drop, VDD | at most 2.5% (17.5 mV) | 2.27%, 15.9 mV at the staging macro | signoff-5, 03b7279 | met |
-| static drop, VSS | at most 2.5% (17.5 mV) | 1.69%, 11.9 mV in the macro row | signoff-5, 03b7279 | met |
-| power | workload activity at 1.0 ns, TT | 62.2 mW, 49.7 mW of it in the memories | signoff-5, 03b7279 | reported |
-| DRC | no marker | none in the 84 sampled windows | signoff-5, 03b7279 | met |
-| LVS | clean | no open, short or missing label; memories as black boxes | signoff-5, 03b7279 | met (the kit has no LVS deck) |
-| routing | no open, short or marker | none | signoff-5, 03b7279 | met |
-| grid track share | at most 20% over logic | M6 19.8%, M7 17.7% | `make signoff`, 03b7279 | met |
-| layers | nothing on V7, M8, V8, M9 | 39 layers, none above M7 | `make signoff`, 03b7279 | met |
-| clock insertion delay | reported | `clk` 312.6 ps SS, 226.0 ps TT, 176.4 ps FF (mean at the registers) | signoff-5, 03b7279 | reported |
-| clock skew | within the port limits | 31.2 ps over the registers, port skew 15.3 ps at most, slew 33.0 ps | signoff-5, 03b7279 | met |
-| equivalence | equivalent | final netlist equal to the RTL with scan_en = 0 | signoff-5, 03b7279 | met |
-| scan shift | every chain | 16 chains of 534 to 535 flops shift on the final netlist | `make signoff`, 03b7279 | met |
-| bench | every run passes | 12 of 12 runs | signoff-5, 03b7279 | met |
-| coverage | 90% of lines and branches | 99.81% of lines, 99.51% of branches | signoff-5, 03b7279 | met |
-| mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-5, 03b7279 | met, 1 survivor argued in runs/ |
-| gate-level simulation | every run | 24 of 24 on the synthesized and final netlists | signoff-5, 03b7279 | met |
+| setup slack, func | at least 0 at 1.0 ns | SS +48.0 ps, TT +206.3 ps, FF +264.1 ps | signoff-6, 8ca5c9e | met |
+| hold slack, func | at least 0 | SS +20.9 ps, TT +12.0 ps, FF +6.5 ps | signoff-6, 8ca5c9e | met |
+| setup slack, shift | at least 0 at 10 ns | SS +7.38 ns, TT +7.57 ns, FF +7.67 ns | signoff-6, 8ca5c9e | met |
+| hold slack, shift | at least 0 | SS +20.9 ps, TT +12.0 ps, FF +6.5 ps | signoff-6, 8ca5c9e | met |
+| throughput at 8 Huffman lanes | at most 4.0 cycles a field | 4.00 | signoff-6, bench `test=workload` | met |
+| field latency, idle block | at most 19 cycles at 8 lanes | 19, the maximum over 2,398 fields that the latency run searches | signoff-6, bench `test=latency` | met, no margin for 124 fields |
+| cells | about 50,000 planned, at most 100,000 | 47,690 synthesized, 56,391 placed without fill and taps | signoff-6, 8ca5c9e | met |
+| spare cells | about 1% of the cells and at least 32 flops | 546 gates (1.1%), 50 flops, 170 ties in 26 islands, 1.02% of the cell area | signoff-6, 8ca5c9e | met |
+| SLVT share | at most 35% of cells | 10.6% of the final cells | `make signoff`, 8ca5c9e | met |
+| die area | at most 39,121.1 um2 (frozen outline) | 39,121.1 um2 bounding box, L of 31,476.9 um2 | signoff-6, 8ca5c9e | met |
+| core utilization | 51.80% at the freeze, within a point | 52.29% with scan flops, 0.49 points over; the spares take 0.25 points of the placed share | `make signoff`, 8ca5c9e | met |
+| static drop, VDD | at most 2.5% (17.5 mV) | 2.29%, 16.0 mV at the staging macro | signoff-6, 8ca5c9e | met |
+| static drop, VSS | at most 2.5% (17.5 mV) | 1.67%, 11.7 mV in the macro row | signoff-6, 8ca5c9e | met |
+| power | workload activity at 1.0 ns, TT | 62.7 mW, 49.8 mW of it in the memories; spares' leakage 0.19 uW | signoff-6, 8ca5c9e | reported |
+| DRC | no marker | none in the sampled windows | signoff-6, 8ca5c9e | met |
+| LVS | clean | no open, short or missing label; memories as black boxes | signoff-6, 8ca5c9e | met (the kit has no LVS deck) |
+| routing | no open, short or marker | none | signoff-6, 8ca5c9e | met |
+| grid track share | at most 20% over logic | M6 16.9%, M7 16.1% | `make signoff`, 8ca5c9e | met |
+| layers | nothing on V7, M8, V8, M9 | 39 layers, none above M7 | `make signoff`, 8ca5c9e | met |
+| clock insertion delay | reported | `clk` 322.3 ps SS, 234.1 ps TT, 183.5 ps FF (mean at the registers) | signoff-6, 8ca5c9e | reported |
+| clock skew | within the port limits | 22.6 ps over the registers, port skew 9.9 ps at most, slew 25.8 ps | signoff-6, 8ca5c9e | met |
+| equivalence | equivalent | final netlist, spares included, equal to the RTL with scan_en = 0 | signoff-6, 8ca5c9e | met |
+| scan shift | every chain | 16 chains of 534 to 535 flops shift on the final netlist; spare flops outside them | `make signoff`, 8ca5c9e | met |
+| bench | every run passes | 12 of 12 runs | signoff-6, 8ca5c9e | met |
+| coverage | 90% of lines and branches | 99.81% of lines, 99.51% of branches | signoff-6, 8ca5c9e | met |
+| mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-6, 8ca5c9e | met, 1 survivor argued in runs/ |
+| gate-level simulation | every run | 24 of 24 on the synthesized and final netlists | signoff-6, 8ca5c9e | met |
 
 The block is flat, so its timing is the flat timing of the single level `bunting_hce`. Runs and
 their records are in [runs/](runs/README.rst).
 
-Release 1.1 is commit f607f3c, whose RTL, bench, constraints and flow are those of 03b7279. From
-a clean checkout of f607f3c, `make signoff` and then `signoff run signoff/bunting_hce.toml
---release` both gave SIGNOFF PASS, 29 checks passed, with the figures above
-(`runs/2026-12-23-release.rst`), so release 1.1 is signed off. Release 1.0 is commit fa865b5.
-It was not signed off: `signoff run --release` failed on its open latency row
-(`runs/2026-12-22-release.rst`). The repository carries no tag, and releases are named by their
-commits. Commits after f607f3c change the bench, CI and the documents, and leave the RTL,
-constraints and flow as they are.
+## Releases
+
+Release 1.2 is the base with spare cells and a metal-programmable version field. Its RTL,
+constraints and flow are those of commit 8ca5c9e, which the sixth run judged; the commit that adds
+the sixth run's record is built and judged again for the release (`runs/2026-12-23-release-1.2.rst`
+once it is made). Release 1.1 is commit f607f3c, signed off from a clean checkout by `make signoff`
+and `signoff run signoff/bunting_hce.toml --release` (`runs/2026-12-23-release.rst`), and it has
+no spares. Release 1.0 is commit fa865b5 and was not signed off (`runs/2026-12-22-release.rst`).
+The repository carries no tag, and releases are named by their commits.
+
+Run times are those of one run on this machine (15 cores, 48 GB) and vary with its load and from
+one machine of this kind to another. The same `make signoff` of f607f3c took 24 min 51 s here and
+54 min on another machine of this kind, where most of the difference was the mutant builds of the
+bench before its change to class methods. The sixth run took 17 min 13 s here.
 
 ## What is signed off and what is open
 
-The fifth whole run gave SIGNOFF PASS, so the layout of commit 03b7279 is signed off, and the
-release run of release 1.1 (commit f607f3c, the same layout) gave SIGNOFF PASS too. Nothing
-stands in `signoff/pending`.
+The sixth run gave SIGNOFF PASS, so the layout of commit 8ca5c9e is signed off. Nothing stands in
+`signoff/pending`.
 
-The latency goal was open in release 1.0 and is met now. The bench's latency run searches the
-fields that set the latency and fails when any takes more than 19 cycles. Two RTL changes after
-release 1.0 brought the maximum from 20 to 19: the first string command goes to the Huffman
-reader as the decision is taken, and a value's staging row is read ahead and read across row
-boundaries (`runs/2026-12-23-latency.rst`, `doc/specification.rst`, Latency and throughput).
-The 124 fields at 19 cycles keep no margin: short literal names in an extra slot, whose first
-beat waits for the value's first word. A capacity reduction's evictions are timed apart (254
-cycles from a full table) and are not in the field latency figure.
+The latency goal is met with no margin: 124 fields take the full 19 cycles at eight lanes, and a
+capacity reduction's evictions are timed apart. At four to seven Huffman lanes every bench run
+passes and the latency is 22 cycles (`runs/2026-12-23-lanes4.rst`); the limit of 19 is the
+eight-lane figure.
 
-Weaknesses that stand: VDD keeps 1.6 mV of drop margin at the staging macro; the shift mode's
-input hold meets by 3.6 ps with the BUFx2 driver and by 1.65 ps at zero input transition; the
-aligned reads were simulated at eight lanes only; one mutant survivor has a written argument
-(`runs/2026-12-22-bench.rst`); the bench's own weaknesses are listed in
-`runs/2026-12-23-bench-build.rst`. The outline is fixed at the freeze, and the RTL changes after it
-are in `doc/specification.rst`, Floorplan.
+Weaknesses that stand: VDD keeps 1.5 mV of drop margin at the staging macro; the aligned reads
+and the read-ahead are built for eight lanes and are off below that; one mutant survivor has a
+written argument (`runs/2026-12-22-bench.rst`); the bench's own weaknesses are listed in
+`runs/2026-12-23-bench-build.rst`; no implant check ran on the spare islands. The outline is fixed
+at the freeze, and the RTL changes after it are in `doc/specification.rst`, Floorplan.
 
 ## Building and testing
 
@@ -106,9 +107,11 @@ merged GDS, the ECO stage included, runs `signoff run signoff/bunting_hce.toml` 
 project's own checks (scan shift of all 16 chains, unknown control outputs after reset on the
 final netlist, GDS layer count, grid track share, clock report, floorplan, utilization and SLVT
 share on the final layout). It fails when any of them fails and ends with one summary line for
-each. On this machine it took 24 min 51 s on a clean checkout of f607f3c (layout on 8 cores
-with 8 threads, the sign-off command with `-j 14`, 1,372 s of it in the sign-off command).
-`SIGNOFF_FLAGS` passes `--record` or `--release` on.
+each. Its last run took 17 min 13 s on a clean checkout of 8ca5c9e on this machine (layout on
+8 cores with 8 threads, the sign-off command with `-j 10`, 893 s of it in the sign-off command);
+the time is that of one run and is not a property of the design (see Releases).
+`SIGNOFF_FLAGS` passes `--record` or `--release` on, and the spare cells' stage, their list and
+their final check run within it.
 
 `make views` writes the hand-off views into `build/views/` (GDS, LEF abstract, Liberty at SS
 and FF, netlists, SPEF, SDC of each mode), reads each back and compares port arcs of the
