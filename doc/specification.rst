@@ -454,7 +454,9 @@ Latency and throughput
 
 The latency of a field is counted from the cycle of its last input beat's
 transfer to the cycle of the transfer of the output beat that holds its first
-representation byte. It must be at most 19 cycles on an idle block. The plan
+representation byte. It must be at most 19 cycles on an idle block with the
+planned eight Huffman lanes. With fewer lanes the aligned reads and the read
+ahead are off and the worst field takes 22 cycles at four to seven lanes. The plan
 reaches 10 for a field of up to 32 bytes and 14 for one of 64 bytes.
 
 ============================= ====================================================
