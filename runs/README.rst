@@ -29,5 +29,5 @@ applicable before routing. Other records: ``2026-12-22-cells.rst``,
 ``2026-12-22-early-and-drop.rst``, ``2026-12-22-router-markers.rst``, ``2026-12-22-grid-drop.rst``,
 ``2026-12-22-drc-m4.rst``, ``2026-12-22-latency.rst``, ``2026-12-22-closure.rst``,
 ``2026-12-22-release.rst``, ``2026-12-23-latency.rst``, ``2026-12-23-release.rst``,
-``2026-12-23-bench-build.rst`` and ``2026-12-23-lanes4.rst``. ``signoff.csv`` holds the figures of the last run made with
+``2026-12-23-bench-build.rst``, ``2026-12-23-lanes4.rst`` and ``2026-12-23-release-1.2.rst``. ``signoff.csv`` holds the figures of the last run made with
 ``--record``.

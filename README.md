@@ -58,18 +58,20 @@ their records are in [runs/](runs/README.rst).
 
 ## Releases
 
-Release 1.2 is the base with spare cells and a metal-programmable version field. Its RTL,
-constraints and flow are those of commit 8ca5c9e, which the sixth run judged; the commit that adds
-the sixth run's record is built and judged again for the release (`runs/2026-12-23-release-1.2.rst`
-once it is made). Release 1.1 is commit f607f3c, signed off from a clean checkout by `make signoff`
-and `signoff run signoff/bunting_hce.toml --release` (`runs/2026-12-23-release.rst`), and it has
-no spares. Release 1.0 is commit fa865b5 and was not signed off (`runs/2026-12-22-release.rst`).
-The repository carries no tag, and releases are named by their commits.
+Release 1.2 is commit 1db935d: the base with spare cells and a metal-programmable version field.
+Its RTL, constraints and flow are those of commit 8ca5c9e, which the sixth run judged. From a clean
+checkout of 1db935d, `make signoff` and then `signoff run signoff/bunting_hce.toml --release`
+both gave SIGNOFF PASS, 29 checks passed, with the record check at 19 of 19
+(`runs/2026-12-23-release-1.2.rst`), so release 1.2 is signed off. Release 1.1 is commit f607f3c,
+signed off the same way (`runs/2026-12-23-release.rst`), and it has no spares. Release 1.0 is
+commit fa865b5 and was not signed off (`runs/2026-12-22-release.rst`). The repository carries no
+tag, and releases are named by their commits.
 
 Run times are those of one run on this machine (15 cores, 48 GB) and vary with its load and from
 one machine of this kind to another. The same `make signoff` of f607f3c took 24 min 51 s here and
 54 min on another machine of this kind, where most of the difference was the mutant builds of the
-bench before its change to class methods. The sixth run took 17 min 13 s here.
+bench before its change to class methods. The sixth run took 17 min 13 s here, and the release
+run of 1.2 took 15 min 49 s for `make signoff` and 14 min 39 s for `--release`.
 
 ## What is signed off and what is open
 
