@@ -11,12 +11,12 @@ include eco.mk
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 SIGNOFF_CORES ?= 14
 
-.PHONY: power-sources model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest bench model
+.PHONY: power-sources model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest ci-eco bench model
 
 all: place
 
 # continuous integration, one step a target; every step runs, and the sum decides
-CI_STEPS := ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-checks ci-selftest
+CI_STEPS := ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-checks ci-selftest ci-eco
 
 ci:
 	@passed=0; failed=0; \
@@ -47,6 +47,9 @@ ci-floorplan: check-floorplan
 ci-selftest: flow-selftest
 
 ci-checks: xcheck track-share checks-selftest
+
+# the metal change on release 1.2, rebuilt from its commit, and its layer check
+ci-eco: eco eco-layers eco-selftest
 
 # bench alone, while working
 bench:

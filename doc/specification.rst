@@ -852,11 +852,22 @@ TIEHI and a TIELO cell placed side by side, both kept through synthesis and
 layout, and the bit's net is driven by the one that gives its value. A metal
 change moves the net to the other tie.
 
-A metal change is made on a copy of the routed base. The changed RTL is
-synthesized, and the patch is the fan-in of the registers, clock-gate enables
-and outputs whose function changed, cut wherever a net of the base computes
-the same function or its complement. The patch is mapped onto the spare kinds
-alone, each cell takes the free spare of its kind nearest its drivers and
-loads, and only the nets that gain or lose a pin are routed again. Timing can
-then be repaired only with spares and metal, because the base layers fix
-every cell's size and place.
+A metal change is made on a copy of the routed base, which is rebuilt from
+its own commit. The changed RTL is synthesized, and the patch is the fan-in of
+the registers, clock-gate enables and outputs whose function changed, cut
+wherever a net of the base computes the same function or its complement.
+Random values of the registers and inputs propose the changed points and the
+cuts, and an SMT solver proves every cut and every unchanged register of the
+units whose RTL changed, since a rare condition such as a wide address
+compare can hide from random values. A version bit moves to its other tie
+before the patch is taken. The patch is mapped onto the spare kinds alone,
+each cell takes the free spare of its kind nearest its drivers and loads, and
+the choice is then refined to shorten the patch's nets. Only the nets that
+gain or lose a pin are routed again, on M2 to M5, and the patch is cut at nets
+that the base wires on M6 or M7 only where nothing else serves, so that those
+masks change as little as they can. Timing can then be repaired only with
+spares and metal, because the base layers fix every cell's size and place. A
+path that misses hold gets free spares in series ahead of its flop: buffers,
+OR and XOR gates with their other inputs left tied low, or pairs of inverting
+gates. The change is checked for moved or changed cells, and the layers that
+it touched are listed against the base.
