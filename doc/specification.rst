@@ -689,7 +689,12 @@ die bounding box         39,121.1 um\ :sup:`2`
 ======================== =========================================
 
 From the freeze on, an RTL change needs a reason from a report, a review or a
-failing test.
+failing test. Later changes, each with its reason, are the latency changes
+after release 1.0 (the latency limit), the metal-programmable version field of
+release 1.2 (the review of release 1.1, which asked for a base that a metal
+change can fix) and the framing check of release 1.3 (the same review, which
+found ``tkeep`` and ``tlast`` unread). The last is carried by spare cells in
+metal alone and leaves the outline and the placed cells of release 1.2.
 
 ::
 

@@ -8,7 +8,9 @@ is left to the SoC. ``make views`` writes the views from the routed and filled d
 The views are build products and are never committed. The target reads the flow's files as they
 stand and never makes them, so ``make final gds`` must have run first. It stops if the GDS was not
 made from the current ``14_fill.def``. On two cores (``FLOW_CPUS=12-13 FLOW_THREADS=2``) the target
-takes about 80 s from an empty folder.
+takes about 80 s from an empty folder. ``make views-eco`` writes the same views of release 1.3
+from the metal change's database ``build/eco/final.odb`` and its GDS ``build/eco/final.gds``,
+after ``make eco``.
 
 Views
 -----
