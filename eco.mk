@@ -7,7 +7,7 @@ BASE_FLOW := $(BASE_DIR)/src/build/flow
 ECO_DIR := build/eco
 ECO_CONFIG := signoff/bunting_hce_eco.toml
 ECO_LOGS := build/signoff_eco_logs
-ECO_TOP_LAYER = $(shell echo 'source flow/settings.tcl; puts $$eco_top_layer' | tclsh)
+ECO_KEEP_ABOVE = $(shell echo 'source flow/settings.tcl; puts $$eco_keep_above' | tclsh)
 ECO_LIBERTY = $(LIBERTY_FILES)
 ECO_KINDS = $(shell echo 'source flow/settings.tcl; puts [spare_patch_kinds]' | tclsh)
 
@@ -36,7 +36,7 @@ $(ECO_DIR)/patch.sums: scripts/eco_patch $(SYNTH_NETLIST) $(BASE_FLOW)/final.v F
 $(ECO_DIR)/patch.json: $(ECO_DIR)/patch.sums
 	@mkdir -p $(ECO_DIR)
 	$(CHECKS_PYTHON) scripts/eco_patch --base $(BASE_FLOW)/final.v --new $(SYNTH_NETLIST) \
-	    --def $(BASE_FLOW)/final.def --keep-above $(ECO_TOP_LAYER) \
+	    --def $(BASE_FLOW)/final.def --keep-above $(ECO_KEEP_ABOVE) \
 	    $(addprefix --liberty ,$(ECO_LIBERTY)) --out $(ECO_DIR) > $(ECO_DIR)/patch.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
 	@cat $(ECO_DIR)/patch.log
@@ -48,7 +48,7 @@ $(ECO_DIR)/mapped.v: $(ECO_DIR)/patch.json tools/eco_map.tcl flow/settings.tcl
 # spares taken and the database edits
 $(ECO_DIR)/edits.tcl: $(ECO_DIR)/mapped.v scripts/eco_assign $(BASE_FLOW)/final.def
 	$(CHECKS_PYTHON) scripts/eco_assign --patch $(ECO_DIR)/patch.json --mapped $(ECO_DIR)/mapped.v \
-	    --def $(BASE_FLOW)/final.def --netlist $(BASE_FLOW)/final.v --keep-above $(ECO_TOP_LAYER) \
+	    --def $(BASE_FLOW)/final.def --netlist $(BASE_FLOW)/final.v --keep-above $(ECO_KEEP_ABOVE) \
 	    --edits $@ --report $(ECO_DIR)/spares_taken.txt
 
 # the change on a copy of the routed base

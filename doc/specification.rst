@@ -868,11 +868,13 @@ compare can hide from random values. A version bit moves to its other tie
 before the patch is taken. The patch is mapped onto the spare kinds alone,
 each cell takes the free spare of its kind nearest its drivers and loads, and
 the choice is then refined to shorten the patch's nets. Only the nets that
-gain or lose a pin are routed again, on M2 to M5, and the patch is cut at nets
+gain or lose a pin are routed again, on M2 to M4, and the patch is cut at nets
 that the base wires on M6 or M7 only where nothing else serves, so that those
 masks change as little as they can. Timing can then be repaired only with
 spares and metal, because the base layers fix every cell's size and place. A
 path that misses hold gets free spares in series ahead of its flop: buffers,
 OR and XOR gates with their other inputs left tied low, or pairs of inverting
-gates. The change is checked for moved or changed cells, and the layers that
+gates. An input that the change reads for the first time enters through the
+free spare buffer nearest its pin, as every input of the base enters through a
+buffer. The change is checked for moved or changed cells, and the layers that
 it touched are listed against the base.

@@ -17,8 +17,7 @@ foreach inst [$block getInsts] {
 
 # routes of the touched nets, made again at the end of the session
 # Every touched net is routed anew, since the router does not keep a net's old wires once its
-# pins change. The new wiring keeps to M2 and the layers up to eco_top_layer.
-set eco_layers M2-$eco_top_layer
+# pins change. The new wiring keeps to eco_route_layers.
 proc reroute_touched {} {
     set block [ord::get_db_block]
     set count 0
@@ -33,36 +32,20 @@ proc reroute_touched {} {
         incr count
     }
     if {[llength $nets]} {
-        set_net_routing -layers $::eco_layers $nets
+        set_net_routing -layers $::eco_route_layers $nets
     }
     global_route -end_incremental
     global_connect
     return $count
 }
 
-# the patch
-global_route -start_incremental
-source $eco_dir/edits.tcl
-set rerouted [llength [lsort -unique $::eco_touched]]
-reroute_touched
+proc instance_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 
-# hold on the new paths, with free spares as delay stages
-# A metal change can't add cells, so a path that misses hold gets free spares in series ahead of
-# its endpoint: buffers, or OR and XOR gates whose other inputs stay tied low. It is judged on
-# the global routes, a few stages a round, and the routed result is timed again at the end.
-# Stages stop where the setup slack at the flop falls under setup_keep_ps. Times are in ps, the
-# unit of the constraints.
-# Inverting cells serve in pairs.
-set delay_kinds {BUFx2_ASAP7_75t_R A BUFx4_ASAP7_75t_R A OR2x2_ASAP7_75t_R A OR3x1_ASAP7_75t_R A
-    XOR2x1_ASAP7_75t_R A AO21x1_ASAP7_75t_R B}
-set inverting_kinds {INVx1_ASAP7_75t_R A INVx3_ASAP7_75t_R A NOR2x1_ASAP7_75t_R A XNOR2x1_ASAP7_75t_R A
-    AOI21x1_ASAP7_75t_R B}
-set stage_delay_ps 9.0
-set stage_reach_um 30.0
-set setup_keep_ps 60.0
-set hold_target_ps [expr {$hold_margin + 5.0}]
-
-proc free_delay_spares {kinds} {
+# free spares of the given kinds, their output open
+proc free_spares {kinds} {
     set block [ord::get_db_block]
     set free {}
     foreach inst [$block getInsts] {
@@ -96,17 +79,68 @@ proc take_nearest {listname x y reach} {
     return $spare
 }
 
+# the patch
+global_route -start_incremental
+source $eco_dir/edits.tcl
+
+# port buffers
+# Every input that the base reads enters through a buffer, so an input that the change reads
+# for the first time gets the free spare buffer nearest its pin ahead of its loads.
+set buffer_kinds {BUFx2_ASAP7_75t_R A BUFx4_ASAP7_75t_R A}
+set free_buffers [free_spares $buffer_kinds]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [lsearch -exact $::eco_touched [$net getName]] < 0} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    if {![llength $loads]} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set buffer [take_nearest free_buffers $x $y [expr {1000 * $dbu}]]
+    if {$buffer eq "NULL"} {
+        error "no free spare buffer is left for input [$bterm getName]"
+    }
+    set buffered eco_port_[incr port_buffers]
+    eco_move [$buffer getName] A [$net getName]
+    eco_move [$buffer getName] Y $buffered
+    foreach load $loads {
+        eco_move [lindex $load 0] [lindex $load 1] $buffered
+    }
+}
+record_figure eco_metal port_buffers $port_buffers
+
+set rerouted [llength [lsort -unique $::eco_touched]]
+reroute_touched
+
+# hold on the new paths, with free spares as delay stages
+# A metal change can't add cells, so a path that misses hold gets free spares in series ahead of
+# its endpoint: buffers, or OR and XOR gates whose other inputs stay tied low. It is judged on
+# the global routes, a few stages a round, and the routed result is timed again at the end.
+# Stages stop where the setup slack at the flop falls under setup_keep_ps. Times are in ps, the
+# unit of the constraints.
+# Inverting cells serve in pairs.
+set delay_kinds {BUFx2_ASAP7_75t_R A BUFx4_ASAP7_75t_R A OR2x2_ASAP7_75t_R A OR3x1_ASAP7_75t_R A
+    XOR2x1_ASAP7_75t_R A AO21x1_ASAP7_75t_R B}
+set inverting_kinds {INVx1_ASAP7_75t_R A INVx3_ASAP7_75t_R A NOR2x1_ASAP7_75t_R A XNOR2x1_ASAP7_75t_R A
+    AOI21x1_ASAP7_75t_R B}
+set stage_delay_ps 9.0
+set stage_reach_um 30.0
+set setup_keep_ps 60.0
+set hold_target_ps [expr {$hold_margin + 5.0}]
+
 # one spare in series ahead of a pin, fed from a net; returns the new net
 proc put_in_series {spare input_pin net} {
     set name eco_hold_[incr ::hold_stages]
     eco_move [$spare getName] $input_pin [$net getName]
     eco_move [$spare getName] Y $name
     return [[ord::get_db_block] findNet $name]
-}
-
-proc instance_centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 set patch_flops {}
@@ -128,8 +162,8 @@ for {set round 1} {$round <= 10} {incr round} {
     }
     puts "eco hold round $round: [llength $short] spare flops under $hold_target_ps ps"
     if {![llength $short]} break
-    set free [free_delay_spares $delay_kinds]
-    set free_inverting [free_delay_spares $inverting_kinds]
+    set free [free_spares $delay_kinds]
+    set free_inverting [free_spares $inverting_kinds]
     global_route -start_incremental
     set ::eco_touched {}
     set ::eco_lost {}

@@ -170,10 +170,11 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # metal changes
-# A change wires on M2 to eco_top_layer alone, and cuts its patch at nets that the base wires
-# above that layer only where nothing else serves, so that the masks above change as little as
-# they can.
-set eco_top_layer M5
+# A change wires on eco_route_layers alone, and cuts its patch at nets that the base wires above
+# eco_keep_above only where nothing else serves. Wiring on M5 and M6 next to the base's stacked
+# vias made the router move a neighbour's M7 wiring, so the new wiring stops at M4.
+set eco_route_layers M2-M4
+set eco_keep_above M5
 # A patch is mapped onto the spare gates' cells, and its flops onto a flop that the spare
 # flops stand in for.
 set eco_flop_kind DFFHQNx1_ASAP7_75t_L
