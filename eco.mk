@@ -24,10 +24,12 @@ $(BASE_DIR)/src/Makefile: $(BASE_DIR)/commit
 	mkdir -p $(BASE_DIR)/src
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
 
-base: $(BASE_DIR)/src/Makefile
+# The base is made again only when its sources are extracted anew, so the change's later steps
+# don't see it as new on every call.
+$(BASE_FLOW)/final.odb $(BASE_FLOW)/final.def $(BASE_FLOW)/final.v &: $(BASE_DIR)/src/Makefile
 	$(MAKE) -C $(BASE_DIR)/src final
 
-$(BASE_FLOW)/final.odb $(BASE_FLOW)/final.def $(BASE_FLOW)/final.v: base
+base: $(BASE_FLOW)/final.odb
 
 # patch: the new netlist's fan-in of the changed points, cut at the base's own nets
 $(ECO_DIR)/patch.sums: scripts/eco_patch $(SYNTH_NETLIST) $(BASE_FLOW)/final.v FORCE

@@ -17,6 +17,7 @@ signoff-3  c326819  routed, sign-off  +34.3     0          +0.5       0         
 signoff-4  2deb5b5  routed, sign-off  +35.2     0          +7.5       0         0      16,678     55,071  2026-12-22-signoff-4.rst
 signoff-5  03b7279  routed, sign-off  +34.0     0          +3.6       0         0      16,749     55,688  2026-12-23-signoff-5.rst
 signoff-6  8ca5c9e  routed, sign-off  +48.0     0          +6.5       0         0      16,832     56,391  2026-12-23-signoff-6.rst
+signoff-7  db16398  metal change      +48.0     0          +6.5       0         0      16,832     56,391  2026-12-23-eco-1.3.rst
 =========  =======  ================  ========  =========  =========  ========  =====  =========  ======  ============================
 
 Area is the standard-cell and macro area. For the placed runs, cells counts every instance of the
@@ -29,6 +30,7 @@ applicable before routing. Other records: ``2026-12-22-cells.rst``,
 ``2026-12-22-early-and-drop.rst``, ``2026-12-22-router-markers.rst``, ``2026-12-22-grid-drop.rst``,
 ``2026-12-22-drc-m4.rst``, ``2026-12-22-latency.rst``, ``2026-12-22-closure.rst``,
 ``2026-12-22-release.rst``, ``2026-12-23-latency.rst``, ``2026-12-23-release.rst``,
-``2026-12-23-bench-build.rst``, ``2026-12-23-lanes4.rst``, ``2026-12-23-release-1.2.rst`` and
-``2026-12-23-framing-bench.rst``. ``signoff.csv`` holds the figures of the last run made with
-``--record``.
+``2026-12-23-bench-build.rst``, ``2026-12-23-lanes4.rst``, ``2026-12-23-release-1.2.rst``
+and ``2026-12-23-framing-bench.rst``. ``signoff.csv`` holds the figures of the last run made with
+``--record`` for each configuration, ``bunting_hce`` (signoff-6) and ``bunting_hce_eco``
+(signoff-7).

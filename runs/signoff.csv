@@ -16,3 +16,20 @@ bunting_hce,setup_slack_ns,0.048034
 bunting_hce,synth_cells,47690
 bunting_hce,timed_endpoints,37179
 bunting_hce,wire_length_um,426155
+bunting_hce_eco,bench_capacity_change_latency_cycles,254
+bunting_hce_eco,bench_cycles_per_field,4
+bunting_hce_eco,bench_field_latency_cycles,19
+bunting_hce_eco,bench_huffman_lanes,8
+bunting_hce_eco,cell_area_um2,8124.37
+bunting_hce_eco,core_area_um2,38220.6
+bunting_hce_eco,cycles_per_field_at_8_lanes,4
+bunting_hce_eco,die_area_um2,39121.1
+bunting_hce_eco,excepted_endpoints,0
+bunting_hce_eco,exceptions,4
+bunting_hce_eco,hold_slack_ns,0.00649
+bunting_hce_eco,period_ns,1
+bunting_hce_eco,power_mw,62.7183
+bunting_hce_eco,setup_slack_ns,0.048031
+bunting_hce_eco,synth_cells,47421
+bunting_hce_eco,timed_endpoints,37213
+bunting_hce_eco,wire_length_um,431426

@@ -56,6 +56,40 @@ verdict is **SIGNOFF PASS**: 28 checks pass and nothing is pending.
 The block is flat, so its timing is the flat timing of the single level `bunting_hce`. Runs and
 their records are in [runs/](runs/README.rst).
 
+## Release 1.3: the framing check as a metal change
+
+Release 1.3 adds the field input's framing check (`doc/interface.rst`, Framing check): a beat
+whose `tlast`, `tkeep` or first flag disagrees with its field's lengths sets its context's bit in
+STATUS[15:12], which software clears by writing 1, and ID's version moves from 01 to 02. It is
+made as a metal-only change of release 1.2: `make eco` rebuilds release 1.2 from commit 1db935d,
+takes the fan-in of the changed registers from the synthesized new RTL, maps it onto the spare
+kinds, rewires spares in a copy of the routed base and routes only the touched nets again
+(`doc/specification.rst`, Spare cells and metal changes). Its configuration is
+`signoff/bunting_hce_eco.toml`, and `make signoff-eco` is its whole run.
+
+The seventh run, `make signoff-eco SIGNOFF_FLAGS=--record` on a clean checkout of commit db16398
+(`runs/2026-12-23-eco-1.3.rst`), gave **SIGNOFF PASS** with 29 checks passed, the frozen check
+included: no cell added, moved or changed, pins and outline unchanged, and M7 and V6 unchanged.
+
+| item | release 1.2 (signoff-6, 8ca5c9e) | release 1.3 (signoff-7, db16398) |
+|---|---|---|
+| setup slack, func SS / TT / FF | +48.0 / +206.3 / +264.1 ps | +48.0 / +203.8 / +262.8 ps |
+| hold slack, func SS / TT / FF | +20.9 / +12.0 / +6.5 ps | +21.0 / +12.0 / +6.5 ps |
+| setup slack, shift SS | +7.38 ns | +7.14 ns |
+| spares taken | none | 113 gates (93 patch, 9 port buffers, 11 hold stages) and 17 flops of 546 and 50 |
+| cells added, moved | - | 0, 0 |
+| nets routed again | - | 328 |
+| masks changed | - | M1 to M6 and V1 to V5 (11); M7 and V6 held |
+| flops from spares outside the scan chains | - | 17 of 8,564 registers, not scan-tested |
+| drop VDD / VSS | 2.29% / 1.67% | 2.29% / 1.67% |
+| power, workload at TT | 62.69 mW | 62.72 mW |
+| coverage, lines / branches | 99.81% / 99.51% | 99.88% / 99.64% |
+| mutants, all / control | 96.7% / 100% | 96.7% / 100% |
+
+The framing check's bench run, its mutants and its review are in `runs/2026-12-23-framing-bench.rst`
+and `doc/design_review.rst` (cases 24 to 35). `make views-eco` writes the hand-off views of release
+1.3, and `doc/integration.rst` gives its register changes.
+
 ## Releases
 
 Release 1.2 is commit 1db935d: the base with spare cells and a metal-programmable version field.
@@ -75,8 +109,14 @@ run of 1.2 took 15 min 49 s for `make signoff` and 14 min 39 s for `--release`.
 
 ## What is signed off and what is open
 
-The sixth run gave SIGNOFF PASS, so the layout of commit 8ca5c9e is signed off. Nothing stands in
+The sixth run gave SIGNOFF PASS, so the layout of commit 8ca5c9e (release 1.2) is signed off, and
+the seventh gave SIGNOFF PASS for its metal change (release 1.3). Nothing stands in
 `signoff/pending`.
+
+In the sign-off command, `[frozen] layers` lists the layers that must not change: it fails a
+listed layer on any change, as a trial run showed. The configuration of release 1.3 therefore lists
+M7 and V6, the masks that the change leaves, and the changed masks are written in its record and
+checked by `make eco-layers`.
 
 The latency goal is met with no margin: 124 fields take the full 19 cycles at eight lanes, and a
 capacity reduction's evictions are timed apart. At four to seven Huffman lanes every bench run
@@ -86,7 +126,11 @@ eight-lane figure.
 Weaknesses that stand: VDD keeps 1.5 mV of drop margin at the staging macro; the aligned reads
 and the read-ahead are built for eight lanes and are off below that; one mutant survivor has a
 written argument (`runs/2026-12-22-bench.rst`); the bench's own weaknesses are listed in
-`runs/2026-12-23-bench-build.rst`; no implant check ran on the spare islands. The outline is fixed
+`runs/2026-12-23-bench-build.rst`; no implant check ran on the spare islands; the 17 flops of
+release 1.3 that come from the spares are not in the scan chains; the framing check charges a
+fault to the `tid` of the beat that shows it, so a field of another context that cuts in without
+any `tlast` is charged to that context; `tkeep` and `tlast` are not driven unknown between beats
+by the bench. The outline is fixed
 at the freeze, and the RTL changes after it are in `doc/specification.rst`, Floorplan.
 
 ## Building and testing
@@ -138,6 +182,10 @@ cores at commit 64a9750, whose layout is that of 03b7279.
 | `make power-sources` | the M7 feed points of the drop analysis, from the grid |
 | `make signoff` | layout from scratch, sign-off run and own checks, with a summary |
 | `make views`, `make views-selftest` | hand-off views, read back and compared; their self-test |
+| `make base` | release 1.2's layout, rebuilt from its commit under `build/base` |
+| `make eco` | the metal change of release 1.3 on a copy of release 1.2's routed database |
+| `make eco-layers`, `make eco-selftest` | the layers that the change touched and no moved cell; its self-test |
+| `make signoff-eco`, `make views-eco` | the whole run and the hand-off views of release 1.3 |
 | `make ci` | every CI step |
 
 Each stage saves its database under `build/flow/` and is run again only when the content of one
