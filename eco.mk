@@ -19,14 +19,17 @@ $(BASE_DIR)/commit: FORCE
 	@echo $(BASE_COMMIT) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-$(BASE_DIR)/src/Makefile: $(BASE_DIR)/commit
+# The sources are extracted with the time of extraction, since the archive's own times are older
+# than the commit file and would make every call extract them again.
+$(BASE_DIR)/src.stamp: $(BASE_DIR)/commit
 	rm -rf $(BASE_DIR)/src
 	mkdir -p $(BASE_DIR)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
+	git archive $(BASE_COMMIT) | tar -x -m -C $(BASE_DIR)/src
+	touch $@
 
 # The base is made again only when its sources are extracted anew, so the change's later steps
 # don't see it as new on every call.
-$(BASE_FLOW)/final.odb $(BASE_FLOW)/final.def $(BASE_FLOW)/final.v &: $(BASE_DIR)/src/Makefile
+$(BASE_FLOW)/final.odb $(BASE_FLOW)/final.def $(BASE_FLOW)/final.v &: $(BASE_DIR)/src.stamp
 	$(MAKE) -C $(BASE_DIR)/src final
 
 base: $(BASE_FLOW)/final.odb
