@@ -31,6 +31,6 @@ applicable before routing. Other records: ``2026-12-22-cells.rst``,
 ``2026-12-22-drc-m4.rst``, ``2026-12-22-latency.rst``, ``2026-12-22-closure.rst``,
 ``2026-12-22-release.rst``, ``2026-12-23-latency.rst``, ``2026-12-23-release.rst``,
 ``2026-12-23-bench-build.rst``, ``2026-12-23-lanes4.rst``, ``2026-12-23-release-1.2.rst``
-and ``2026-12-23-framing-bench.rst``. ``signoff.csv`` holds the figures of the last run made with
+``2026-12-23-framing-bench.rst`` and ``2026-12-23-release-1.3.rst``. ``signoff.csv`` holds the figures of the last run made with
 ``--record`` for each configuration, ``bunting_hce`` (signoff-6) and ``bunting_hce_eco``
 (signoff-7).

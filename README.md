@@ -86,13 +86,19 @@ included: no cell added, moved or changed, pins and outline unchanged, and M7 an
 | coverage, lines / branches | 99.81% / 99.51% | 99.88% / 99.64% |
 | mutants, all / control | 96.7% / 100% | 96.7% / 100% |
 
+Release 1.3 is commit a4c212f. From a clean checkout of it, `make signoff-eco` and then
+`signoff run signoff/bunting_hce_eco.toml --release` both gave SIGNOFF PASS, 30 checks passed,
+with the record check at 19 of 19 against the seventh run (`runs/2026-12-23-release-1.3.rst`), so
+release 1.3 is signed off. Its RTL and change flow are those of db16398; a4c212f only stops the
+base from being extracted again by the own checks.
+
 The framing check's bench run, its mutants and its review are in `runs/2026-12-23-framing-bench.rst`
 and `doc/design_review.rst` (cases 24 to 35). `make views-eco` writes the hand-off views of release
 1.3, and `doc/integration.rst` gives its register changes.
 
 ## Releases
 
-Release 1.2 is commit 1db935d: the base with spare cells and a metal-programmable version field.
+Release 1.3 is commit a4c212f, the metal change above. Release 1.2 is commit 1db935d: the base with spare cells and a metal-programmable version field.
 Its RTL, constraints and flow are those of commit 8ca5c9e, which the sixth run judged. From a clean
 checkout of 1db935d, `make signoff` and then `signoff run signoff/bunting_hce.toml --release`
 both gave SIGNOFF PASS, 29 checks passed, with the record check at 19 of 19
@@ -105,13 +111,15 @@ Run times are those of one run on this machine (15 cores, 48 GB) and vary with i
 one machine of this kind to another. The same `make signoff` of f607f3c took 24 min 51 s here and
 54 min on another machine of this kind, where most of the difference was the mutant builds of the
 bench before its change to class methods. The sixth run took 17 min 13 s here, and the release
-run of 1.2 took 15 min 49 s for `make signoff` and 14 min 39 s for `--release`.
+run of 1.2 took 15 min 49 s for `make signoff` and 14 min 39 s for `--release`. For release 1.3,
+the seventh run took 24 min 34 s and the release run 15 min 34 s for `make signoff-eco` and
+12 min 1 s for `--release`.
 
 ## What is signed off and what is open
 
-The sixth run gave SIGNOFF PASS, so the layout of commit 8ca5c9e (release 1.2) is signed off, and
-the seventh gave SIGNOFF PASS for its metal change (release 1.3). Nothing stands in
-`signoff/pending`.
+Release 1.2 (1db935d, the layout of 8ca5c9e) and release 1.3 (a4c212f, its metal change) are
+signed off: each passed a whole run with `--record` and then `make signoff` and `--release` on a
+clean checkout of the release commit. Nothing stands in `signoff/pending`.
 
 In the sign-off command, `[frozen] layers` lists the layers that must not change: it fails a
 listed layer on any change, as a trial run showed. The configuration of release 1.3 therefore lists
