@@ -147,14 +147,14 @@ The test command is `make ci`, which CI runs through `.ci/run` on a clean checko
 bench and mutants in the sign-off command, the bench's runs again in the four-state simulator at
 eight and at four Huffman lanes, synthesis and the flow through placement with its integration
 checks, equivalence of the placed netlist with the RTL, the early sign-off check of the placed
-DEF, the floorplan and scan targets,
-the check of unknown outputs after reset and of the grid's track share, and the self-tests of the
-project's own checks, each of which is seen to fail on a bad input under `tests/cases/`. `.ci/run`
-passed all seven steps of `make ci` in 622 s on a clean checkout of 48cc00b with an empty `HOME`,
-alone on the machine with the default `-j 14` for the sign-off command and eight threads for the
-flow. Its bench step (bench, coverage and mutants, then the four-state runs) took 176 s, since the
-bench's tests became class methods (`runs/2026-12-23-bench-build.rst`). The bench, coverage and
-mutant part had taken 3,056 s on four cores at f607f3c, before that change.
+DEF, the floorplan and scan targets, the check of unknown outputs after reset and of the grid's
+track share, the self-tests of the project's own checks, each of which is seen to fail on a bad
+input under `tests/cases/`, and the metal change of release 1.3 on release 1.2 rebuilt from its
+commit, with its layer check and that check's self-test. The last step needs the repository's
+history, since it extracts release 1.2 from its commit. `.ci/run` passed all eight steps of
+`make ci` in 13 min 13 s on a clean checkout of 002a99e with an empty `HOME`, alone on the machine
+with the default `-j 14` for the sign-off command and eight threads for the flow; the metal-change
+step took 267 s of it.
 
 `make signoff` is the sign-off of the level. From a clean checkout it builds the layout to the
 merged GDS, the ECO stage included, runs `signoff run signoff/bunting_hce.toml` and then the
