@@ -98,9 +98,9 @@ and `doc/design_review.rst` (cases 24 to 35). `make views-eco` writes the hand-o
 
 ## Releases
 
-Release 1.3 is commit a4c212f, the metal change above. Release 1.2 is commit 1db935d: the base with spare cells and a metal-programmable version field.
-Its RTL, constraints and flow are those of commit 8ca5c9e, which the sixth run judged. From a clean
-checkout of 1db935d, `make signoff` and then `signoff run signoff/bunting_hce.toml --release`
+Release 1.3 is commit a4c212f, the metal change above. Release 1.2 is commit 1db935d: the base
+with spare cells and a metal-programmable version field. Its RTL, constraints and flow are those
+of commit 8ca5c9e, which the sixth run judged. From a clean checkout of 1db935d, `make signoff` and then `signoff run signoff/bunting_hce.toml --release`
 both gave SIGNOFF PASS, 29 checks passed, with the record check at 19 of 19
 (`runs/2026-12-23-release-1.2.rst`), so release 1.2 is signed off. Release 1.1 is commit f607f3c,
 signed off the same way (`runs/2026-12-23-release.rst`), and it has no spares. Release 1.0 is
