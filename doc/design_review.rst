@@ -160,8 +160,8 @@ interface document's wording, and each case has a directed check in the bench ru
 30  a clear while the fault repeats                      none     the bit stays set                                    framing, repeat: a clear inside a
                                                                                                                        60-beat misframed field
 31  a core reset in mid-field, and a faulty beat just    low      the bits are 0 from the reset's first edge; the      framing, core reset, including a
-    before a short reset                                          fault of a beat taken in the two cycles before it    beat in the first reset cycle
-                                                                  is dropped with the fields in flight (now written)
+    before a short reset                                          fault of a beat taken in the two cycles before it    beat in the first reset cycle and
+                                                                  is dropped with the fields in flight (now written)   one in the last cycle before it
 32  a register reset in mid-field                        low      the bits clear from the edge after its first         framing, register reset: faults
                                                                   ``axil_clk`` edge up to the edge at which the        falling 6 edges before to 4 after
                                                                   readies rise, that edge included (now written)       the readies rise

@@ -173,9 +173,18 @@ It differs from the RTL only when a faulty beat is taken in the last cycle befor
 one cycle. The specification says that the fault is set at the second edge after the beat, which
 falls after that reset, and also that the reset drops the fields in flight. The RTL records no
 fault there, and m20 records it. A probe outside the repository confirmed the difference at that
-timing alone. The bench does not predict this case, and the specification should settle it. A
+timing alone. The bench did not predict this case, and the specification should settle it. A
 fault that falls due on the very edge at which the readies rise after a register reset is not
 predicted either, for the same reason.
+
+The interface document now settles the first case: the fault of a beat taken in the two cycles
+before a core reset is dropped with the fields in flight. After release 1.3 the bench's STATUS
+monitor drops faults that fall due after a core reset's first edge, where it had left them
+unpredicted, and the framing run has a directed check of a faulty beat taken in the last cycle
+before a one-cycle reset. ``make bench-runs`` passes every run with it, and the sign-off command's
+bench passes (15 of 15 items). With m20 in a scratch copy of the RTL, the framing run fails that
+check and two STATUS reads, so m20 is now caught. The register reset's edge case stays
+unpredicted.
 
 Weaknesses
 ----------

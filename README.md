@@ -92,6 +92,10 @@ with the record check at 19 of 19 against the seventh run (`runs/2026-12-23-rele
 release 1.3 is signed off. Its RTL and change flow are those of db16398; a4c212f only stops the
 base from being extracted again by the own checks.
 
+Commits after a4c212f change the bench and the documents only: the framing run checks a faulty
+beat taken just before a one-cycle core reset, which catches the last surviving mutant of the new
+logic.
+
 The framing check's bench run, its mutants and its review are in `runs/2026-12-23-framing-bench.rst`
 and `doc/design_review.rst` (cases 24 to 35). `make views-eco` writes the hand-off views of release
 1.3, and `doc/integration.rst` gives its register changes.
@@ -138,7 +142,8 @@ written argument (`runs/2026-12-22-bench.rst`); the bench's own weaknesses are l
 release 1.3 that come from the spares are not in the scan chains; the framing check charges a
 fault to the `tid` of the beat that shows it, so a field of another context that cuts in without
 any `tlast` is charged to that context; `tkeep` and `tlast` are not driven unknown between beats
-by the bench. The outline is fixed
+by the bench; a fault that falls due on the edge at which the readies rise after a register reset
+is not predicted by the bench. The outline is fixed
 at the freeze, and the RTL changes after it are in `doc/specification.rst`, Floorplan.
 
 ## Building and testing
