@@ -143,8 +143,8 @@ release 1.3 that come from the spares are not in the scan chains; the framing ch
 fault to the `tid` of the beat that shows it, so a field of another context that cuts in without
 any `tlast` is charged to that context; `tkeep` and `tlast` are not driven unknown between beats
 by the bench; a fault that falls due on the edge at which the readies rise after a register reset
-is not predicted by the bench. The outline is fixed
-at the freeze, and the RTL changes after it are in `doc/specification.rst`, Floorplan.
+is not predicted by the bench. The outline is fixed at the freeze, and the RTL changes after it
+are in `doc/specification.rst`, Floorplan.
 
 ## Building and testing
 
