@@ -157,9 +157,9 @@ track share, the self-tests of the project's own checks, each of which is seen t
 input under `tests/cases/`, and the metal change of release 1.3 on release 1.2 rebuilt from its
 commit, with its layer check and that check's self-test. The last step needs the repository's
 history, since it extracts release 1.2 from its commit. `.ci/run` passed all eight steps of
-`make ci` in 13 min 13 s on a clean checkout of 002a99e with an empty `HOME`, alone on the machine
+`make ci` in 13 min 17 s on a clean checkout of 60004e5 with an empty `HOME`, alone on the machine
 with the default `-j 14` for the sign-off command and eight threads for the flow; the metal-change
-step took 267 s of it.
+step took 272 s of it.
 
 `make signoff` is the sign-off of the level. From a clean checkout it builds the layout to the
 merged GDS, the ECO stage included, runs `signoff run signoff/bunting_hce.toml` and then the
