@@ -28,8 +28,9 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# the four-state runs too, since only they can see an unknown output, and again at four lanes
+# the lock of the 1.1 GHz grade too, then the bench; the four-state runs too, since only they can see an unknown output, and again at four lanes
 ci-bench:
+	signoff run signoff/bunting_hce_1100.toml -j $(SIGNOFF_CORES) --only lock
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory bench-runs
 	$(MAKE) --no-print-directory bench-runs-lanes4
@@ -39,6 +40,7 @@ ci-flow: flow-ci place
 ci-equiv: equiv
 
 ci-early: $(FLOW_DIR)/9_detail_place.def
+	signoff run signoff/bunting_hce_1100.toml -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/9_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/9_detail_place.def
 
 ci-floorplan: check-floorplan

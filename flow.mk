@@ -9,6 +9,9 @@ SCAN_CHAIN_COUNT := 16
 TECH_LEF := $(KIT_DIR)/asap7_tech_m7.lef
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+# the grade that the layout is built for, read by constraints/func.sdc in synthesis and layout
+LAYOUT_PERIOD_PS := $(shell echo 'source flow/settings.tcl; puts $$layout_period_ps' | tclsh)
+export CLK_PERIOD_PS := $(LAYOUT_PERIOD_PS)
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/load.tcl flow/rc.tcl constraints/func.sdc tools/layout_hooks.tcl
 PLATFORM_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 

@@ -1,18 +1,24 @@
 # sign-off of the level: the layout from scratch, the sign-off run, then the project's own checks
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS = build/signoff_logs
+# the 1.1 GHz grade and the specification's 1.0 GHz, both on the one layout
+SIGNOFF_CONFIGS = signoff/bunting_hce_1100.toml signoff/bunting_hce.toml
 SIGNOFF_BUILD = final
 
 .PHONY: signoff signoff-checks track-share-final floorplan-final slvt-final
 
+# Both grades judge the one layout, one whole run at a time, the faster grade first.
 signoff: $(SIGNOFF_BUILD)
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@start=$$(date +%s); \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
-	echo $$? > $(SIGNOFF_LOGS)/signoff.status; \
-	echo "$$(( $$(date +%s) - start )) s" > $(SIGNOFF_LOGS)/signoff.time; \
-	grep -E '^(PASS|FAIL|OPEN|N/A|ERROR)|^        (fail|open)|^SIGNOFF' $(SIGNOFF_LOGS)/signoff.log || tail -20 $(SIGNOFF_LOGS)/signoff.log
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    level=$$(basename $$config .toml); start=$$(date +%s); \
+	    signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$level.status; \
+	    echo "$$(( $$(date +%s) - start )) s" > $(SIGNOFF_LOGS)/$$level.time; \
+	    echo "=== $$level"; \
+	    grep -E '^(PASS|FAIL|OPEN|N/A|ERROR)|^        (fail|open)|^SIGNOFF' $(SIGNOFF_LOGS)/$$level.log || tail -20 $(SIGNOFF_LOGS)/$$level.log; \
+	done
 	@$(MAKE) --no-print-directory signoff-checks
 
 # Every check runs, each with its own log, and the summary gives one line to each.
@@ -27,10 +33,13 @@ signoff-checks:
 	    echo "$$result $$(( $$(date +%s) - start )) s" > $(SIGNOFF_LOGS)/$$check.result; \
 	done; \
 	echo "=== make signoff summary"; \
-	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff.log | tail -1); \
-	status=$$(cat $(SIGNOFF_LOGS)/signoff.status 2>/dev/null || echo missing); \
-	printf '%-16s %s (exit %s, %s)\n' signoff "$${verdict:-no verdict}" "$$status" "$$(cat $(SIGNOFF_LOGS)/signoff.time 2>/dev/null)"; \
-	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) test "$$status" = 0 || failed=$$((failed + 1));; *) failed=$$((failed + 1));; esac; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    level=$$(basename $$config .toml); \
+	    verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log 2>/dev/null | tail -1); \
+	    status=$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null || echo missing); \
+	    printf '%-16s %s (exit %s, %s)\n' $$level "$${verdict:-no verdict}" "$$status" "$$(cat $(SIGNOFF_LOGS)/$$level.time 2>/dev/null)"; \
+	    case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) test "$$status" = 0 || failed=$$((failed + 1));; *) failed=$$((failed + 1));; esac; \
+	done; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	    line=$$(grep -hE '(PASS|FAIL|passed|failed)' $(SIGNOFF_LOGS)/$$check.log | tail -1); \
 	    test -n "$$line" || line=$$(grep -v '^[[:space:]]*$$' $(SIGNOFF_LOGS)/$$check.log | tail -1); \

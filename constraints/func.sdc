@@ -1,7 +1,13 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# The period in ps is the grade's: each grade's sign-off configuration sets CLK_PERIOD_PS in its
+# modes, and the flow sets it for the grade that it builds (1000 for the specification's 1.0 GHz,
+# 909 for the 1.1 GHz grade). There is no default, so a session that leaves it unset stops here.
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is double -strict $::env(CLK_PERIOD_PS)]} {
+    error "func.sdc: CLK_PERIOD_PS, the core clock's period in ps, is not set"
+}
+create_clock -name clk -period $::env(CLK_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -1,0 +1,18 @@
+# Bunting-HCE at the 1.1 GHz grade: the grade's limits and the layout's common part
+include = ["signoff/bunting_hce_1100.limits.toml", "signoff/layout.toml", "signoff/power_sources.toml"]
+design = "design.json"
+patience = 3
+
+# modes; the core clock's period in ps is the grade's (constraints/func.sdc reads CLK_PERIOD_PS)
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# power, with the bench's workload run at the grade's clock
+[power]
+workload = "test=workload +period_ns=0.909"
