@@ -3,6 +3,9 @@ set design_top bunting_hce
 set synth_netlist build/synth/bunting_hce.v
 set flow_dir build/flow
 set func_sdc constraints/func.sdc
+# The layout is built for the 1.1 GHz grade, the faster of the two that judge it: the core
+# clock's period in ps, which the make files pass to constraints/func.sdc as CLK_PERIOD_PS.
+set layout_period_ps 909
 
 # platform and kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
