@@ -50,8 +50,8 @@ ci-selftest: flow-selftest
 
 ci-checks: xcheck track-share checks-selftest
 
-# the metal change on release 1.2, rebuilt from its commit, and its layer check
-ci-eco: eco eco-layers eco-selftest
+# release 1.3, the metal change on release 1.2, rebuilt from its commit and compared with its record
+ci-eco: eco eco-record eco-record-selftest eco-selftest
 
 # bench alone, while working
 bench:

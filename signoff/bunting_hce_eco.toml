@@ -1,76 +1,0 @@
-include = ["signoff/bunting_hce_eco.limits.toml", "signoff/power_sources.toml"]
-name = "bunting_hce_eco"
-design = "design.json"
-patience = 3
-
-# the netlist of the changed RTL, and the base of release 1.2 changed in metal alone
-[files]
-synth = "build/synth/bunting_hce.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
-
-# The command fails a listed layer on any change, so the list holds the masks that the change must
-# leave as they are. The masks that it changes, M1 to M6 and V1 to V5, are written in its record.
-[frozen]
-start = "build/base/src/build/flow/final.def"
-keep = ["base_layers", "pins", "outline"]
-layers = ["M7", "V6"]
-reason = "the framing check of release 1.3 is carried by spare cells and wiring on M1 to M6 of release 1.2, whose cells, fill, pins, outline, M7 and V6 stay as they are"
-
-# the reduced stack, derived from the kit at build time
-[platform]
-lef = [
-  "build/kit/asap7_tech_m7.lef",
-  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-]
-
-# memories, with models of their own
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.v"]
-
-# ports that the specification leaves unused
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
-reason = "every register is a 32-bit word, so the byte address bits select nothing"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
-reason = "no writable register field lies above bit 19, so these bits and the strobe of the top byte are never stored"
-
-[[allow]]
-what = "constant_output"
-names = ["s_axil_bresp", "s_axil_rresp"]
-reason = "every access, to a register or to an empty address, is answered with OKAY"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops become scan flops after the floorplan and the chains are stitched by location after the first global placement"
-
-# power
-[power]
-workload = "test=workload"
