@@ -7,16 +7,17 @@ include scan.mk
 include signoff.mk
 include views.mk
 include eco.mk
+include change.mk
 
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 SIGNOFF_CORES ?= 14
 
-.PHONY: power-sources model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest ci-eco bench model
+.PHONY: power-sources model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest ci-eco ci-change bench model
 
 all: place
 
 # continuous integration, one step a target; every step runs, and the sum decides
-CI_STEPS := ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-checks ci-selftest ci-eco
+CI_STEPS := ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-checks ci-selftest ci-eco ci-change
 
 ci:
 	@passed=0; failed=0; \
@@ -52,6 +53,9 @@ ci-checks: xcheck track-share checks-selftest
 
 # release 1.3, the metal change on release 1.2, rebuilt from its commit and compared with its record
 ci-eco: eco eco-record eco-record-selftest eco-selftest
+
+# the metal change stage of this layout, on its test change, held to the spare plan's masks
+ci-change: change-layers change-selftest
 
 # bench alone, while working
 bench:

@@ -135,3 +135,153 @@ foreach {net_name offset} [list $power_net 0.0 $ground_net $vss_feed_offset] {
     }
 }
 puts "feed landings: $landing_count"
+
+# Straps of one rail across the staging macro
+# At the 1.1 GHz grade the staging macro had the worst drop on VDD (17.6 mV against 17.5 on the
+# routed release 1.2 with the grade's power): cells beside it stood at 12 mV, so about 5.5 mV was
+# spent between the mesh and the macro's own M5 straps, and the rest in spreading its current
+# from VDD feed columns 17 and 23 um away. No VDD feed point lies over the macro. The gaps between
+# the M6 shapes over the macro nearest its centre take one strap each, up to staging_straps'
+# count, as wide as the gap allows up to its width, with cut arrays to every M7 strap of the rail
+# that it crosses and to every M5 strap under it. With reach "feed" a strap runs from the nearest
+# feed column west of the macro to the nearest east of it; with reach "macro" it ends at the
+# rail's nearest M7 straps beyond the halo. In trials on the routed layout at 909 ps, two straps
+# took the worst VDD drop from 17.7 to 16.4 mV ending beyond the halo and to 16.2 mV reaching the
+# feed columns, which took the grid's share of the M6 tracks over logic to 20.5%, over its limit.
+proc via_rows {width via_size pitch} {
+    # centres of cut arrays of size via_size stacked across a strap of the given width
+    set count [expr {max(1, int(floor(($width - $via_size) / $pitch)) + 1)}]
+    set first [expr {-($count - 1) * $pitch / 2.0}]
+    set rows {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend rows [expr {round($first + $i * $pitch)}]
+    }
+    return $rows
+}
+
+set staging_inst ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $staging_macro [$inst getName]]} {
+        set staging_inst $inst
+    }
+}
+if {$staging_inst eq ""} {
+    error "feed landings: no macro matches the staging macro $staging_macro"
+}
+set staging_net [$block findNet [dict get $staging_straps net]]
+set strap_max [expr {round([dict get $staging_straps width] * $dbu)}]
+set strap_min [expr {round([dict get $staging_straps min_width] * $dbu)}]
+set spacing [expr {round([dict get $m6_strap spacing] * $dbu)}]
+set box [$staging_inst getBBox]
+set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+
+# feed columns of the rail: the M7 strap nearest each point of the array, as the landings take them
+set rail_offset [expr {[dict get $staging_straps net] eq $power_net ? 0.0 : $vss_feed_offset}]
+set start [expr {fmod($feed_pitch / 2 + $rail_offset, $feed_pitch)}]
+set m7 [strap_boxes $staging_net M7]
+set columns {}
+for {set x_um $start} {$x_um * $dbu < [$die xMax]} {set x_um [expr {$x_um + $feed_pitch}]} {
+    set x [expr {round($x_um * $dbu)}]
+    set nearest [lindex [lsort -real -index 0 [lmap strap $m7 {
+        lassign $strap x0 y0 x1 y1
+        list [expr {abs(($x0 + $x1) / 2 - $x)}] [expr {($x0 + $x1) / 2}]
+    }]] 0]
+    if {[lindex $nearest 0] <= $feed_pitch * $dbu / 2} {
+        lappend columns [lindex $nearest 1]
+    }
+}
+set west [lindex [lsort -integer [lmap c $columns { expr {$c < [$box xMin] ? $c : [continue]} }]] end]
+set east [lindex [lsort -integer [lmap c $columns { expr {$c > [$box xMax] ? $c : [continue]} }]] 0]
+if {$west eq "" || $east eq ""} {
+    error "feed landings: no feed column of [$staging_net getName] on both sides of the staging macro"
+}
+# With reach "macro", the straps end at the rail's nearest M7 straps beyond the macro's halo
+# instead, which keeps them off the logic's M6 tracks.
+if {[dict get $staging_straps reach] eq "macro"} {
+    set halo_west [expr {[$box xMin] - $halo}]
+    set halo_east [expr {[$box xMax] + $halo}]
+    set beyond_west {}
+    set beyond_east {}
+    foreach strap $m7 {
+        lassign $strap sx0 sy0 sx1 sy1
+        set strap_x [expr {($sx0 + $sx1) / 2}]
+        if {$strap_x + $landing_half <= $halo_west} { lappend beyond_west $strap_x }
+        if {$strap_x - $landing_half >= $halo_east} { lappend beyond_east $strap_x }
+    }
+    set west [lindex [lsort -integer $beyond_west] end]
+    set east [lindex [lsort -integer $beyond_east] 0]
+}
+set x0 [expr {$west - $landing_half}]
+set x1 [expr {$east + $landing_half}]
+
+# free M6 between the shapes of any net that overlap the strap's span
+set taken {}
+foreach other [$block getNets] {
+    if {[$other getSigType] ni {POWER GROUND}} continue
+    foreach shape [strap_boxes $other M6] {
+        lassign $shape bx0 by0 bx1 by1
+        if {$bx1 > $x0 - $spacing && $bx0 < $x1 + $spacing} {
+            lappend taken [list $by0 $by1]
+        }
+    }
+}
+set taken [lsort -integer -index 0 $taken]
+set free_from [$box yMin]
+set gaps {}
+foreach span [concat $taken [list [list [$box yMax] [$box yMax]]]] {
+    lassign $span by0 by1
+    set low [expr {$free_from + $spacing}]
+    set high [expr {min($by0, [$box yMax]) - $spacing}]
+    if {$high - $low >= $strap_min} {
+        lappend gaps [list $low $high]
+    }
+    set free_from [expr {max($free_from, $by1)}]
+}
+
+# the gaps nearest the macro's centre, as many as staging_straps asks
+set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+set gaps [lrange [lsort -command [list apply {{centre a b} {
+    expr {abs([lindex $a 0] + [lindex $a 1] - 2 * $centre) < abs([lindex $b 0] + [lindex $b 1] - 2 * $centre) ? -1 : 1}
+}} $centre_y] $gaps] 0 [expr {[dict get $staging_straps count] - 1}]]
+set staging_wire [odb::dbSWire_create $staging_net ROUTED]
+set m7_width [expr {round([dict get $m7_strap width] * $dbu)}]
+set core_m5_width [expr {round([dict get $m5_strap width] * $dbu)}]
+set macro_m5_width [expr {round([dict get $macro_m5_strap width] * $dbu)}]
+set staging_via_m7 [grid_via $staging_net M6 $m7_width]
+set staging_via_m5 [dict create $core_m5_width [grid_via $staging_net M5 $core_m5_width] \
+    $macro_m5_width [grid_via $staging_net M5 $macro_m5_width]]
+set via_pitch [expr {round(([dict get $m7_strap width] + 0.08) * $dbu)}]
+set staging_count 0
+foreach gap $gaps {
+    lassign $gap low high
+    set width [expr {min($strap_max, $high - $low)}]
+    set width [expr {$width - $width % 2}]
+    set y [expr {($low + $high) / 2}]
+    set y0 [expr {$y - $width / 2}]
+    set y1 [expr {$y + $width / 2}]
+    odb::dbSBox_create $staging_wire [$tech findLayer M6] $x0 $y0 $x1 $y1 STRIPE
+    set rows [via_rows $width $m7_width $via_pitch]
+    foreach strap $m7 {
+        lassign $strap sx0 sy0 sx1 sy1
+        set strap_x [expr {($sx0 + $sx1) / 2}]
+        if {$strap_x - $landing_half < $x0 || $strap_x + $landing_half > $x1 || $sy0 > $y0 || $sy1 < $y1} continue
+        foreach row $rows {
+            odb::dbSBox_create $staging_wire $staging_via_m7 $strap_x [expr {$y + $row}] STRIPE
+        }
+    }
+    foreach strap [strap_boxes $staging_net M5] {
+        lassign $strap sx0 sy0 sx1 sy1
+        set strap_width [expr {$sx1 - $sx0}]
+        if {![dict exists $staging_via_m5 $strap_width] || $sx0 < $x0 || $sx1 > $x1 || $sy0 > $y0 || $sy1 < $y1} continue
+        foreach row $rows {
+            odb::dbSBox_create $staging_wire [dict get $staging_via_m5 $strap_width] [expr {($sx0 + $sx1) / 2}] [expr {$y + $row}] STRIPE
+        }
+    }
+    puts "feed landings: [$staging_net getName] strap of [format %.3f [expr {double($width) / $dbu}]] um at y [format %.3f [expr {double($y) / $dbu}]]\
+        across [$staging_inst getName], x [format %.3f [expr {double($x0) / $dbu}]] to [format %.3f [expr {double($x1) / $dbu}]]"
+    incr staging_count
+}
+if {$staging_count == 0} {
+    error "feed landings: no gap over the staging macro takes a strap of [dict get $staging_straps min_width] um"
+}
+puts "feed landings: $staging_count straps across the staging macro"

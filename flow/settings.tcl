@@ -92,6 +92,9 @@ set m6_row_strap {width 0.544 spacing 0.32 pitch 8.1 offset 78.25 count 7}
 set macro_m5_strap {width 0.504 spacing 0.24 pitch 2.16 offset 0.3}
 set m6_m7_cut_pitch {0.34 0.08}
 set strap_track_share_limit 0.20
+# VDD straps across the staging macro, in the two gaps between the grid's M6 over it nearest its
+# centre, joined to the nearest VDD M7 straps beyond its halo (see flow/feed_landings.tcl)
+set staging_straps {net VDD width 2.0 min_width 0.544 count 2 reach macro}
 set feed_pitch 40.0
 set vss_feed_offset 20.0
 
@@ -178,6 +181,11 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # vias made the router move a neighbour's M7 wiring, so the new wiring stops at M4.
 set eco_route_layers M2-M4
 set eco_keep_above M5
+# A typical change of this layout touches these masks alone: its spares' pins and new wiring on
+# M1 to M4, and M5 and V4 where a net that the change must read or rewire is wired on M5 in the
+# layout, since the router takes such a net's whole route up and routes it again on M2 to M4.
+# M6, M7, V5 and V6 are held. The change stage holds its test change to this list (change.mk).
+set change_layers {M1 V1 M2 V2 M3 V3 M4 V4 M5}
 # A patch is mapped onto the spare gates' cells, and its flops onto a flop that the spare
 # flops stand in for.
 set eco_flop_kind DFFHQNx1_ASAP7_75t_L
