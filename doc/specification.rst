@@ -878,3 +878,112 @@ gates. An input that the change reads for the first time enters through the
 free spare buffer nearest its pin, as every input of the base enters through a
 buffer. The change is checked for moved or changed cells, and the layers that
 it touched are listed against the base.
+
+The 1.1 GHz grade
+-----------------
+
+The block has a second, faster grade: the same function, cycle counts,
+outline, pins and metal stack, with ``clk`` at 909 ps (1.1 GHz) and
+``axil_clk`` at 1,818 ps (550 MHz). The port budgets stay those of the
+specification in picoseconds (450 ps on ``s_field_*``, 400 ps on ``m_sec_*``,
+550 ps on ``m_enc_*``, 1,000 ps on ``s_axil_*`` and 450 ps on the other ports),
+since the wires outside the block do not speed up with the clock, so the block
+absorbs the whole shortening of the period on its side of each port path. The
+macro power of the drop analysis scales with the clock (3.3, 2.2 and 1.65 mW),
+and the drop limit stays 2.5% a rail. One layout, built for 909 ps, is signed
+off at both grades (levels ``bunting_hce_1100`` and ``bunting_hce``), so that a
+part that meets the faster grade meets the specification's too. The
+constraints differ between the grades in the period alone: ``constraints/func``
+reads ``CLK_PERIOD_PS``, which each grade's sign-off configuration sets in its
+functional mode and the flow sets for the grade that it builds, and stops when
+it is unset. ``axil_clk`` follows as every second pulse of ``clk``.
+
+Measurements
+~~~~~~~~~~~~
+
+Release 1.2's routed layout (commit 1db935d, the sixth whole run) was timed
+with the 909 ps constraints and analysed for drop with the grade's macro
+power and workload (``signoff run signoff/bunting_hce_1100.toml --only
+timing,power,ir`` on that layout, and the flow's own timing of it at each
+corner with the sign-off parasitics, ``flow/grade_timing.tcl``). The endpoints
+within 150 ps of a miss were sorted into classes by ``scripts/path_summary
+--classes``, which also splits a path that starts at a memory or a flop into
+its clock-to-output and the logic after it.
+
+=================================== ========= ======== ====== ======== ========
+class (start to end)                failing   worst    levels clk to Q logic
+                                    endpoints (ps)            (ps)     (ps)
+=================================== ========= ======== ====== ======== ========
+packer's head count to the section  391       -45.2    26     65.8     813.9
+and encoder stream residuals
+metadata or table memory read to    266       -39.6    25     239.8    637.7
+the dynamic table's compare, hit
+select and need (read cycle)
+dynamic table's context select to   15        -33.2    28     61.2     792.7
+need, distance and modulo
+Huffman reader's commands and       18        -32.0    17     93.7     770.7
+output
+static table search                 4         -22.8    28     62.0     790.1
+Huffman lanes' offsets              6         -10.7    18     82.7     758.7
+ingest (order and pair hash to the  0         +0.7     26     62.1     754.7
+contexts)
+register unit at 1,818 ps           0         over +150
+port paths at their budgets         1         -0.7     10     0        209.6
+=================================== ========= ======== ====== ======== ========
+
+The sign-off run on release 1.2 at 909 ps gave -43.0 ps of setup slack at SS
+(684 of 18,403 endpoints missing, 10.76 ns in all), +6.5 ps of hold at FF,
+68.79 mW at TT for a workload run at 909 ps, and a static drop of 17.6 mV
+(2.51%) on VDD at the staging memory and 12.8 mV (1.83%) on VSS: VDD failed
+its limit of 17.5 mV. The port paths' worst slacks were +96.8 ps (``s_field``
+in) and +181.9 ps (out), +100.4 and +160.8 ps (``m_sec``), +43.9 and +68.6 ps
+(``m_enc``), +201.0 and +473.3 ps (``s_axil``), and -0.7 ps from ``rst_n`` to
+a context's clock gate. Release 1.2 has no framing check, so its STATUS
+decode is measured on the new layout alone (below). Hold at FF was +6.5 ps
+on the scan-shift hops, as at 1.0 GHz.
+
+Area
+~~~~
+
+Synthesis at 909 ps, with the framing check in the RTL, gave 46,944 cells and
+7,281.0 um\ :sup:`2` with scan flops (52.29% of the core at the floorplan),
+against 47,690 cells and 7,281.8 um\ :sup:`2` for release 1.2 at 1.0 ns: its
+estimate has ideal clocks and wires by fan-out, and it maps the same logic
+either way; the 17 framing registers are among its 8,564. The grade's area
+comes in the layout's repair: 54.12% of the core placed, taps, repairs and
+spares included, against 53.88% for release 1.2. The floorplan check's
+allowance therefore stays one point either way of the freeze's 51.80% at the
+floorplan: the measurement is 0.49 points over it, and the placed share
+0.24 points over release 1.2's.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Every class misses by at most 45 ps, about 5% of the period, with 25 to 28
+levels of ordinary gates or a memory's 240 ps read and 22 to 25 levels after
+it. No path is a long wire: the worst stages are 45 to 90 ps cells (AO, OA and
+full adders) at modest fan-out. So each class is fixed at its cause by the
+layout's repair at the grade's period: threshold voltage (within the 35%
+SLVT share, against 10.6% in release 1.2) and sizing on the critical cells of
+each class, at the placement and again after the clock tree and global
+routing. No RTL change, useful skew, macro move or new pipeline stage was
+needed: the placed layout at 909 ps had -1.5 ps of setup slack on estimated
+wires and the routed one +35.1 ps at SS in the sign-off timing (run of the
+layout of this plan's first build), each class with margin (the flow's
+timing of that layout: packer +32.0 ps, read cycle +42.5 ps, dynamic table
++35.7 ps, reader +40.8 ps, static +47.0 ps, lanes +51.8 ps, ingest +52.5 ps,
+ports +41.3 ps at ``rst_n``; the register unit's worst input path, from
+``s_axil_araddr`` through the read decode, +150.4 ps).
+
+Drop
+~~~~
+
+The staging memory is fed from VDD points 17 and 23 um away, since no VDD
+point of the SoC's array lies over it, and at 909 ps its drop rose to 17.6 mV
+on release 1.2. The drop map showed the logic beside the memory at about
+12 mV, so 5.5 mV is spent between the grid and the memory's own M5 straps and
+the rest in spreading its current through the mesh. The feed points are the
+SoC's and stay. Two VDD straps of the block's own metal now cross the
+memory in the widest gaps between the grid's M6 over it, next to its centre,
+with cut arrays to every VDD M7 strap that they cross and to every VDD M5
+strap of the memory under them (``staging_straps`` in the flow settings).
