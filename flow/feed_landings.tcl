@@ -141,13 +141,15 @@ puts "feed landings: $landing_count"
 # routed release 1.2 with the grade's power): cells beside it stood at 12 mV, so about 5.5 mV was
 # spent between the mesh and the macro's own M5 straps, and the rest in spreading its current
 # from VDD feed columns 17 and 23 um away. No VDD feed point lies over the macro. The gaps between
-# the M6 shapes over the macro nearest its centre take one strap each, up to staging_straps'
-# count, as wide as the gap allows up to its width, with cut arrays to every M7 strap of the rail
-# that it crosses and to every M5 strap under it. With reach "feed" a strap runs from the nearest
+# the M6 shapes over the macro nearest its centre, up to staging_straps' count, take straps of its
+# width, as many as fit, with cut arrays to every M7 strap of the rail that they cross and to every
+# M5 strap under them. With reach "feed" a strap runs from the nearest
 # feed column west of the macro to the nearest east of it; with reach "macro" it ends at the
-# rail's nearest M7 straps beyond the halo. In trials on the routed layout at 909 ps, two straps
-# took the worst VDD drop from 17.7 to 16.4 mV ending beyond the halo and to 16.2 mV reaching the
-# feed columns, which took the grid's share of the M6 tracks over logic to 20.5%, over its limit.
+# rail's nearest M7 straps beyond the halo. In trials on the routed layout at 909 ps, straps in
+# the two gaps nearest the centre took the worst VDD drop from 17.7 to 16.4 mV ending beyond the
+# halo and to 16.2 mV reaching the feed columns, which took the grid's share of the M6 tracks over
+# logic to 20.5%, over its limit. Straps of 2 um broke the kit's M6 width rule, so the gaps take
+# straps of the grid's width, five in all, for the same 16.4 mV.
 proc via_rows {width via_size pitch} {
     # centres of cut arrays of size via_size stacked across a strap of the given width
     set count [expr {max(1, int(floor(($width - $via_size) / $pitch)) + 1)}]
@@ -252,34 +254,41 @@ set staging_via_m5 [dict create $core_m5_width [grid_via $staging_net M5 $core_m
     $macro_m5_width [grid_via $staging_net M5 $macro_m5_width]]
 set via_pitch [expr {round(([dict get $m7_strap width] + 0.08) * $dbu)}]
 set staging_count 0
+# Each gap takes as many straps of the width as fit at the grid's M6 spacing, since the kit's
+# rule M6.W.2 bars M6 wider than 0.64 um across its direction.
 foreach gap $gaps {
     lassign $gap low high
+    set count [expr {max(1, ($high - $low + $spacing) / ($strap_max + $spacing))}]
     set width [expr {min($strap_max, $high - $low)}]
     set width [expr {$width - $width % 2}]
-    set y [expr {($low + $high) / 2}]
-    set y0 [expr {$y - $width / 2}]
-    set y1 [expr {$y + $width / 2}]
-    odb::dbSBox_create $staging_wire [$tech findLayer M6] $x0 $y0 $x1 $y1 STRIPE
-    set rows [via_rows $width $m7_width $via_pitch]
-    foreach strap $m7 {
-        lassign $strap sx0 sy0 sx1 sy1
-        set strap_x [expr {($sx0 + $sx1) / 2}]
-        if {$strap_x - $landing_half < $x0 || $strap_x + $landing_half > $x1 || $sy0 > $y0 || $sy1 < $y1} continue
-        foreach row $rows {
-            odb::dbSBox_create $staging_wire $staging_via_m7 $strap_x [expr {$y + $row}] STRIPE
+    set pitch [expr {$width + $spacing}]
+    set first [expr {($low + $high) / 2 - ($count - 1) * $pitch / 2}]
+    for {set strap_index 0} {$strap_index < $count} {incr strap_index} {
+        set y [expr {$first + $strap_index * $pitch}]
+        set y0 [expr {$y - $width / 2}]
+        set y1 [expr {$y + $width / 2}]
+        odb::dbSBox_create $staging_wire [$tech findLayer M6] $x0 $y0 $x1 $y1 STRIPE
+        set rows [via_rows $width $m7_width $via_pitch]
+        foreach strap $m7 {
+            lassign $strap sx0 sy0 sx1 sy1
+            set strap_x [expr {($sx0 + $sx1) / 2}]
+            if {$strap_x - $landing_half < $x0 || $strap_x + $landing_half > $x1 || $sy0 > $y0 || $sy1 < $y1} continue
+            foreach row $rows {
+                odb::dbSBox_create $staging_wire $staging_via_m7 $strap_x [expr {$y + $row}] STRIPE
+            }
         }
-    }
-    foreach strap [strap_boxes $staging_net M5] {
-        lassign $strap sx0 sy0 sx1 sy1
-        set strap_width [expr {$sx1 - $sx0}]
-        if {![dict exists $staging_via_m5 $strap_width] || $sx0 < $x0 || $sx1 > $x1 || $sy0 > $y0 || $sy1 < $y1} continue
-        foreach row $rows {
-            odb::dbSBox_create $staging_wire [dict get $staging_via_m5 $strap_width] [expr {($sx0 + $sx1) / 2}] [expr {$y + $row}] STRIPE
+        foreach strap [strap_boxes $staging_net M5] {
+            lassign $strap sx0 sy0 sx1 sy1
+            set strap_width [expr {$sx1 - $sx0}]
+            if {![dict exists $staging_via_m5 $strap_width] || $sx0 < $x0 || $sx1 > $x1 || $sy0 > $y0 || $sy1 < $y1} continue
+            foreach row $rows {
+                odb::dbSBox_create $staging_wire [dict get $staging_via_m5 $strap_width] [expr {($sx0 + $sx1) / 2}] [expr {$y + $row}] STRIPE
+            }
         }
+        puts "feed landings: [$staging_net getName] strap of [format %.3f [expr {double($width) / $dbu}]] um at y [format %.3f [expr {double($y) / $dbu}]]\
+            across [$staging_inst getName], x [format %.3f [expr {double($x0) / $dbu}]] to [format %.3f [expr {double($x1) / $dbu}]]"
+        incr staging_count
     }
-    puts "feed landings: [$staging_net getName] strap of [format %.3f [expr {double($width) / $dbu}]] um at y [format %.3f [expr {double($y) / $dbu}]]\
-        across [$staging_inst getName], x [format %.3f [expr {double($x0) / $dbu}]] to [format %.3f [expr {double($x1) / $dbu}]]"
-    incr staging_count
 }
 if {$staging_count == 0} {
     error "feed landings: no gap over the staging macro takes a strap of [dict get $staging_straps min_width] um"

@@ -92,9 +92,10 @@ set m6_row_strap {width 0.544 spacing 0.32 pitch 8.1 offset 78.25 count 7}
 set macro_m5_strap {width 0.504 spacing 0.24 pitch 2.16 offset 0.3}
 set m6_m7_cut_pitch {0.34 0.08}
 set strap_track_share_limit 0.20
-# VDD straps across the staging macro, in the two gaps between the grid's M6 over it nearest its
-# centre, joined to the nearest VDD M7 straps beyond its halo (see flow/feed_landings.tcl)
-set staging_straps {net VDD width 2.0 min_width 0.544 count 2 reach macro}
+# VDD straps of the grid's width across the staging macro, as many as fit in the two gaps between
+# the grid's M6 over it nearest its centre, joined to the nearest VDD M7 straps beyond its halo
+# (see flow/feed_landings.tcl)
+set staging_straps {net VDD width 0.544 min_width 0.544 count 2 reach macro}
 set feed_pitch 40.0
 set vss_feed_offset 20.0
 
