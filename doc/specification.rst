@@ -968,12 +968,36 @@ SLVT share, against 10.6% in release 1.2) and sizing on the critical cells of
 each class, at the placement and again after the clock tree and global
 routing. No RTL change, useful skew, macro move or new pipeline stage was
 needed: the placed layout at 909 ps had -1.5 ps of setup slack on estimated
-wires and the routed one +35.1 ps at SS in the sign-off timing (run of the
-layout of this plan's first build), each class with margin (the flow's
-timing of that layout: packer +32.0 ps, read cycle +42.5 ps, dynamic table
-+35.7 ps, reader +40.8 ps, static +47.0 ps, lanes +51.8 ps, ingest +52.5 ps,
-ports +41.3 ps at ``rst_n``; the register unit's worst input path, from
-``s_axil_araddr`` through the read decode, +150.4 ps).
+wires, and the routed layout of the eighth whole run (commit 9ea1631) has
++35.2 ps at SS in the sign-off timing. Every class has margin there (the
+flow's timing of that layout with the run's parasitics, ``flow/grade_timing.tcl``):
+
+=================================== ======== ====== ======== ======== =====================================
+class                               worst    levels clk to Q logic    fixed by
+                                    (ps)            (ps)     (ps)
+=================================== ======== ====== ======== ======== =====================================
+packer to the stream residuals      +31.9    28     62.0     751.0    repair: Vt and size
+read cycle (memory to memory,       +44.4    22     239.8    499.4    repair: Vt and size
+compare and hit select)
+dynamic table's context select      +39.8    23     62.2     707.8    repair: Vt and size
+Huffman reader's commands and       +45.6    32     59.7     715.6    repair: Vt and size
+output
+static table search                 +48.5    26     59.6     725.5    repair: Vt and size
+Huffman lanes' offsets and needs    +40.1    21     101.4    697.6    repair: Vt and size
+ingest                              +52.0    19     94.1     671.8    none needed
+register unit at 1,818 ps           +175.0   14     0        520.0    none needed (``s_axil_awaddr`` to
+(worst input path)                                                    a capacity register)
+port paths at their budgets         +32.8    9      0        220.9    repair: Vt and size (``m_enc_tready``
+                                                                      to the encoder stream's spare slot)
+=================================== ======== ====== ======== ======== =====================================
+
+The other port interfaces' worst slacks are +134.6 and +148.7 ps on
+``s_field`` (in, out), +142.8 and +186.3 ps on ``m_sec``, +100.1 ps on the
+``m_enc`` outputs, +421.0 ps on the ``s_axil`` outputs and +51.2 ps on the
+resets and clock enable. The SLVT share rose from 10.6% to 16.2% of the
+cells. On the worst packer path, 23 of the cells that the report lists (its
+clock tree included) are SLVT, against 7 on the same class's worst path of
+release 1.2 at 909 ps.
 
 Drop
 ~~~~
@@ -983,7 +1007,80 @@ point of the SoC's array lies over it, and at 909 ps its drop rose to 17.6 mV
 on release 1.2. The drop map showed the logic beside the memory at about
 12 mV, so 5.5 mV is spent between the grid and the memory's own M5 straps and
 the rest in spreading its current through the mesh. The feed points are the
-SoC's and stay. Two VDD straps of the block's own metal now cross the
-memory in the widest gaps between the grid's M6 over it, next to its centre,
-with cut arrays to every VDD M7 strap that they cross and to every VDD M5
-strap of the memory under them (``staging_straps`` in the flow settings).
+SoC's and stay, and the staging memory stays where the Huffman unit needs it.
+VDD straps of the block's own metal now cross the memory in the two gaps
+between the grid's M6 over it nearest its centre: five straps of the grid's
+0.544 um at its spacing, from the nearest VDD M7 strap west of the memory's
+halo to the nearest east of it, with cut arrays to each VDD M7 strap that they
+cross and to each VDD M5 strap of the memory under them (``staging_straps`` in
+the flow settings). Over the memory they take no track of the logic, and
+beyond its halo they reach 3.4 um and 1.0 um over logic to the M7 straps.
+In trials on the routed layout at 909 ps the worst VDD drop fell from 17.7 mV
+without the straps to 16.4 mV with them; straps that ran on to the feed
+columns 17 and 23 um away gave 16.2 mV, but took the grid's share of the M6
+tracks over logic to 20.5%, over the limit of 20%, which the packer's and the
+SRAM buses' wiring needs. Straps of 2 um gave the same drop and broke the
+kit's M6 width rule (0.64 um across), so the straps keep the grid's width. The
+share of M6 over logic is 20.0% and of M7 17.7% with the straps.
+
+Hold
+~~~~
+
+The repair for setup raises the SLVT share, which speeds up the short paths
+too. The worst hold paths are still the scan-shift hops between neighbouring
+flops (QN to SI, one level), timed in both modes, and the hold repair of the
+routed layout pads them to the same margin as at 1.0 GHz: the sign-off
+figures are in the record of the whole run. The hold margin of the clock-tree
+and routing stages (5 ps at both corners) is unchanged.
+
+Clock
+~~~~~
+
+The clock tree is built as for release 1.2: one tree from ``clk`` with the
+register unit's gated ``axil_clk`` branch, a skew target of 30 ps, clock
+wires on M4 to M7 and the tree's estimate of M5 resistance. Its insertion
+delay at SS, about 322 ps, is a third of the new period, and it does not
+shorten any path, since launch and capture both pass through it. What the
+period constrains is the spread: the clock check holds the registers on port
+paths within 5% of the period or 30 ps of the mean, 45 ps at 909 ps, and the
+tree's skew target of 30 ps keeps them within it. No useful skew was needed.
+
+Spare plan and metal changes of the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare islands, their mix and the metal-programmable version field are
+those of release 1.2 (Spare cells and metal changes): 26 islands, 546 spare
+gates, 50 spare flops outside the scan chains and 170 tie cells. ID's version
+stays 02, since the function is that of release 1.3. The framing check is
+now in the RTL, so its 17 registers are ordinary scan flops: the 8,564 scan
+flops stand on 16 chains of 535 and 536 flops, and the spare flops stay apart.
+
+A typical metal change of this base touches M1 to M4 and V1 to V3 for the
+spares' pins and the new wiring, which the change stage keeps on M2 to M4.
+It touches M5 and V4 as well where a net that the change must read or rewire
+is wired on M5, because the router takes such a net's whole route up and
+routes it again below M5. M6, M7, V5 and V6 are held: the patch is cut at a
+net wired on M6 or M7 only where no other net serves. The change stage
+(``make change``) holds a test change to this list of nine masks
+(``change_layers`` in the flow settings, ``make change-layers`` in CI): ID's
+version to 03 and a summary bit of the framing faults in STATUS[31] took 3
+spare gates and one tie move, routed 14 nets again and changed M1 to M5 and
+V1 to V4, M5 and V4 on four nets of the register unit that the base wires
+there (``make change-layers`` on the layout of commit 9ea1631). Keeping such a net's
+wiring above M4 and reconnecting it below was tried by leaving its wiring in
+place for the router; the router took it up all the same, so that is not
+done, and a change that must read or rewire a net wired on M6 or M7 would
+change those masks too.
+
+Build
+~~~~~
+
+The layout is built from the RTL of this tree at 909 ps: synthesis, the
+flow's setup repair after placement, the clock tree and global routing, and
+hold repair on the routed wires, all read the constraints with
+``CLK_PERIOD_PS`` = 909 (``layout_period_ps`` in the flow settings). The
+routed database's last stage repairs hold and reroutes the nets at router
+markers, as a scripted ECO stage. Both grades' sign-off runs judge the one
+final layout: ``signoff/bunting_hce_1100.toml`` with the workload run at
+909 ps (``+period_ns=0.909``) and ``signoff/bunting_hce.toml`` with the
+specification's 1.0 ns. ``design.json`` keeps the specification's period.
