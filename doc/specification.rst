@@ -927,7 +927,7 @@ static table search                 4         -22.8    28     62.0     790.1
 Huffman lanes' offsets              6         -10.7    18     82.7     758.7
 ingest (order and pair hash to the  0         +0.7     26     62.1     754.7
 contexts)
-register unit at 1,818 ps           0         over +150
+register unit at 1,818 ps           0         >+150
 port paths at their budgets         1         -0.7     10     0        209.6
 =================================== ========= ======== ====== ======== ========
 
