@@ -52,11 +52,11 @@ close $wrapper
 read_verilog $wrapper_file
 link_design views_wrapper
 
-# constraints of the comparison
+# constraints of the comparison, at the period of the grade that the layout is built for
 # The model's setup and hold arcs already hold the block's derates, while its delay arcs hold
 # none, as a library cell's do. The functional SDC's cell derates are therefore set here as a top
 # would set them, and they scale the clock to output arcs alone.
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $::env(CLK_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_propagated_clock [get_clocks clk]
