@@ -322,3 +322,60 @@ views and are therefore estimates:
 The standard cells have the kit's slow, typical and fast views, and the
 other timing figures rest on those. The power and drop are taken at TT from a
 workload run without cell delays, so they leave out glitch power.
+
+Release 2.0 and the 1.1 GHz grade
+---------------------------------
+
+Release 2.0 is a new base layout with the function of release 1.3 (the framing
+check is in its RTL and its registers are scan flops), built for a faster
+grade and signed off at both grades from one layout. Its outline, pins, pin
+layers, metal stack, supply pins and feed arrays are those of release 1.2, so
+the tables above for pins, supply feeds and memories hold, with the figures
+below in place of the older runs'. A part that meets the 1.1 GHz grade meets
+the 1.0 GHz grade too.
+
+================= =============================== ===============================
+clock             1.0 GHz grade (``bunting_hce``) 1.1 GHz grade (``bunting_hce_1100``)
+================= =============================== ===============================
+``clk``           1,000 ps                        909 ps
+``axil_clk``      2,000 ps (500 MHz)              1,818 ps (550 MHz)
+``axil_clk_en``   high in every second ``clk``    the same
+                  cycle
+shift mode        10 ns                           10 ns
+================= =============================== ===============================
+
+The port budgets are the same picoseconds at both grades, the table under
+Port budgets: 450 ps on ``s_field_*``, 400 ps on ``m_sec_*``, 550 ps on
+``m_enc_*``, 1,000 ps on ``s_axil_*`` (900 ps on ``axil_rst_n``) and 450 ps on
+``rst_n``, ``axil_clk_en`` and the scan ports in the functional mode. The SoC
+keeps its side of each path as at 1.0 GHz; the block takes the whole shortening
+of the period on its side. The uncertainties (30 ps setup, 8 ps hold) and the
+derates are unchanged.
+
+The supply arrays are unchanged: VDD and VSS at every point of their 40 um
+arrays on the block's M7 straps (Supply). The drop was analysed with the
+grade's macro power (3.3, 2.2 and 1.65 mW), which scales with the clock.
+Figures of the eighth whole run (signoff-8, commit 9ea1631) and of the release
+run of 2b5b4b6, whose layout is the same:
+
+================================= ============================== ==============================
+figure                            1.1 GHz grade                  1.0 GHz grade
+================================= ============================== ==============================
+power of the workload (TT)        69.0 mW, 54.6 mW of it in the  62.9 mW, 49.8 mW of it in the
+                                  memories                       memories
+worst static drop on VDD          16.4 mV (2.35%) at the staging 15.0 mV (2.14%)
+                                  memory (240.0, 40.1)
+worst static drop on VSS          13.4 mV (1.91%)                12.2 mV (1.74%)
+clock insertion, ``clk``          303.4 / 217.7 / 168.6 ps at    the same tree
+                                  SS / TT / FF
+clock skew, registers             33.4 ps                        the same tree
+================================= ============================== ==============================
+
+The staging memory's VDD drop has 1.1 mV of margin at 1.1 GHz, so an SoC array
+that puts fewer VDD points near the narrow arm needs the analysis again. The
+block's scan is 16 chains of 535 and 536 flops, 8,564 in all, with the shift
+mode as under Scan. ID reads 0x48434502 and STATUS[15:12] holds the framing
+faults, as in release 1.3. ``make views`` writes the hand-off views of this
+layout with the 909 ps constraints, and their 18 port arcs agreed with flat
+timing within 2 ps at both corners (commit d4ed1b8); the figures given in
+Bunting-HCE hand-off views are still those of the layout of commit 03b7279.

@@ -18,6 +18,8 @@ signoff-4  2deb5b5  routed, sign-off  +35.2     0          +7.5       0         
 signoff-5  03b7279  routed, sign-off  +34.0     0          +3.6       0         0      16,749     55,688  2026-12-23-signoff-5.rst
 signoff-6  8ca5c9e  routed, sign-off  +48.0     0          +6.5       0         0      16,832     56,391  2026-12-23-signoff-6.rst
 signoff-7  db16398  metal change      +48.0     0          +6.5       0         0      16,832     56,391  2026-12-23-eco-1.3.rst
+signoff-8  9ea1631  sign-off, 909 ps  +35.2     0          +3.8       0         0      16,986     57,380  2026-12-23-signoff-8.rst
+signoff-8  9ea1631  sign-off, 1.0 ns  +126.2    0          +3.8       0         0      16,986     57,380  2026-12-23-signoff-8.rst
 =========  =======  ================  ========  =========  =========  ========  =====  =========  ======  ============================
 
 Area is the standard-cell and macro area. For the placed runs, cells counts every instance of the
@@ -31,6 +33,7 @@ applicable before routing. Other records: ``2026-12-22-cells.rst``,
 ``2026-12-22-drc-m4.rst``, ``2026-12-22-latency.rst``, ``2026-12-22-closure.rst``,
 ``2026-12-22-release.rst``, ``2026-12-23-latency.rst``, ``2026-12-23-release.rst``,
 ``2026-12-23-bench-build.rst``, ``2026-12-23-lanes4.rst``, ``2026-12-23-release-1.2.rst``
-``2026-12-23-framing-bench.rst`` and ``2026-12-23-release-1.3.rst``. ``signoff.csv`` holds the figures of the last run made with
-``--record`` for each configuration, ``bunting_hce`` (signoff-6) and ``bunting_hce_eco``
-(signoff-7).
+``2026-12-23-framing-bench.rst``, ``2026-12-23-release-1.3.rst`` and ``2026-12-23-release-2.0.rst``.
+``signoff.csv`` holds the figures of the last run made with ``--record`` for each configuration:
+``bunting_hce`` and ``bunting_hce_1100`` (signoff-8, one layout judged at 1.0 ns and at 909 ps) and
+``bunting_hce_eco`` (signoff-7, which release 1.3's own commit judges).
