@@ -951,7 +951,8 @@ against 47,690 cells and 7,281.8 um\ :sup:`2` for release 1.2 at 1.0 ns: its
 estimate has ideal clocks and wires by fan-out, and it maps the same logic
 either way; the 17 framing registers are among its 8,564. The grade's area
 comes in the layout's repair: 54.12% of the core placed, taps, repairs and
-spares included, against 53.88% for release 1.2. The floorplan check's
+spares included, in the first build at 909 ps (54.07% in the released
+layout), against 53.88% for release 1.2. The floorplan check's
 allowance therefore stays one point either way of the freeze's 51.80% at the
 floorplan: the measurement is 0.49 points over it, and the placed share
 0.24 points over release 1.2's.

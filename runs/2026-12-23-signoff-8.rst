@@ -55,7 +55,7 @@ placed cells, no fill or taps              56,391                    56,391     
 cell area (um2)                            8,124.4                   8,124.4                   8,278.5
 SLVT share of the final cells              10.6%                     10.6%                     16.2%
 utilization at floorplan, scan flops       52.29% (freeze 51.80%)    52.29%                    52.29%
-placed, taps, repairs and spares           53.88%                    53.88%                    54.12% (first build)
+placed, taps, repairs and spares           53.88%                    53.88%                    54.07%                  
 drop VDD                                   2.29%, 16.0 mV            2.51%, 17.6 mV (fails)    2.35%, 16.4 mV
 drop VSS                                   1.67%, 11.7 mV            1.83%, 12.8 mV            1.91%, 13.4 mV
 power, workload at TT                      62.69 mW at 1.0 ns        68.79 mW at 909 ps        68.98 mW at 909 ps
@@ -123,5 +123,5 @@ Not run or not judged
 
 As in the sixth run: DRC judges sampled windows only, LVS traces metal to pins without device
 extraction, the memories are black boxes with typical views only, and both SPEF corners come from
-the kit's one RC rule set. No implant check ran on the spare islands. The hand-off views were not
-made again for the new base. VDD keeps 1.1 mV of drop margin at the staging memory at 909 ps.
+the kit's one RC rule set. No implant check ran on the spare islands. The hand-off views were made after this run
+(``make views`` at commit d4ed1b8, the same layout). VDD keeps 1.1 mV of drop margin at the staging memory at 909 ps.

@@ -40,7 +40,7 @@ both configurations on the one layout: **SIGNOFF PASS** for `bunting_hce_1100` a
 | cells | about 50,000, at most 100,000 | 46,935 synthesized, 57,380 placed without fill and taps | the same | met |
 | SLVT share | at most 35% of cells | 16.2% of the final cells | the same | met |
 | die area | at most 39,121.1 um2 | 39,121.1 um2, the outline of release 1.2 | the same | met |
-| utilization | 51.80% at the freeze, within a point | 52.29% at floorplan with scan flops, 54.12% placed (release 1.2: 52.29%, 53.88%) | the same | met |
+| utilization | 51.80% at the freeze, within a point | 52.29% at floorplan with scan flops, 54.07% placed (release 1.2: 52.29%, 53.88%) | the same | met |
 | static drop, VDD | at most 2.5% | 2.35%, 16.4 mV at the staging macro, macro power x1.1 | 2.14%, 15.0 mV | met |
 | static drop, VSS | at most 2.5% | 1.91%, 13.4 mV | 1.74%, 12.2 mV | met |
 | power, workload at TT | reported | 68.98 mW at 909 ps (54.6 mW in the memories), 1.30 mW leakage | 62.87 mW at 1.0 ns (49.8 mW in the memories), 1.30 mW leakage | reported |
