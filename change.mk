@@ -32,7 +32,7 @@ $(CHANGE_NETLIST): $(CHANGE_DIR)/rtl.stamp tools/synth.tcl flow/settings.tcl con
 	    || { tail -20 $(CHANGE_DIR)/synth.log; exit 1; }
 
 # patch: the changed netlist's fan-in of the changed points, cut at the layout's own nets
-$(CHANGE_DIR)/patch.json: $(CHANGE_NETLIST) scripts/eco_patch $(FLOW_DIR)/final.v
+$(CHANGE_DIR)/patch.json: $(CHANGE_NETLIST) scripts/eco_patch $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def
 	$(CHECKS_PYTHON) scripts/eco_patch --base $(FLOW_DIR)/final.v --new $(CHANGE_NETLIST) \
 	    --def $(FLOW_DIR)/final.def --keep-above $(CHANGE_KEEP_ABOVE) \
 	    $(addprefix --liberty ,$(LIBERTY_FILES)) --out $(CHANGE_DIR) > $(CHANGE_DIR)/patch.log 2>&1 \
