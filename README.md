@@ -187,7 +187,13 @@ unknown outputs after reset and of the grid's track share, the self-tests of the
 checks, each of which is seen to fail on a bad input under `tests/cases/`, release 1.3 rebuilt
 from its commit and compared with its record, and the metal change stage of this layout on its
 test change with the plan's layer check. The release 1.3 step needs the repository's history,
-since it extracts releases 1.3 and 1.2 from their commits. @CI_RESULT@
+since it extracts releases 1.3 and 1.2 from their commits. `.ci/run` on a clean clone of the
+release commit 2b5b4b6 with an empty `HOME` passed 8 of the 9 steps in 19 min 57 s, the rebuild of
+release 1.3 and its comparison with the record included (356 s); its new change-stage step failed
+there, because the patch step lacked the layout's final DEF as a prerequisite on a clean build.
+Commit 5970761 adds it, and `.ci/run` on a clean clone of 5970761 passed all nine steps in
+21 min 35 s, alone on the machine with `-j 14` for the sign-off command and eight threads for the
+flow (release 1.3's step 335 s, the change stage 160 s), a little over the aim of 20 minutes.
 
 `make signoff` is the sign-off of the layout. From a clean checkout it builds the layout to the
 merged GDS, the ECO stage included, runs `signoff run` on `signoff/bunting_hce_1100.toml` and then
