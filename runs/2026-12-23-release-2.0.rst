@@ -53,3 +53,10 @@ At 1.1 GHz the figures are those of the eighth run: setup +35.2 ps at SS, hold +
 with the workload at 909 ps, drop 16.4 mV (2.35%) on VDD and 13.4 mV (1.91%) on VSS.
 
 The run times are those of these runs on this machine. They are not a property of the release.
+
+``.ci/run`` on a clean clone of 2b5b4b6 with an empty ``HOME`` passed 8 of its 9 steps in
+19 min 57 s, the rebuild of release 1.3 and its comparison with that release's record included.
+The change-stage step failed: its patch step read the layout's final DEF without naming it as a
+prerequisite, so a clean build had not made it yet. Commit 5970761 names it, and ``.ci/run`` on a
+clean clone of 5970761 passed all nine steps in 21 min 35 s. The layout and the sign-off runs do
+not depend on that make rule.
