@@ -8,6 +8,7 @@ include signoff.mk
 include views.mk
 include eco.mk
 include change.mk
+include gates.mk
 
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 SIGNOFF_CORES ?= 14

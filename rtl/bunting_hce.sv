@@ -97,6 +97,7 @@ module bunting_hce
   logic [11:0] string_length;
   logic        string_huffman;
   logic        string_emit;
+  logic        string_pending;
   logic        string_release_valid;
   logic [7:0]  string_release_pointer;
   logic        word_valid;
@@ -210,6 +211,7 @@ module bunting_hce
     .string_release_valid   (string_release_valid),
     .string_release_pointer (string_release_pointer),
     .string_ready           (string_ready),
+    .string_pending         (string_pending),
     .word_valid             (word_valid),
     .word_data              (word_data),
     .word_bytes             (word_bytes),
@@ -249,6 +251,7 @@ module bunting_hce
     .string_release_valid   (string_release_valid),
     .string_release_pointer (string_release_pointer),
     .string_ready           (string_ready),
+    .string_pending         (string_pending),
     .word_valid             (word_valid),
     .word_data              (word_data),
     .word_bytes             (word_bytes),

@@ -341,9 +341,13 @@ module hce_dynamic_table
   logic [7:0]   table_address;
   logic [127:0] table_data;
   logic [127:0] table_row [CONTEXTS];
+  logic         name_bucket_clk;
+  logic         pair_bucket_clk;
+  logic [1:0]   meta_clk;
+  logic [3:0]   table_clk;
 
   hce_ram_256x64 u_name_bucket_ram (
-    .clk          (clk),
+    .clk          (name_bucket_clk),
     .chip_enable  (name_bucket_enable),
     .write_enable (name_bucket_write),
     .address      (name_bucket_address),
@@ -352,7 +356,7 @@ module hce_dynamic_table
   );
 
   hce_ram_256x64 u_pair_bucket_ram (
-    .clk          (clk),
+    .clk          (pair_bucket_clk),
     .chip_enable  (pair_bucket_enable),
     .write_enable (pair_bucket_write),
     .address      (pair_bucket_address),
@@ -361,7 +365,7 @@ module hce_dynamic_table
   );
 
   hce_ram_256x64 u_meta_ram_0 (
-    .clk          (clk),
+    .clk          (meta_clk[0]),
     .chip_enable  (meta_enable[0]),
     .write_enable (meta_write),
     .address      (meta_address),
@@ -370,7 +374,7 @@ module hce_dynamic_table
   );
 
   hce_ram_256x64 u_meta_ram_1 (
-    .clk          (clk),
+    .clk          (meta_clk[1]),
     .chip_enable  (meta_enable[1]),
     .write_enable (meta_write),
     .address      (meta_address),
@@ -379,7 +383,7 @@ module hce_dynamic_table
   );
 
   hce_ram_256x128 u_table_ram_0 (
-    .clk          (clk),
+    .clk          (table_clk[0]),
     .chip_enable  (table_enable[0]),
     .write_enable (table_write),
     .address      (table_address),
@@ -388,7 +392,7 @@ module hce_dynamic_table
   );
 
   hce_ram_256x128 u_table_ram_1 (
-    .clk          (clk),
+    .clk          (table_clk[1]),
     .chip_enable  (table_enable[1]),
     .write_enable (table_write),
     .address      (table_address),
@@ -397,7 +401,7 @@ module hce_dynamic_table
   );
 
   hce_ram_256x128 u_table_ram_2 (
-    .clk          (clk),
+    .clk          (table_clk[2]),
     .chip_enable  (table_enable[2]),
     .write_enable (table_write),
     .address      (table_address),
@@ -406,7 +410,7 @@ module hce_dynamic_table
   );
 
   hce_ram_256x128 u_table_ram_3 (
-    .clk          (clk),
+    .clk          (table_clk[3]),
     .chip_enable  (table_enable[3]),
     .write_enable (table_write),
     .address      (table_address),
@@ -1289,6 +1293,75 @@ module hce_dynamic_table
     end else begin
       table_enable[l_context] = verify_wanted;
     end
+  end
+
+  // memory clock gates
+  // A memory's clock runs only in cycles in which it may be enabled. Each gate opens on terms of
+  // flops alone, a superset of its memory's chip enable, whose own late terms (the insert
+  // decision, the candidate's record, the bucket rows) stay on the chip enable pin.
+  logic       bucket_slot_open;
+  logic       name_bucket_open;
+  logic       pair_bucket_open;
+  logic       lookup_slot_open;
+  logic       verify_open;
+  logic       eviction_open;
+  logic [1:0] meta_open;
+  logic [3:0] table_open;
+
+  assign bucket_slot_open = cycle_0 & (front_valid_q | field_valid | l_valid_q & l_prologue_q);
+  assign name_bucket_open = sweeping_q | bucket_slot_open | cycle_2 & c_valid_q & c_fresh_q;
+  assign pair_bucket_open = sweeping_q | bucket_slot_open | cycle_3 & c_valid_q & c_fresh_q;
+
+  assign lookup_slot_open = cycle_0 & ~l_prologue_q & l_static_valid_q & ~commit_busy;
+  assign verify_open = (cycle_2 | cycle_3) & ~l_prologue_q & l_target_q != TARGET_NONE
+                     & (l_main_q | l_extra_name_q | l_extra_rows_q);
+  assign eviction_open = (cycle_2 | cycle_3) & ~l_enough_q
+                       & (l_prologue_q | l_main_q | l_extra_q & l_extra_evict_q);
+
+  always_comb begin
+    meta_open = 2'b00;
+    meta_open[l_context[1]] = l_valid_q & (lookup_slot_open | cycle_1 & (l_main_q | l_extra_name_q)
+                                           | eviction_open);
+  end
+
+  always_comb begin
+    table_open = 4'd0;
+    table_open[l_context] = l_valid_q & (lookup_slot_open | verify_open);
+    table_open[c_context_q] = table_open[c_context_q]
+                            | c_valid_q & (cycle_0 & ~c_fresh_q
+                                           | cycle_1 & (c_fresh_q ? c_rows_q >= 3'd2 : c_rows_q == 3'd4));
+  end
+
+  hce_clock_gate u_name_bucket_gate (
+    .clk         (clk),
+    .enable      (name_bucket_open),
+    .test_enable (scan_en),
+    .gated_clk   (name_bucket_clk)
+  );
+
+  hce_clock_gate u_pair_bucket_gate (
+    .clk         (clk),
+    .enable      (pair_bucket_open),
+    .test_enable (scan_en),
+    .gated_clk   (pair_bucket_clk)
+  );
+
+  for (genvar m = 0; m < 2; m++) begin : g_meta_gate
+    hce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (meta_open[m]),
+      .test_enable (scan_en),
+      .gated_clk   (meta_clk[m])
+    );
+  end
+
+  for (genvar t = 0; t < CONTEXTS; t++) begin : g_table_gate
+    hce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (table_open[t]),
+      .test_enable (scan_en),
+      .gated_clk   (table_clk[t])
+    );
   end
 
   // decided field, finished in cycle 1

@@ -19,6 +19,7 @@ module hce_huffman #(
   input  logic [11:0] string_length,
   input  logic        string_huffman,
   input  logic        string_emit,
+  input  logic        string_pending,
   input  logic        string_release_valid,
   input  logic [7:0]  string_release_pointer,
   output logic        string_ready,
@@ -31,11 +32,31 @@ module hce_huffman #(
 );
 
   logic        read_enable;
+  logic        read_clock_open;
   logic [6:0]  read_address;
   logic [63:0] read_data;
+  logic        read_clk;
+  logic        write_clk;
+
+  // The staging memory's clocks run only in cycles in which it may be read or written: the write
+  // clock on ingest's registered write enable itself, the read clock on the reader's flops.
+  hce_clock_gate u_literal_read_gate (
+    .clk         (clk),
+    .enable      (read_clock_open),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  hce_clock_gate u_literal_write_gate (
+    .clk         (clk),
+    .enable      (staging_write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
 
   hce_ram_128x64_2p u_literal_ram (
-    .clk           (clk),
+    .read_clk      (read_clk),
+    .write_clk     (write_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),
@@ -71,12 +92,14 @@ module hce_huffman #(
     .string_release_valid   (string_release_valid),
     .string_release_pointer (string_release_pointer),
     .string_ready           (string_ready),
+    .string_pending         (string_pending),
     .staging_write_pointer  (staging_write_pointer),
     .staging_read_pointer   (staging_read_pointer),
     .hint_valid             (value_hint_valid),
     .hint_row               (value_hint_row),
     .item_ready             (item_ready),
     .read_enable            (read_enable),
+    .read_clock_open        (read_clock_open),
     .read_address           (read_address),
     .item_valid             (item_valid),
     .item_aligned           (item_aligned),

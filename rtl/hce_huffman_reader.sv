@@ -12,6 +12,7 @@ module hce_huffman_reader #(
   input  logic        string_release_valid,
   input  logic [7:0]  string_release_pointer,
   output logic        string_ready,
+  input  logic        string_pending,
 
   input  logic [7:0]  staging_write_pointer,
   output logic [7:0]  staging_read_pointer,
@@ -21,6 +22,7 @@ module hce_huffman_reader #(
 
   input  logic        item_ready,
   output logic        read_enable,
+  output logic        read_clock_open,
   output logic [6:0]  read_address,
   output logic        item_valid,
   output logic        item_aligned,
@@ -169,6 +171,8 @@ module hce_huffman_reader #(
   end
 
   assign read_enable = issue || preread;
+  // flops alone, a superset of the read enable: a queued command, one on its way, or a hint
+  assign read_clock_open = count != 3'd0 || string_pending || hint_valid_q && !preread_held;
   assign read_address = head_valid ? (aligned ? row + 7'd1 : row) : hint_row_q;
   assign item_valid = issue;
   assign item_aligned = aligned;

@@ -18,6 +18,7 @@ module hce_representation
   output logic        string_release_valid,
   output logic [7:0]  string_release_pointer,
   input  logic        string_ready,
+  output logic        string_pending,
 
   input  logic        word_valid,
   input  logic [63:0] word_data,
@@ -78,6 +79,7 @@ module hce_representation
     .string_release_valid   (string_release_valid),
     .string_release_pointer (string_release_pointer),
     .string_ready           (string_ready),
+    .string_pending         (string_pending),
     .route_push             (route_push),
     .route_enc              (route_enc),
     .route_ready            (route_ready),

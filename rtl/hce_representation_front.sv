@@ -17,6 +17,7 @@ module hce_representation_front
   output logic             string_release_valid,
   output logic [7:0]       string_release_pointer,
   input  logic             string_ready,
+  output logic             string_pending,
 
   output logic             route_push,
   output logic             route_enc,
@@ -149,6 +150,8 @@ module hce_representation_front
   assign command = bypass ? incoming_first : command_step ? second_command : first_command;
   assign command_release_row = bypass ? incoming_release_row : release_row;
   assign string_valid = (bypass || held_valid && !commands_done) && route_ready;
+  // flops alone, for the staging memory's read clock gate
+  assign string_pending = decision_valid || held_valid;
   assign string_start = command.start;
   assign string_length = command.length;
   assign string_huffman = command.huffman;

@@ -1,0 +1,27 @@
+# Memory clock gates: every memory clock pin behind a gate that is open whenever the memory is
+# enabled, proved on the RTL for all register states and inputs (scripts/gate_proof)
+GATES_DIR := build/gates
+GATED_MEMORY_CLOCKS := 10
+GATE_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: gate-proof gate-proof-selftest
+
+$(GATES_DIR)/gate_proof.txt: $(GATE_SOURCES) formal/kit_cells.v scripts/gate_proof
+	@mkdir -p $(GATES_DIR)
+	scripts/gate_proof --out $(GATES_DIR) --expect $(GATED_MEMORY_CLOCKS) $(GATE_SOURCES) > $(GATES_DIR)/gate_proof.out 2>&1 \
+	    || { cat $(GATES_DIR)/gate_proof.out; exit 1; }
+	@tail -1 $(GATES_DIR)/gate_proof.out
+
+gate-proof: $(GATES_DIR)/gate_proof.txt
+
+# A table gate that misses the row-0 insert write of a field (its cycle-0 term left out) must fail.
+gate-proof-selftest: $(GATE_SOURCES) formal/kit_cells.v scripts/gate_proof
+	@mkdir -p $(GATES_DIR)/selftest
+	sed 's/table_open\[l_context\] = l_valid_q & (lookup_slot_open | verify_open);/table_open[l_context] = l_valid_q \& verify_open;/' \
+	    rtl/hce_dynamic_table.sv > $(GATES_DIR)/selftest/hce_dynamic_table.sv
+	! cmp -s rtl/hce_dynamic_table.sv $(GATES_DIR)/selftest/hce_dynamic_table.sv
+	! scripts/gate_proof --out $(GATES_DIR)/selftest --expect $(GATED_MEMORY_CLOCKS) \
+	    --replace rtl/hce_dynamic_table.sv=$(GATES_DIR)/selftest/hce_dynamic_table.sv $(GATE_SOURCES) \
+	    > $(GATES_DIR)/selftest/gate_proof.out 2>&1
+	grep -E 'table_ram_[0-3].*FAILED' $(GATES_DIR)/selftest/gate_proof.out
+	@echo "gate-proof-selftest passed: the table gates without the cycle-0 insert write term were not proved"
