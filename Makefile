@@ -7,6 +7,7 @@ include scan.mk
 include signoff.mk
 include views.mk
 include eco.mk
+include release20.mk
 include change.mk
 include gates.mk
 

@@ -117,6 +117,12 @@ check at 19 of 19 for each level, so release 2.0 is signed off at both grades
 (`runs/2026-12-23-release-2.0.rst`). Its layout is that of the eighth run (commit 9ea1631); the
 commits between them change only the record and the documents.
 
+`make release-2.0` extracts 2b5b4b6 whole into `build/release-2.0/`, builds its layout there to
+the final DEF with that commit's own make and compares the DEF's SHA-256 with the release's,
+which two clean builds of 2b5b4b6 gave alike (`runs/2026-12-23-release-2.0-rebuild.rst`). It takes
+about 2 min from an empty folder on 7 cores, and `make release-2.0-selftest` shows the
+comparison failing on a wrong reference and on a missing DEF.
+
 Release 1.3 is commit a4c212f, the metal change above. Release 1.2 is commit 1db935d: the base
 with spare cells and a metal-programmable version field. Its RTL, constraints and flow are those
 of commit 8ca5c9e, which the sixth run judged. From a clean checkout of 1db935d, `make signoff`
@@ -235,6 +241,7 @@ at both corners. The figures in `doc/views.rst` are still those of the layout of
 | `make eco`, `make eco-record` | release 1.3 rebuilt from its commit; its figures against its record |
 | `make eco-layers`, `make eco-selftest` | release 1.3's layer check and its self-test, in its own tree |
 | `make signoff-eco`, `make views-eco` | the whole run and the hand-off views of release 1.3, in its own tree |
+| `make release-2.0`, `make release-2.0-selftest` | release 2.0's layout rebuilt from its commit and its final DEF against the release's SHA-256; the comparison's self-test |
 | `make ci` | every CI step |
 
 `flow/grade_timing.tcl` times a routed database at a grade's period, one corner a session, and
