@@ -45,3 +45,50 @@ release-2.0-selftest:
 	@rm -rf $(REL20_DIR)/selftest
 	@! $(call release20_compare,$(REL20_DIR)/selftest/final.def,$(REL20_DEF_SHA256))
 	@echo "release-2.0-selftest passed: the comparison failed on a reference one digit off and on a missing DEF"
+
+# Logic other than the memory clock gates, held to release 2.0's RTL
+# The synthesized netlist of this tree is proved equal to a reference made from release 2.0's
+# RTL. The memory clock gates are the one intended change: in a copy of the netlist each gate's
+# output is tied to its clock input (scripts/bypass_memory_gates), since release 2.0 clocks the
+# memories from `clk` itself, and the gates are proved apart on this tree's RTL (make gate-proof).
+EQUIV20_DIR := build/equiv-release-2.0
+EQUIV20_SRC := $(EQUIV20_DIR)/src
+REL20_SOURCES = $(addprefix $(EQUIV20_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(EQUIV20_SRC)/design.json))
+
+# release 2.0's RTL and design description alone, apart from the whole tree that make release-2.0
+# extracts, so that both can run side by side
+$(EQUIV20_DIR)/src.stamp: $(REL20_DIR)/commit
+	rm -rf $(EQUIV20_SRC)
+	mkdir -p $(EQUIV20_SRC)
+	git archive $(REL20_COMMIT) rtl design.json | tar -x -m -C $(EQUIV20_SRC)
+	touch $@
+
+.PHONY: equiv-release-2.0 equiv-release-2.0-selftest
+
+equiv-release-2.0: $(EQUIV20_DIR)/equiv.passed
+
+$(EQUIV20_DIR)/equiv.passed: $(EQUIV20_DIR)/src.stamp $(SYNTH_NETLIST) scripts/bypass_memory_gates tools/tools.mk tools/equiv_job.yaml
+	@test -n "$(LIBERTY_FILES)" || { echo "no Liberty files were found for the reference"; exit 1; }
+	@rm -rf $@ $(EQUIV20_DIR)/in $(addprefix $(EQUIV20_DIR)/equiv.,yaml out log json time)
+	@mkdir -p $(EQUIV20_DIR)/in
+	$(call equiv_reference,$(EQUIV20_DIR)/in/ref.v,$(DESIGN_TOP),$(LIBERTY_FILES),$(EQUIV_REMOVED_PORTS),$(REL20_SOURCES),$(EQUIV20_DIR)/reference.log) \
+	    || { tail -20 $(EQUIV20_DIR)/reference.log; exit 1; }
+	scripts/bypass_memory_gates $(SYNTH_NETLIST) $(EQUIV20_DIR)/net_bypassed.v --expect $(GATED_MEMORY_CLOCKS)
+	tools/netlist_copy.py $(EQUIV20_DIR)/net_bypassed.v $(EQUIV20_DIR)/in/net.v $(addprefix --drop-port ,$(EQUIV_REMOVED_PORTS))
+	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQUIV20_DIR)/in
+	$(call equiv_job,$(EQUIV20_DIR)/equiv.yaml,net.v,equiv,$(DESIGN_TOP),$(LIBERTY_FILES),$(EQUIV_CLOCKS),$(EQUIV_CONSTANTS))
+	$(call equiv_job_needs,$(SYNTH_DIR)/hints/hints.lec,$(EQUIV20_DIR)/equiv.yaml)
+	(cd "$$(realpath $(EQUIV20_DIR))" && $(call timed,equiv.time) $(call equiv_check,equiv.yaml,equiv.out)) \
+	    || { tail -3 $(EQUIV20_DIR)/equiv.out; exit 1; }
+	grep -h '$(equiv_verdict)' $(EQUIV20_DIR)/equiv.log > $@
+	@echo "equiv-release-2.0: $$(cat $(EQUIV20_DIR)/equiv.time)"; cat $@
+
+# the comparison must fail on the netlist with one flop's data inverted
+equiv-release-2.0-selftest: $(EQUIV20_DIR)/equiv.passed
+	@rm -f $(EQUIV20_DIR)/planted.*
+	tools/netlist_copy.py $(EQUIV20_DIR)/in/net.v $(EQUIV20_DIR)/in/planted.v --invert-data $(EQUIV_INVERTER) --flop $(EQUIV_PLANTED_FLOP)
+	$(call equiv_job,$(EQUIV20_DIR)/planted.yaml,planted.v,planted,$(DESIGN_TOP),$(LIBERTY_FILES),$(EQUIV_CLOCKS),$(EQUIV_CONSTANTS))
+	(cd "$$(realpath $(EQUIV20_DIR))" && { $(call equiv_check,planted.yaml,planted.out); test $$? -eq 1; }) \
+	    || { tail -3 $(EQUIV20_DIR)/planted.out; echo "the planted fault was not found"; exit 1; }
+	@grep -h '$(equiv_verdict)' $(EQUIV20_DIR)/planted.log
+	@echo "equiv-release-2.0-selftest passed: the inverted flop data was found"

@@ -34,6 +34,31 @@ proc rise_arrival {clock pin corner} {
     list $early $late
 }
 
+# memory clock pins behind a clock gate, through the tree's buffers and inverters
+proc memory_pins_behind {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            } elseif {[regexp {^(BUF|INV)x} [$master getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $pins
+}
+
 # trees
 # A clock has a tree when its source drives buffers or clock gates alone: no register or macro
 # clock pin may hang on the source's own net.
@@ -64,6 +89,7 @@ foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
     dict set port_cells [get_full_name $cell] 1
 }
 
+set memory_gates [dict create]
 set report [open $report_dir/clock_report.rpt w]
 puts $report "database $stage_input, propagated clocks on placement estimates"
 puts $report [format "%-9s %-6s %-15s %6s %8s %8s %8s %8s" clock corner sinks count min_ps mean_ps max_ps skew_ps]
@@ -75,6 +101,18 @@ foreach clock [all_clocks] {
             if {[get_property $pin direction] ne "input"} continue
             if {[get_name $clock] in [lmap reaching [get_property $pin clocks] { get_name $reaching }]} {
                 dict lappend sets macros $pin
+            }
+        }
+    }
+    # the clock gates of the memories: their clock pins, ahead of the memories' by the gates' delay
+    dict set sets "memory gates" {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[llength [memory_pins_behind $inst]]} {
+            set pin [get_pins [$inst getName]/CLK]
+            if {[get_name $clock] in [lmap reaching [get_property $pin clocks] { get_name $reaching }]} {
+                dict lappend sets "memory gates" $pin
+                dict lappend memory_gates [get_name $clock] [$inst getName]
             }
         }
     }
@@ -98,7 +136,7 @@ foreach clock [all_clocks] {
                 }
             }
             if {![llength $middles]} {
-                if {$kind ne "macros"} {
+                if {$kind ni {macros "memory gates"}} {
                     lappend failures "[get_name $clock] reaches no $kind at the $corner corner"
                 }
                 puts $report [format "%-9s %-6s %-15s %6d %8s %8s %8s %8s" [get_name $clock] $corner $kind 0 - - - -]
@@ -112,6 +150,31 @@ foreach clock [all_clocks] {
         }
     }
 }
+
+# each memory gate: the rise at its clock pin and at the memory clock pin that it drives
+puts $report ""
+puts $report [format "%-9s %-6s %-42s %-48s %8s %8s %8s" clock corner gate memory_pin gate_ps memory_ps delay_ps]
+foreach clock [all_clocks] {
+    if {![dict exists $memory_gates [get_name $clock]]} continue
+    foreach corner $timing_corners {
+        foreach gate [lsort [dict get $memory_gates [get_name $clock]]] {
+            set inst [$block findInst $gate]
+            set at_gate [rise_arrival $clock [get_pins $gate/CLK] $corner]
+            foreach memory_pin [memory_pins_behind $inst] {
+                set at_memory [rise_arrival $clock [get_pins $memory_pin] $corner]
+                if {[llength $at_gate] != 2 || [llength $at_memory] != 2} {
+                    lappend failures "no arrival at $gate or $memory_pin at the $corner corner"
+                    continue
+                }
+                set gate_ps [expr {([lindex $at_gate 0] + [lindex $at_gate 1]) / 2}]
+                set memory_ps [expr {([lindex $at_memory 0] + [lindex $at_memory 1]) / 2}]
+                puts $report [format "%-9s %-6s %-42s %-48s %8.1f %8.1f %8.1f" [get_name $clock] $corner $gate \
+                    $memory_pin $gate_ps $memory_ps [expr {$memory_ps - $gate_ps}]]
+            }
+        }
+    }
+}
+
 foreach failure $failures {
     puts $report "FAIL $failure"
 }
