@@ -5,6 +5,7 @@ include tb/sim/bench.mk
 include checks.mk
 include scan.mk
 include signoff.mk
+include power.mk
 include views.mk
 include eco.mk
 include release20.mk

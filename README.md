@@ -234,6 +234,8 @@ at both corners. The figures in `doc/views.rst` are still those of the layout of
 | `make xcheck`, `make xcheck-netlist` | no control output unknown after reset, RTL and routed netlist |
 | `make gds-layers`, `make track-share` | GDS layer count, grid track share on M6 and M7 |
 | `make power-sources` | the M7 feed points of the drop analysis, from the grid |
+| `make power-measure`, `make power-measure-selftest` | power of the layout at both grades on the workload and the throttled mixed run, by group, unit and field; its self-test |
+| `make memory-shares` | share of cycles in which each memory is enabled, read, written and clocked, in the RTL on the same runs |
 | `make signoff` | layout from scratch, both grades' sign-off runs and own checks, with a summary |
 | `make views`, `make views-selftest` | hand-off views, read back and compared; their self-test |
 | `make change`, `make change-layers` | the metal change stage on the test change; its masks against the spare plan |
