@@ -45,10 +45,11 @@ power-table:
 
 # Each counted memory is named in a bind, so a renamed instance stops the build of the run.
 $(POWER_DIR)/measure.f: $(BENCH_SOURCES) $(BENCH_MODELS) $(MEASURE_SOURCES) design.json power.mk
-	@mkdir -p $(POWER_DIR)/memory
+	@mkdir -p $(POWER_DIR)
 	@printf '%s\n' $(BENCH_MODELS) $(BENCH_SOURCES) $(MEASURE_SOURCES) > $@
 
 memory-shares: $(POWER_DIR)/measure.f power-configs
+	@mkdir -p $(POWER_DIR)/memory
 	@rm -f $(POWER_DIR)/memory/*.log
 	@for pair in $(POWER_PAIRS); do \
 	    label=$${pair%%:*}; config=$${pair#*:}; \
