@@ -73,7 +73,7 @@ $(eval $(call layout_step,6_scan,scan,$(FLOW_DIR)/5_grid.odb))
 $(eval $(call layout_step,7_global_place,global_place,$(FLOW_DIR)/6_scan.odb))
 $(eval $(call layout_step,7_stitch,stitch,$(FLOW_DIR)/7_global_place.odb))
 $(eval $(call layout_step,7_spares,spares,flow/figures.tcl $(FLOW_DIR)/7_stitch.odb))
-$(eval $(call layout_step,8_repair,repair,$(FLOW_DIR)/7_spares.odb))
+$(eval $(call layout_step,8_repair,repair,flow/memory_gates.tcl $(FLOW_DIR)/7_spares.odb))
 $(eval $(call layout_step,9_detail_place,detail_place,$(FLOW_DIR)/8_repair.odb))
 
 floorplan: $(FLOW_DIR)/6_scan.odb

@@ -31,7 +31,7 @@ close $report
 
 # hold on the routed wires, and the marked nets routed again
 global_route -start_incremental
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose
 set rerouted 0

@@ -50,3 +50,24 @@ foreach {interface patterns} {s_field s_field_* m_sec m_sec_* m_enc m_enc_* s_ax
         }
     }
 }
+
+# the enables of the memories' clock gates, checked at the gates' clock pins
+source flow/memory_gates.tcl
+set gates [memory_gates]
+set summary [open $out/$corner.summary a]
+set report [open $out/$corner.memory_gates.rpt w]
+foreach gate $gates {
+    set pin [get_pins [$gate getName]/ENA]
+    set path [lindex [find_timing_paths -to $pin -path_delay $side] 0]
+    if {$path eq ""} {
+        error "grade_timing: no path to [$gate getName]/ENA"
+    }
+    # in the command units set above, ns
+    set slack [expr {[get_property $path slack] * 1e3}]
+    puts $summary "memory_gate [$gate getName] [join [memory_pins_behind $gate] ,] enable_${side}_slack_ps [format %.1f $slack]"
+    with_output_to_variable text [list report_checks -to $pin -path_delay $side -format full_clock_expanded -digits 4]
+    puts $report $text
+}
+close $report
+close $summary
+puts "grade_timing: [llength $gates] memory clock gates, their enables' slack in $out/$corner.summary"

@@ -153,6 +153,13 @@ set clock_port clk
 set cts_max_skew 30
 set cts_setup_margin 5
 set hold_margin 5
+# The routed repair's margin. The chains' hops are timed in the functional mode too, where their
+# hold read 1.8 ps better than in the shift mode (its hold uncertainty), and the flow's timing read
+# the worst hold 0.5 ps better than the sign-off's on the same layout (6.7 against 6.2 ps at FF,
+# the first build of the memory clock gates: hops +8.0 ps functional, +6.2 ps shift). The last
+# hold repair keeps 3 ps, the 2.3 ps of that spread rounded up, so that a hop it leaves is met in
+# the sign-off's shift mode.
+set eco_hold_margin 3
 
 # placement and routing layers
 # Setup repair after placement works down to a margin of 35 ps, the slack that release 1.0 placed
