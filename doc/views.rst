@@ -3,7 +3,8 @@ Bunting-HCE hand-off views
 
 Bunting-HCE is handed to integration as a hard block on the reduced ASAP7 stack (M1 to M7),
 with the L-shaped outline of 278.640 x 140.400 um whose upper right notch of 110.592 x 69.120 um
-is left to the SoC. ``make views`` writes the views from the routed and filled database
+is left to the SoC. The one layout is signed off at two grades, and its views are handed off for
+both. ``make views`` writes the views from the routed and filled database
 ``build/flow/14_fill.odb`` and the merged GDS ``build/flow/final.gds`` into ``build/views``.
 The views are build products and are never committed. The target reads the flow's files as they
 stand and never makes them, so ``make final gds`` must have run first. It stops if the GDS was not
@@ -15,28 +16,52 @@ after ``make eco``.
 Views
 -----
 
+The physical views, the parasitics and the shift mode's constraints do not depend on the grade,
+and one file of each is handed off.
+
 ===========================  ==================================================  =====================================
 View                         Made by                                             Read back by
 ===========================  ==================================================  =====================================
 ``bunting_hce.gds``          copy of ``final.gds``                               byte comparison with its source
 ``bunting_hce.lef``          abstract writer, then ``scripts/lef_outline``       layout tool, placed in a scratch design
-``bunting_hce_ss.lib``       timing model writer, slow corner alone              timing analysis, in a wrapper
-``bunting_hce_ff.lib``       timing model writer, fast corner alone              timing analysis, in a wrapper
 ``bunting_hce.v``            netlist writer, fillers left out                    timing analysis, flat, with the SPEF
 ``bunting_hce.pg.v``         netlist writer with supply connections              summary only (VDD and VSS counted)
 ``bunting_hce_ss.spef``      extraction in the slow corner's session             timing analysis, flat
 ``bunting_hce_ff.spef``      extraction in the fast corner's session             timing analysis, flat
-``bunting_hce_func.sdc``     SDC writer, functional mode, both corners loaded    timing analysis, flat
 ``bunting_hce_shift.sdc``    SDC writer, shift mode, both corners loaded         summary only
 ===========================  ==================================================  =====================================
 
-The scripts are ``flow/views_block.tcl`` (abstract, outline, netlists), ``flow/views_corner.tcl``
-(SPEF and timing model of one corner) and ``flow/views_sdc.tcl`` (one mode's SDC). The read-back
-scripts are ``flow/views_lef_check.tcl``, ``flow/views_flat.tcl`` and
-``flow/views_model_check.tcl``, and ``scripts/views_summary`` prints one line for each view. The
+The functional mode's constraints and the timing models are written for each grade, at its core
+clock period. The 1.0 GHz grade keeps the file names of release 2.0's views.
+
+====================  =======  =============================  ========================================================
+Grade                 Period   Functional SDC                 Timing models
+====================  =======  =============================  ========================================================
+``bunting_hce``       1000 ps  ``bunting_hce_func.sdc``       ``bunting_hce_ss.lib``, ``bunting_hce_ff.lib``
+``bunting_hce_1100``  909 ps   ``bunting_hce_1100_func.sdc``  ``bunting_hce_1100_ss.lib``, ``bunting_hce_1100_ff.lib``
+====================  =======  =============================  ========================================================
+
+Each grade's functional SDC is written by the SDC writer with both corners loaded and read back
+in flat timing. Each model is written by the timing model writer with one corner alone loaded and
+read back in timing analysis, in a wrapper. The Liberty library of a model is named after its
+file (``bunting_hce_1100_ss``, for example), and its cell is ``bunting_hce`` at both grades.
+
+The scripts are ``flow/views_block.tcl`` (abstract, outline, netlists), ``flow/views_spef.tcl``
+(SPEF of one corner), ``flow/views_corner.tcl`` (timing model of one corner at one grade) and
+``flow/views_sdc.tcl`` (one mode's SDC). The read-back scripts are ``flow/views_lef_check.tcl``,
+``flow/views_flat.tcl`` and ``flow/views_model_check.tcl``, and ``scripts/views_summary`` prints
+one line for each view and fails when a functional SDC's ``clk`` period is not its grade's. The
 tool that runs each step is listed in the tools' README (Tools, section Steps). The work files,
 logs and arc reports are kept in ``build/views_work``, and ``build/views/README.rst`` is this
-text with the commit that made the views.
+text with the commit and the routed database that made the views and each grade's period.
+``make views-figures`` (``scripts/views_figures``) prints the figures of this document from the
+last run, as tables.
+
+The make rules of a grade set ``CLK_PERIOD_PS`` to its period (1000 or 909) for each of their
+sessions, whatever the flow's period is. The sessions of the shared views run with
+``CLK_PERIOD_PS`` unset, so that one reading ``constraints/func.sdc`` would stop. They read the
+shift mode's SDC instead, since the abstract, the netlists and the extraction do not depend on
+the constraints.
 
 Layout abstract
 ---------------
@@ -65,8 +90,10 @@ obstruction, so the top's wire must reach into the block's outline to meet them.
 Timing models
 -------------
 
-Each model is written in a session with its corner alone loaded, because with both corners loaded
-the fast model takes the slow clock to output delay. The SDC of these sessions is a copy of
+Each model is written in a session of its own with its corner alone loaded, at its grade's
+period, because with both corners loaded the fast model takes the slow clock to output delay. The
+session annotates the corner's SPEF view rather than extracting again, so a model is timed on the
+wires that flat timing of the views reads. The SDC of these sessions is a copy of
 ``constraints/func.sdc`` without its ``set_driving_cell`` line, made at build time as
 ``build/views/func_without_driving_cell.sdc``. The driver would otherwise be counted into every
 arc of the model. The constraints are read again once the extracted wires are annotated, so that
@@ -102,8 +129,8 @@ both                  Each port budget counts from the mean clock arrival at the
 both                  Inputs switch with zero transition, since the driving cell is left
                       out, and every output carries 5 fF.
 both                  Derates of 5% on cells and nets, and 10% on the memories.
-func                  ``clk`` at 1.0 GHz, ``axil_clk`` generated on the register unit's
-                      clock gate, ``scan_en`` held at 0.
+func                  ``clk`` at the grade's period (1000 ps or 909 ps), ``axil_clk``
+                      generated on the register unit's clock gate, ``scan_en`` held at 0.
 shift                 ``clk`` at 100 MHz, ``scan_en``, ``rst_n`` and ``axil_rst_n`` held at
                       1, every port budget at a fifth of the period.
 ====================  ===================================================================
@@ -119,9 +146,12 @@ input transition and the fast SPEF alone loaded, the worst input hold is +6.28 p
 Arc comparison
 --------------
 
-The model of each corner is linked as the one instance of a wrapper, with the functional SDC's
-clock, uncertainty (30 ps setup, 8 ps hold), ``scan_en`` case, 5 fF output load and cell derates
-around it. Flat timing reads ``bunting_hce.v``, the corner's SPEF and ``bunting_hce_func.sdc``.
+The arcs are compared for each grade and corner, four comparisons of 18 figures. The model of
+each corner and grade is linked as the one instance of a wrapper, with the functional SDC's clock
+at the grade's period, uncertainty (30 ps setup, 8 ps hold), ``scan_en`` case, 5 fF output load
+and cell derates around it. Flat timing reads ``bunting_hce.v``, the corner's SPEF and the
+grade's functional SDC. The setup figures of the two grades differ by the 91 ps between their
+periods, and the hold and clock to output figures are the same.
 In both sessions the compared ports are given zero budgets against ``clk`` in place of the SDC's,
 so that each figure is the block's own. For an input, setup is the latest arrival after the clock
 edge that its first register takes, and hold is the earliest. For an output group, the clock to
@@ -134,8 +164,8 @@ error within it cannot turn a met hold check at the top into a miss. It leaves r
 interpolation of the model at 5 fF and zero input transition, and for its derating of each whole
 arc rather than each stage, which together gave differences of up to 0.88 ps.
 
-The figures below come from ``make views`` on a clean checkout of commit 03b7279, on
-``14_fill.odb`` with SHA-256 f8dd46c54246... (all values in ps).
+The figures below, of the 1.0 GHz grade alone, come from ``make views`` on a clean checkout of
+commit 03b7279, on ``14_fill.odb`` with SHA-256 f8dd46c54246... (all values in ps).
 
 ======  ===================  ==============  ========  ========  ==========
 Corner  Figure               Port or group   Flat      Model     Difference
@@ -186,10 +216,20 @@ edge is the same in both.
 Self-test
 ---------
 
-``make views-selftest`` moves every value of the setup table of ``m_sec_tready`` in a copy of the
-slow model by 10 ps (``tests/cases/liberty_moved_arc.py``) and requires the comparison to fail on
-that arc alone. It also runs the abstract read-back on the writer's own die box abstract, which
-must fail because its obstructions cover the notch.
+``make views-selftest`` runs the read-back checks and the figures script on bad inputs, and each
+must fail:
+
+* every value of the setup table of ``m_sec_tready`` moved by 10 ps in a copy of the 1.1 GHz
+  slow model (``tests/cases/liberty_moved_arc.py``), which the comparison must find on that arc
+  alone
+* the 1.0 GHz slow model's arcs compared with the 1.1 GHz flat arcs, which must fail on the
+  setup figures
+* the summary given 909 ps for the 1.0 GHz grade, which must fail on ``bunting_hce_func.sdc``
+  alone
+* the writer's own die box abstract, which the abstract read-back must reject because its
+  obstructions cover the notch
+* an arc line without its value in a copy of the work files, on which ``scripts/views_figures``
+  must stop
 
 Open points
 -----------

@@ -4,7 +4,8 @@ set stage_input 14_fill
 if {[info exists ::env(VIEWS_DATABASE)]} {
     set stage_database $::env(VIEWS_DATABASE)
 }
-set mode_sdc $views_dir/func_without_driving_cell.sdc
+# the shift mode's SDC, which has no grade
+set mode_sdc $views_dir/shift_without_driving_cell.sdc
 source flow/load.tcl
 
 # abstract

@@ -1,5 +1,6 @@
 set corner $::env(VIEWS_CORNER)
 set suffix [dict get {slow ss fast ff} $corner]
+set liberty $::env(VIEWS_LIBERTY)
 set views_dir build/views
 set stage_input 14_fill
 if {[info exists ::env(VIEWS_DATABASE)]} {
@@ -10,12 +11,6 @@ set ::clock_tree_built 1
 set mode_sdc $views_dir/func_without_driving_cell.sdc
 source flow/load.tcl
 set_propagated_clock [all_clocks]
-
-# parasitics
-# The kit's rules hold one process corner, so both corners' files come from the same model.
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/bunting_hce_$suffix.spef
 read_spef -corner $corner $views_dir/bunting_hce_$suffix.spef
 
 # constraints again on the routed wires
@@ -26,5 +21,5 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 
-# timing model
-write_timing_model -corner $corner -library_name bunting_hce_$suffix -cell_name $design_top $views_dir/bunting_hce_$suffix.lib
+# timing model at the grade's period
+write_timing_model -corner $corner -library_name [file rootname [file tail $liberty]] -cell_name $design_top $liberty

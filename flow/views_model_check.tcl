@@ -38,7 +38,7 @@ puts [format "liberty %s: cell %s, %d inputs, %d outputs, %d clock, %d arc sets"
     [get_name $cell] [dict get $counts input] [dict get $counts output] [dict get $counts clock] $arcs]
 
 # wrapper with the model as its one instance
-set wrapper_file $work_dir/wrapper_$corner.v
+set wrapper_file $work_dir/wrapper_[file rootname [file tail $liberty]].v
 set wrapper [open $wrapper_file w]
 puts $wrapper "module views_wrapper ([join [dict keys $widths] {, }]);"
 dict for {base top} $widths {
@@ -52,7 +52,7 @@ close $wrapper
 read_verilog $wrapper_file
 link_design views_wrapper
 
-# constraints of the comparison, at the period of the grade that the layout is built for
+# constraints of the comparison, at the grade's period
 # The model's setup and hold arcs already hold the block's derates, while its delay arcs hold
 # none, as a library cell's do. The functional SDC's cell derates are therefore set here as a top
 # would set them, and they scale the clock to output arcs alone.

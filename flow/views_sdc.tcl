@@ -16,4 +16,4 @@ read_spef -corner slow $views_dir/bunting_hce_ss.spef
 read_spef -corner fast $views_dir/bunting_hce_ff.spef
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
-write_sdc -digits 3 $views_dir/bunting_hce_$mode.sdc
+write_sdc -digits 3 $::env(VIEWS_SDC)

@@ -170,8 +170,8 @@ every bench run passes and the latency is 22 cycles (`runs/2026-12-23-lanes4.rst
 
 Weaknesses that stand: at 1.1 GHz VDD keeps 1.1 mV of drop margin at the staging macro, and the
 grid's share of M6 over logic stands at its limit of 20.0%; the worst hold is +3.8 ps, on a scan
-hop in the shift mode at FF (release 1.2: +6.5 ps); the views are written at the layout's period,
-909 ps, and `doc/views.rst` still gives the figures of the layout of 03b7279; the aligned reads and the read-ahead are built for eight lanes and are off below
+hop in the shift mode at FF (release 1.2: +6.5 ps); `doc/views.rst` still gives the figures of
+the layout of 03b7279; the aligned reads and the read-ahead are built for eight lanes and are off below
 that; one mutant survivor has a written argument (`runs/2026-12-22-bench.rst`); the bench's own
 weaknesses are listed in `runs/2026-12-23-bench-build.rst`; no implant check ran on the spare
 islands; the framing check charges a fault to the `tid` of the beat that shows it, so a field of
@@ -211,12 +211,14 @@ on, and the spare cells' stage, their list and their final check run within it. 
 constraints read the core clock's period from `CLK_PERIOD_PS`: each configuration sets it in its
 functional mode, and the flow sets it from `layout_period_ps` in `flow/settings.tcl` (909).
 
-`make views` writes the hand-off views into `build/views/` (GDS, LEF abstract, Liberty at SS
-and FF, netlists, SPEF, SDC of each mode), reads each back and compares port arcs of the
-models with flat timing (`doc/views.rst`). It needs `make final` first. On the layout of release
-2.0 it passed at commit d4ed1b8, after which the timing model's comparison clocks the block at the
+`make views` writes the hand-off views into `build/views/` (GDS, LEF abstract, netlists, SPEF
+and the shift mode's SDC once, and for each grade its functional SDC and Liberty at SS and FF at
+its own period), reads each back and compares port arcs of the models with flat timing at each
+grade's period (`doc/views.rst`). It needs `make final` first. On the layout of release 2.0 it
+passed at commit d4ed1b8, after which the timing model's comparison clocks the block at the
 layout's period (909 ps) instead of 1,000 ps: all 18 port arcs agree with flat timing within 2 ps
-at both corners. The figures in `doc/views.rst` are still those of the layout of 03b7279.
+at both corners. The figures in `doc/views.rst` are still those of the layout of 03b7279, and
+`make views-figures` prints the same figures from the last run.
 
 | target | what it does |
 |---|---|
@@ -237,7 +239,8 @@ at both corners. The figures in `doc/views.rst` are still those of the layout of
 | `make power-measure`, `make power-measure-selftest` | power of the layout at both grades on the workload and the throttled mixed run, by group, unit and field; its self-test |
 | `make memory-shares` | share of cycles in which each memory is enabled, read, written and clocked, in the RTL on the same runs |
 | `make signoff` | layout from scratch, both grades' sign-off runs and own checks, with a summary |
-| `make views`, `make views-selftest` | hand-off views, read back and compared; their self-test |
+| `make views`, `make views-selftest` | hand-off views of both grades, read back and compared; their self-test |
+| `make views-figures` | the figures of `doc/views.rst` from the last `make views` |
 | `make change`, `make change-layers` | the metal change stage on the test change; its masks against the spare plan |
 | `make base` | release 1.2's layout, rebuilt from its commit by release 1.3's tree |
 | `make eco`, `make eco-record` | release 1.3 rebuilt from its commit; its figures against its record |
