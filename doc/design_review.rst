@@ -180,3 +180,31 @@ interface document's wording, and each case has a directed check in the bench ru
 The review also noted that a change of ``tid`` inside a field is not checked, which the interface
 document does not ask for, and that the words "every output is the same" were too broad: ID, a
 STATUS write and the scan chains do change, so the document now names the field path.
+
+Review of the power recovery
+----------------------------
+
+The plan of the power recovery (Bunting-HCE specification, Power) was worked through from the
+measurements of release 2.0 and the memory clock gates' RTL. Each case below has the run or test
+that shows it.
+
+=== ==================================================== ======== ==================================================== ==================================
+#   case                                                 severity answer                                               covered by
+=== ==================================================== ======== ==================================================== ==================================
+36  a memory gate opened by the exact enable, or by a    high     the exact enables are late (the insert decision, the make gate-proof: ten gates proved
+    copy registered a cycle ahead, misses the previous            metadata read) and a copy a cycle ahead cannot       open whenever their memory is
+    field's row-0 insert write or its setup                       exist; each gate opens on a wider enable decoded     enabled; make gate-proof-selftest:
+                                                                  from flops, a superset of the chip enable, proved    the table gates fail without the
+                                                                  so for every register state and input                cycle-0 insert write term
+37  20% of the total is about 31% of what the design     medium   every power table gives the specification's fixed    make power-measure (the table's
+    can change, since the fixed memory power is in the            memory power as a row of its own                     own row); the records of release
+    total                                                                                                              2.0's power and of the whole run
+38  the gates lower the drop only for a one-context      medium   the drop is given at both grades against release     the whole run's drop per rail;
+    workload                                                      2.0's, and no strap, landing or grid pitch is given  the grid settings unchanged
+                                                                  up on that margin
+39  the locked bench has no run with four contexts busy  medium   the throttled mixed run (random_mixed, seed 3) is    make power-measure at both grades
+    without pauses                                                measured at both grades for both releases: power,    for release 2.0 and the new base
+                                                                  energy and cycles per field
+40  release 2.0's rebuild needs a reference              low      its final DEF's SHA-256 from two clean builds of     make release-2.0 (in CI), its
+                                                                  2b5b4b6, held by make release-2.0                    record of the two builds
+=== ==================================================== ======== ==================================================== ==================================

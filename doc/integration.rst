@@ -379,3 +379,40 @@ faults, as in release 1.3. ``make views`` writes the hand-off views of this
 layout with the 909 ps constraints, and their 18 port arcs agreed with flat
 timing within 2 ps at both corners (commit d4ed1b8); the figures given in
 Bunting-HCE hand-off views are still those of the layout of commit 03b7279.
+
+Release 2.1: the power recovery
+-------------------------------
+
+Release 2.1 has release 2.0's function, pins, pin layers, outline, stack, supply pins, feed
+arrays, port budgets and clocking, so every table above for release 2.0 holds, with the figures
+below in place of its own. Each memory clock pin is behind a clock gate of the block's own, so the
+memories are clocked only in the cycles in which they may be enabled; the SoC sees no change at
+the ports. In the shift mode ``scan_en`` opens every gate, as before. Figures of the ninth whole
+run (signoff-9, commit 1ca05ad) and of the power measurement of its layout, at TT:
+
+==================================== ================================ ================================
+figure                               1.1 GHz grade                    1.0 GHz grade
+==================================== ================================ ================================
+power, workload                      50.9 mW, 72.7 mA at 0.7 V        46.4 mW, 66.3 mA
+power, throttled mixed run           47.7 mW, 68.1 mA                 43.5 mW, 62.1 mA
+of which the specification's memory  23.65 mW                         21.5 mW
+power
+energy a field, workload / mixed     194.1 / 235.8 pJ                 194.5 / 236.4 pJ
+worst static drop on VDD             12.7 mV (1.82%) at the staging   11.6 mV (1.66%)
+                                     memory (240.0, 40.1)
+worst static drop on VSS             11.3 mV (1.61%) at a clock       10.3 mV (1.47%)
+                                     buffer (164.4, 2.7)
+clock insertion, ``clk``             325.5 / 236.1 / 184.9 ps at      the same tree
+                                     SS / TT / FF
+clock skew, registers; port skew     21.3 ps; 8.7 ps                  the same tree
+==================================== ================================ ================================
+
+The workload is the bench's ``test=workload``: 2,000 fields on context 0 alone, back to back.
+The throttled mixed run is its ``test=random_mixed`` with seed 3: 1,208 fields on all four
+contexts in both modes, with 20% input gaps and the section and encoder streams ready in 70% and
+40% of cycles. Release 2.0 drew 69.0 and 68.0 mW at 1.1 GHz and 62.9 and 62.0 mW at 1.0 GHz on the
+same two runs (98.5, 97.2, 89.8 and 88.6 mA). A part with all four contexts busy without pauses
+draws more than either run, up to release 2.0's figures if every memory were enabled in every
+cycle; the drop was analysed on the workload alone, and the grid and straps were not thinned on
+the margin that the gates give. The hand-off views of this layout, both grades, are described in
+Bunting-HCE hand-off views with the figures of ``make views`` at commit 1ca05ad.

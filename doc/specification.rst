@@ -1032,7 +1032,12 @@ too. The worst hold paths are still the scan-shift hops between neighbouring
 flops (QN to SI, one level), timed in both modes, and the hold repair of the
 routed layout pads them to the same margin as at 1.0 GHz: the sign-off
 figures are in the record of the whole run. The hold margin of the clock-tree
-and routing stages (5 ps at both corners) is unchanged.
+and routing stages (5 ps at both corners) is unchanged. Since the power
+recovery the routed stage's last hold repair keeps 3 ps instead of 0: the
+hops are timed in the functional mode too, where they read 1.8 ps better than
+in the shift mode, and the flow's timing read the worst hold 0.5 ps better
+than the sign-off's, so the margin is that spread rounded up (worst hold
++3.8 ps in release 2.0, +7.7 ps in the new base, both at FF).
 
 Clock
 ~~~~~
@@ -1085,3 +1090,269 @@ markers, as a scripted ECO stage. Both grades' sign-off runs judge the one
 final layout: ``signoff/bunting_hce_1100.toml`` with the workload run at
 909 ps (``+period_ns=0.909``) and ``signoff/bunting_hce.toml`` with the
 specification's 1.0 ns. ``design.json`` keeps the specification's period.
+
+Power
+-----
+
+Four encoders sit on the SmartNIC, so the block's power is paid four times.
+Release 2.0 draws 68.98 mW at TT in the workload at 909 ps and 62.87 mW at
+1.0 ns. The base after it is built for the same two grades, in the same
+outline, pins and stack, with the same function, cycle counts and port
+budgets, and draws at least 20% less in the workload at each grade: at most
+55.2 mW at 909 ps and 50.3 mW at 1.0 ns. The sign-off's power check adds the
+specification's memory power (3.3 mW for each 256x128 memory, 2.2 mW for each
+256x64 and 1.65 mW for the two-port at 909 ps; 3.0, 2.0 and 1.5 mW at 1.0 ns)
+to each memory, in the total and in the drop analysis alike: 23.65 and
+21.5 mW that no change of the design moves. The 20% of the total is therefore
+about 31% of what the design can change, and every power table below gives
+that fixed power as a row of its own.
+
+Measurements
+~~~~~~~~~~~~
+
+Release 2.0's layout (commit 2b5b4b6) was measured at both grades on the
+grade's workload (context 0 alone, 2,000 fields) and on the bench's throttled
+mixed run (``random_mixed``, seed 3: every context, 20% input gaps, the
+section and encoder streams ready 70% and 40% of cycles, 1,208 fields), each
+by the sign-off's power check with that run as its workload (``make
+power-measure``), and the memories' enable shares were counted on the RTL
+over the same runs (``make memory-shares``). The record of that measurement
+gives each method and each unit's figures. In mW at TT:
+
+========================================== ======== ======== ======== ========
+group                                      909 ps   909 ps   1.0 ns   1.0 ns
+                                           workload mixed    workload mixed
+========================================== ======== ======== ======== ========
+memories, the specification's fixed power  23.650   23.650   21.500   21.500
+memories, clock pins                       29.560   29.560   26.900   26.900
+memories, other pins and leakage           1.401    1.319    1.379    1.304
+clock tree, buffers and clock gates        4.100    4.026    3.731    3.663
+registers, clock pins                      3.618    3.493    3.292    3.178
+registers, other                           1.105    0.979    1.006    0.891
+combinational logic                        5.399    4.876    4.913    4.437
+standard cell leakage                      0.144    0.139    0.144    0.139
+total                                      68.977   68.041   62.865   62.013
+========================================== ======== ======== ======== ========
+
+The kit's memory models draw 1.345 pJ on each edge of each clock pin, enabled
+or not: 2.956 mW a pin at 909 ps and 2.690 mW at 1.0 ns, on ten pins, all on
+the ungated ``clk``. The workload takes 4.19 cycles and 262.9 pJ a field
+(the bench's own figure, from field 200 on, is 4.00 cycles), the mixed run
+5.44 cycles and 336.5 pJ. The mixed run carries 23% fewer fields a cycle and
+still draws 98.6% of the workload's power. Share of the cycles in which each
+memory is enabled (read or written), in %:
+
+=================================== ======== =====
+memory                              workload mixed
+=================================== ======== =====
+name and pair bucket memories       46.7     35.9
+metadata memory, contexts 0 and 1   76.4     21.0
+metadata memory, contexts 2 and 3   0        26.1
+table memory of context 0           46.0     3.8
+table memories of contexts 1 to 3   0        6.8 to 9.4
+staging memory (read, write)        59.0,    45.9,
+                                    68.1     56.2
+=================================== ======== =====
+
+Fixes by group
+~~~~~~~~~~~~~~
+
+========================= ============================== ============================== =====================
+group, 909 ps workload    cause                          fix                            proof
+========================= ============================== ============================== =====================
+fixed memory power,       the specification's figure     none: no change of the design  none needed
+23.65 mW                  per memory
+memory clock pins,        every pin clocked in every     a clock gate on each memory    the gate property on
+29.56 mW                  cycle; four memories are never clock pin, open in every cycle the RTL (make
+                          enabled in the workload, the   in which its memory may be     gate-proof); other
+                          busy ones 47% to 92% of cycles enabled; expected about 11.8   logic equal to release
+                                                         mW from the idle memories and  2.0's RTL (make
+                                                         7 to 8 mW from the busy ones'  equiv-release-2.0)
+                                                         idle cycles, less the gates'
+                                                         own power
+memory pins and leakage,  the kit's memory leakage,      none: the memories have no     none needed
+1.40 mW                   0.129 mW each                  power-down mode
+clock tree, 4.10 mW       the trunk to 8,392 sinks;      unchanged; the memory gates    the whole run's
+                          495 register clock gates from  add ten leaves                 clock report
+                          synthesis
+registers, 4.72 mW        7,151 of 8,564 flops already   unchanged: see Register clock  the equivalence of
+                          behind synthesis's gates; the  gating below                   the netlist with the
+                          rest load in every cycle                                      RTL
+combinational, 5.40 mW    the packer, lanes and dynamic  none: no idle logic toggles    none needed
+                          table at work                  without a gated register
+                                                         before it
+cell leakage, 0.14 mW     16% SLVT cells                 none                           none needed
+========================= ============================== ============================== =====================
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each of the ten memory clock pins has its own gate, an instance of the
+clock-gate wrapper ``hce_clock_gate`` with the kit's ``ICGx1_ASAP7_75t_L``:
+``u_name_bucket_gate``, ``u_pair_bucket_gate``, ``g_meta_gate[0..1]`` and
+``g_table_gate[0..3]`` in ``u_dynamic``, and ``u_literal_read_gate`` and
+``u_literal_write_gate`` in ``u_huffman`` for the staging memory's read and
+write clocks. A gate passes the clock in the cycles in which its enable is
+high at the rising edge, and its test enable is ``scan_en``.
+
+The exact enables are late: a table or metadata memory's insert enable comes
+from the insert decision, taken in cycle 0 as verify row 1 leaves the memory;
+a verify enable in cycle 2 depends on that cycle's metadata read; the staging
+memory's read enable is the reader's issue, which depends on the command that
+the representation unit hands over in the cycle of the decision. The classes
+that hold these paths had 40 to 46 ps of slack at 909 ps, and a copy of such
+an enable registered a cycle ahead cannot exist, since it depends on that
+cycle's read data. So each gate opens on a wider enable decoded from flops
+alone, a superset of the chip enable, and the exact enable stays on the
+memory's own enable pin:
+
+======================== =================================================================
+gate                     open when
+======================== =================================================================
+name bucket              the sweep after reset; slot cycle 0 with a field waiting in front
+                         of the manager, offered by ingest, or in its prologue; slot cycle
+                         2 with a fresh commit (the previous insert's name bucket write)
+pair bucket              as the name bucket, with slot cycle 3 for the pair bucket write
+metadata memory of a     a lookup field of that pair in slot cycle 0 past its prologue with
+context pair             its static result and no commit pending (the insert's record
+                         write), in cycle 1 as a main or extra-name slot (the candidate's
+                         record read), or in cycles 2 and 3 while evictions may be needed
+table memory of a        a lookup field of that context in slot cycle 0 as above (row 0 of
+context                  the insert) or in cycles 2 and 3 with a verify target (the verify
+                         rows); a commit of that context in cycle 0 while its rows wait, or
+                         in cycle 1 with the rows still to write (rows 1 to 3)
+staging memory, read     a command queued in the reader, a decision or a held command in
+                         the representation unit that may hand one over in this cycle, or
+                         a value hint that the reader may read ahead
+staging memory, write    ingest's registered write enable itself, which is already a flop
+======================== =================================================================
+
+A gated memory sees no clock edge where the ungated memory saw one with its
+enable low. The memory models keep their contents and output in such a
+cycle, so the gated and the ungated block agree in every output as long as
+each gate is open in every cycle in which its memory is enabled, in both
+modes and from the first cycle after each reset. ``make gate-proof`` proves
+that property on the RTL: it reads and flattens the design with the kit cells
+and memories as empty boxes, finds for each memory clock pin the gate that
+drives it (failing on a pin that no gate drives, a test enable other than
+``scan_en`` or a count other than ten), and proves with the SAT solver of the
+synthesis suite that the memory's enable implies the gate's enable for every
+state of the registers and every input, one time step from a free state. The
+proof holds for unreachable states too, so it holds after any reset and in
+either mode. ``make gate-proof-selftest`` sees it fail on the table gates
+when their cycle-0 term, the one that covers the previous field's row-0 insert
+write, is left out.
+
+The rest of the logic is unchanged: ``make equiv-release-2.0`` proves this
+tree's synthesized netlist, with each memory gate's output tied to its clock
+input (``scripts/bypass_memory_gates``), equal to a reference made from
+release 2.0's RTL with the equivalence tool; the same netlist with the gates
+in place is found different, at the memories' clock pins, and a planted
+inverted flop is found too (``make equiv-release-2.0-selftest``). The bench
+of commit 6049c7d passes unchanged on the new RTL.
+
+Enables, tree and hold. A gate's enable is checked for setup at the gate's
+clock pin, which the tree reaches earlier than the memory's own pin by the
+gate's delay. The flow holds each memory gate at ``ICGx1`` and places it just
+outside its memory's halo beside the clock pin, so the gate drives a short
+wire (about 69 ps at SS, 36 ps at FF) and its enable, with far more slack,
+takes the long way. The clock report lists each gate with the rise at its
+clock pin and at its memory. In the first trial the layout upsized the gates
+and placed them beside their enable logic, some 60 to 100 um from their
+memories, behind a buffer each (35 to 70 ps at SS); holding them at ``ICGx1``
+beside their memories took 0.16 mW off the workload at 909 ps (50.91 against
+51.07 mW). The tree balances the memories behind their gates with the
+registers, and with the slower small gates its insertion delay at SS grew
+from 310 ps in that trial to 347 ps. The hold repair is unchanged apart from the routed stage's margin
+(Hold, under The 1.1 GHz grade), since the gates add no data path.
+
+Scan and resets. In the shift mode ``scan_en`` is 1, so every memory gate
+passes the clock, as every other gate does. The memories are not scan
+elements: their contents and outputs reach only logic whose flops take the
+chain's data in the shift mode, so they play no part in the chains. After a
+core reset the slot cycle is 0 and the sweep of the bucket memories starts,
+so the bucket gates open for it; the lookup, commit and decision flops are
+clear, so the metadata and table gates are shut; the reader's queue, hint and
+held command are empty and ingest's write enable is low, so both staging
+gates are shut until a field arrives. A register reset clears no core flop;
+it reaches the core only through the register unit's outputs, which the proof
+takes as free inputs. In the reset cycles themselves the gates
+follow whatever the flops hold, which the proof covers.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis turns every register enable that it can time into a clock gate of
+the kit (``ICGx1`` in the netlist): 7,151 of the 8,564 flops of release 2.0
+stand behind one of 495 gates, 83.5% (``scripts/gated_share`` on its
+synthesized netlist), and 7,155 of 8,564 of the new base behind 505, the
+memory gates included. Of the 1,409 flops that no gate reaches, 704 are the
+packer's window and the two streams' residuals, whose enables sit in the
+packer's class (the least slack of the block) or which load in every cycle,
+and the rest are data words without an enable (ingest's staging row and sums,
+the static search's results) and counters. Their clock pins draw at most
+1.38 uW a flop at 909 ps (0.627 fJ an edge), 1.95 mW for all 1,409 if they
+were never clocked. An enable added in the RTL would change their next-state
+functions, which the equivalence tool matches one register to one, so each
+would need a sequential proof against release 2.0, and the packer's would
+cost slack in the class that limits the grade. The measurement shows the
+memory gates alone meeting the target with room at both grades (Results), so
+no register gate was added; the share of flops behind a gate and the clock
+tree's power are given before and after in the record of the whole run.
+
+Drop
+~~~~
+
+The drop analysis takes each memory's measured power plus the
+specification's figure, so the gates lower the current of the workload,
+which is one context's traffic. A part with every context busy draws more,
+so no strap or landing is removed and no grid is thinned on the margin that
+the gates give: the grid, the staging memory's five VDD straps and the
+landings are those of release 2.0. The drop per rail at both grades is given
+against release 2.0's in the record of the whole run.
+
+Results
+~~~~~~~
+
+The ninth whole run (commit 1ca05ad, ``runs/2026-12-23-signoff-9.rst``)
+signed off the new base at both grades, and ``make power-measure`` on its
+layout (``runs/2026-12-23-power-2.1.rst``) gave, in mW at TT:
+
+========================================== ======== ======== ======== ========
+group                                      909 ps   909 ps   1.0 ns   1.0 ns
+                                           workload mixed    workload mixed
+========================================== ======== ======== ======== ========
+memories, the specification's fixed power  23.650   23.650   21.500   21.500
+memories, clock pins                       11.222   8.902    10.212   8.101
+memories, other pins and leakage           1.371    1.319    1.352    1.305
+clock tree, buffers and clock gates        4.334    4.244    3.944    3.862
+registers, clock pins                      3.665    3.541    3.335    3.222
+registers, other                           1.155    1.022    1.051    0.930
+combinational logic                        5.363    4.847    4.880    4.411
+standard cell leakage                      0.162    0.157    0.162    0.157
+total                                      50.922   47.682   46.437   43.488
+release 2.0                                68.977   68.041   62.865   62.013
+change                                     -26.2%   -29.9%   -26.1%   -29.9%
+========================================== ======== ======== ======== ========
+
+Both grades meet the target (55.2 and 50.3 mW) with the memory gates alone:
+the memory clock pins fell by 18.3 mW at 909 ps in the workload, against the
+11.8 mW of the idle memories that the plan counted on, because the busy
+memories' gates are shut in 32% to 53% of cycles and the metadata gate of
+contexts 0 and 1 in 6%. The gates' open shares in the workload are 46.7%
+(buckets), 93.6% (metadata, contexts 0 and 1), 59.8% (table, context 0),
+64.8% and 68.1% (staging read and write) and 0 for the four idle memories;
+in the mixed run 7.6% to 35.9% for the dynamic table's memories. Energy a
+field fell from 262.9 to 194.1 pJ in the workload and from 336.5 to
+235.8 pJ in the mixed run at 909 ps. The clock tree row rose by 0.23 mW with
+the ten gates and a tree 22 ps deeper at SS.
+
+The gates' enables have +123.7 ps or more of setup slack at SS at 909 ps and
++104.4 ps or more of hold at FF. The worst setup path is now the memory read
+cycle at +25.9 ps (the table memories' clocks arrive behind their gates 62 ps
+after the context registers that capture their reads), against +31.9 ps for
+release 2.0's worst class; hold is +7.7 ps at FF in both modes. The drop fell
+from 16.4 to 12.7 mV on VDD and from 13.4 to 11.3 mV on VSS at 909 ps (15.0
+to 11.6 mV and 12.2 to 10.3 mV at 1.0 ns), with the grid and straps of
+release 2.0. The SLVT share rose from 16.2% to 19.6% and the utilization at
+the floorplan is 52.26%.

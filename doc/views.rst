@@ -139,9 +139,9 @@ The comments of ``constraints/`` are not carried into the written files. At inte
 block's ports are driven by the top's cells, whose own transitions then replace the zero input
 transition. The layout's hold ECO reads the functional SDC without its driving cell too, so input
 hold is closed at zero input transition. In flat timing of the views at the fast corner, with zero
-input transition and the fast SPEF alone loaded, the worst input hold is +6.28 ps
-(``s_axil_wdata[4]`` to ``u_regs.w_data_held[4]``), and ``s_axil_wdata[16]``, which missed by
-1.40 ps in release 1.0, meets by 7.17 ps (views of commit 03b7279).
+input transition and the fast SPEF alone loaded, the worst input hold is +5.98 ps
+(``s_axil_awaddr[3]`` to ``u_regs.aw_word_held[1]``) at both grades (views of commit 1ca05ad; it
+was +6.28 ps on the layout of 03b7279).
 
 Arc comparison
 --------------
@@ -164,51 +164,95 @@ error within it cannot turn a met hold check at the top into a miss. It leaves r
 interpolation of the model at 5 fF and zero input transition, and for its derating of each whole
 arc rather than each stage, which together gave differences of up to 0.88 ps.
 
-The figures below, of the 1.0 GHz grade alone, come from ``make views`` on a clean checkout of
-commit 03b7279, on ``14_fill.odb`` with SHA-256 f8dd46c54246... (all values in ps).
+The figures below come from ``make views`` at commit 1ca05ad on the layout of the ninth whole
+run (``14_fill.odb`` with SHA-256 c0757528971d..., final DEF b19ec8f06b2a...), all values in ps.
+The 1.0 GHz grade, ``clk`` at 1000 ps:
 
-======  ===================  ==============  ========  ========  ==========
-Corner  Figure               Port or group   Flat      Model     Difference
-======  ===================  ==============  ========  ========  ==========
-slow    setup                s_field_tvalid  943.83    943.79    -0.04
-slow    hold                 s_field_tvalid  162.46    162.46    0.00
-slow    setup                m_sec_tready    894.14    894.14    0.00
-slow    hold                 m_sec_tready    197.58    197.58    0.00
-slow    setup                m_enc_tready    963.74    963.74    0.00
-slow    hold                 m_enc_tready    193.09    193.09    0.00
-slow    setup                axil_clk_en     1013.18   1013.18   0.00
-slow    hold                 axil_clk_en     155.20    155.20    0.00
-slow    clock to output max  field           602.32    603.20    +0.88
-slow    clock to output min  field           512.64    512.42    -0.22
-slow    clock to output max  section         529.57    530.07    +0.50
-slow    clock to output min  section         371.14    371.14    0.00
-slow    clock to output max  encoder         524.34    525.20    +0.86
-slow    clock to output min  encoder         385.94    385.93    -0.01
-slow    clock to output max  register        670.27    670.94    +0.67
-slow    clock to output min  register        419.76    419.61    -0.15
-slow    clock to output max  scan            574.91    575.58    +0.67
-slow    clock to output min  scan            414.39    414.39    0.00
-fast    setup                s_field_tvalid  972.84    972.82    -0.02
-fast    hold                 s_field_tvalid  105.34    105.34    0.00
-fast    setup                m_sec_tready    945.69    945.69    0.00
-fast    hold                 m_sec_tready    122.12    122.12    0.00
-fast    setup                m_enc_tready    982.46    982.46    0.00
-fast    hold                 m_enc_tready    122.33    122.33    0.00
-fast    setup                axil_clk_en     1009.76   1009.76   0.00
-fast    hold                 axil_clk_en     114.27    114.27    0.00
-fast    clock to output max  field           319.52    319.88    +0.36
-fast    clock to output min  field           274.76    274.63    -0.13
-fast    clock to output max  section         280.01    280.32    +0.31
-fast    clock to output min  section         203.96    203.84    -0.12
-fast    clock to output max  encoder         282.73    282.85    +0.12
-fast    clock to output min  encoder         214.51    214.40    -0.11
-fast    clock to output max  register        350.63    351.01    +0.38
-fast    clock to output min  register        234.38    234.22    -0.16
-fast    clock to output max  scan            328.94    329.33    +0.39
-fast    clock to output min  scan            223.78    223.78    0.00
-======  ===================  ==============  ========  ========  ==========
+======  ===================  ==============  =======  =======  ==========
+Corner  Figure               Port or group   Flat     Model    Difference
+======  ===================  ==============  =======  =======  ==========
+slow    setup                s_field_tvalid  1020.02  1020.02  0.00
+slow    hold                 s_field_tvalid  216.28   216.28   0.00
+slow    setup                m_sec_tready    952.48   952.48   0.00
+slow    hold                 m_sec_tready    204.62   204.62   0.00
+slow    setup                m_enc_tready    1022.96  1022.96  0.00
+slow    hold                 m_enc_tready    225.90   225.90   0.00
+slow    setup                axil_clk_en     1010.99  1010.99  0.00
+slow    hold                 axil_clk_en     209.62   209.62   0.00
+slow    clock to output max  field           581.08   581.64   +0.56
+slow    clock to output min  field           490.96   490.95   -0.01
+slow    clock to output max  section         580.81   581.29   +0.48
+slow    clock to output min  section         391.80   391.79   -0.01
+slow    clock to output max  encoder         557.69   558.17   +0.48
+slow    clock to output min  encoder         413.42   413.15   -0.27
+slow    clock to output max  register        686.21   686.82   +0.61
+slow    clock to output min  register        442.47   442.31   -0.16
+slow    clock to output max  scan            559.75   560.55   +0.80
+slow    clock to output min  scan            424.68   424.68   0.00
+fast    setup                s_field_tvalid  1006.46  1006.46  0.00
+fast    hold                 s_field_tvalid  129.17   129.17   0.00
+fast    setup                m_sec_tready    970.96   970.96   0.00
+fast    hold                 m_sec_tready    126.13   126.13   0.00
+fast    setup                m_enc_tready    1008.29  1008.29  0.00
+fast    hold                 m_enc_tready    136.68   136.68   0.00
+fast    setup                axil_clk_en     1011.60  1011.60  0.00
+fast    hold                 axil_clk_en     138.06   138.06   0.00
+fast    clock to output max  field           309.72   310.07   +0.35
+fast    clock to output min  field           268.46   268.31   -0.15
+fast    clock to output max  section         312.95   313.29   +0.34
+fast    clock to output min  section         217.89   217.78   -0.11
+fast    clock to output max  encoder         300.38   300.72   +0.34
+fast    clock to output min  encoder         230.86   230.72   -0.14
+fast    clock to output max  register        363.24   363.60   +0.36
+fast    clock to output min  register        246.26   246.08   -0.18
+fast    clock to output max  scan            324.65   325.12   +0.47
+fast    clock to output min  scan            231.91   231.91   0.00
+======  ===================  ==============  =======  =======  ==========
 
-All 36 figures agree within 2 ps. The inputs are taken on ``clk`` alone. The register side's
+The 1.1 GHz grade, ``clk`` at 909 ps:
+
+======  ===================  ==============  ======  ======  ==========
+Corner  Figure               Port or group   Flat    Model   Difference
+======  ===================  ==============  ======  ======  ==========
+slow    setup                s_field_tvalid  929.02  929.02  0.00
+slow    hold                 s_field_tvalid  216.28  216.28  0.00
+slow    setup                m_sec_tready    861.48  861.48  0.00
+slow    hold                 m_sec_tready    204.62  204.62  0.00
+slow    setup                m_enc_tready    931.96  931.96  0.00
+slow    hold                 m_enc_tready    225.90  225.90  0.00
+slow    setup                axil_clk_en     919.99  919.99  0.00
+slow    hold                 axil_clk_en     209.62  209.62  0.00
+slow    clock to output max  field           581.08  581.64  +0.56
+slow    clock to output min  field           490.96  490.95  -0.01
+slow    clock to output max  section         580.81  581.29  +0.48
+slow    clock to output min  section         391.80  391.79  -0.01
+slow    clock to output max  encoder         557.69  558.17  +0.48
+slow    clock to output min  encoder         413.42  413.15  -0.27
+slow    clock to output max  register        686.21  686.82  +0.61
+slow    clock to output min  register        442.47  442.31  -0.16
+slow    clock to output max  scan            559.75  560.55  +0.80
+slow    clock to output min  scan            424.68  424.68  0.00
+fast    setup                s_field_tvalid  915.46  915.46  0.00
+fast    hold                 s_field_tvalid  129.17  129.17  0.00
+fast    setup                m_sec_tready    879.96  879.96  0.00
+fast    hold                 m_sec_tready    126.13  126.13  0.00
+fast    setup                m_enc_tready    917.29  917.29  0.00
+fast    hold                 m_enc_tready    136.68  136.68  0.00
+fast    setup                axil_clk_en     920.60  920.60  0.00
+fast    hold                 axil_clk_en     138.06  138.06  0.00
+fast    clock to output max  field           309.72  310.07  +0.35
+fast    clock to output min  field           268.46  268.31  -0.15
+fast    clock to output max  section         312.95  313.29  +0.34
+fast    clock to output min  section         217.89  217.78  -0.11
+fast    clock to output max  encoder         300.38  300.72  +0.34
+fast    clock to output min  encoder         230.86  230.72  -0.14
+fast    clock to output max  register        363.24  363.60  +0.36
+fast    clock to output min  register        246.26  246.08  -0.18
+fast    clock to output max  scan            324.65  325.12  +0.47
+fast    clock to output min  scan            231.91  231.91  0.00
+======  ===================  ==============  ======  ======  ==========
+
+All 72 figures agree within 2 ps (the worst difference is +0.80 ps). The inputs are taken on ``clk`` alone. The register side's
 inputs are captured by ``axil_clk`` in flat timing but by ``clk`` in the model, at a different
 edge, so they are not compared. The register group's outputs are compared, since their launch
 edge is the same in both.

@@ -20,6 +20,8 @@ signoff-6  8ca5c9e  routed, sign-off  +48.0     0          +6.5       0         
 signoff-7  db16398  metal change      +48.0     0          +6.5       0         0      16,832     56,391  2026-12-23-eco-1.3.rst
 signoff-8  9ea1631  sign-off, 909 ps  +35.2     0          +3.8       0         0      16,986     57,380  2026-12-23-signoff-8.rst
 signoff-8  9ea1631  sign-off, 1.0 ns  +126.2    0          +3.8       0         0      16,986     57,380  2026-12-23-signoff-8.rst
+signoff-9  1ca05ad  sign-off, 909 ps  +25.9     0          +7.7       0         0      16,978     57,356  2026-12-23-signoff-9.rst
+signoff-9  1ca05ad  sign-off, 1.0 ns  +116.9    0          +7.7       0         0      16,978     57,356  2026-12-23-signoff-9.rst
 =========  =======  ================  ========  =========  =========  ========  =====  =========  ======  ============================
 
 Area is the standard-cell and macro area. For the placed runs, cells counts every instance of the
@@ -34,7 +36,8 @@ applicable before routing. Other records: ``2026-12-22-cells.rst``,
 ``2026-12-22-release.rst``, ``2026-12-23-latency.rst``, ``2026-12-23-release.rst``,
 ``2026-12-23-bench-build.rst``, ``2026-12-23-lanes4.rst``, ``2026-12-23-release-1.2.rst``
 ``2026-12-23-framing-bench.rst``, ``2026-12-23-release-1.3.rst``, ``2026-12-23-release-2.0.rst``,
-``2026-12-23-release-2.0-rebuild.rst`` and ``2026-12-23-power-2.0.rst``.
+``2026-12-23-release-2.0-rebuild.rst``, ``2026-12-23-power-2.0.rst``, ``2026-12-23-signoff-9.rst``,
+``2026-12-23-power-2.1.rst`` and ``2026-12-23-release-2.1.rst``.
 ``signoff.csv`` holds the figures of the last run made with ``--record`` for each configuration:
-``bunting_hce`` and ``bunting_hce_1100`` (signoff-8, one layout judged at 1.0 ns and at 909 ps) and
+``bunting_hce`` and ``bunting_hce_1100`` (signoff-9, one layout judged at 1.0 ns and at 909 ps) and
 ``bunting_hce_eco`` (signoff-7, which release 1.3's own commit judges).

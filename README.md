@@ -5,150 +5,103 @@ SmartNIC. It takes header fields on an AXI4-Stream input, keeps a dynamic table 
 contexts, chooses each field's representation, Huffman-codes literals with eight lanes, and sends
 the header block on `m_sec_*` and the QPACK encoder stream on `m_enc_*`. Software programs each
 context's mode and capacity over AXI4-Lite. The block is a single flat level of about 50,000 cells
-and nine SRAM macros on ASAP7, with M8 and M9 removed. Release 2.0 is one layout signed off at two
-grades: `bunting_hce` at the specification's 1.0 GHz and `bunting_hce_1100` at 1.1 GHz (`clk`
-909 ps, `axil_clk` 1,818 ps), with the same function, cycle counts, outline, pins and port
-budgets in picoseconds. Because the block is flat, its timing is the flat timing of this one
-level.
+and nine SRAM macros on ASAP7, with M8 and M9 removed. One layout is signed off at two grades:
+`bunting_hce` at the specification's 1.0 GHz and `bunting_hce_1100` at 1.1 GHz (`clk` 909 ps,
+`axil_clk` 1,818 ps), with the same function, cycle counts, outline, pins and port budgets in
+picoseconds. Because the block is flat, its timing is the flat timing of this one level.
+
+The current base is release 2.1, the power recovery: release 2.0's function and layout targets
+with a clock gate on each of the ten memory clock pins, which draws 26% less at both grades in
+the workload (`doc/specification.rst`, Power).
 
 ![Routed layout](doc/images/route.png)
 
-The picture is the routed layout of release 2.0 (the eighth whole run, commit 9ea1631, whose
-layout release commit 2b5b4b6 rebuilds byte for byte): signal wiring on M2 to M7, the supply
-straps on M5 to M7 in grey, the macro row along the north edge, the register unit against the
-notch and the staging macro in the narrow arm with its five VDD straps. `doc/images/place_units.png`
+The picture is the routed layout of the new base (the ninth whole run, commit 1ca05ad): signal
+wiring on M2 to M7, the supply straps on M5 to M7 in grey, the macro row along the north edge, the
+register unit against the notch and the staging macro in the narrow arm with its five VDD straps.
+The ten memory clock gates stand beside their memories' clock pins. `doc/images/place_units.png`
 shows the units in colour and `doc/images/spares.png` the 26 islands of spare cells. All three are
 made by `make final doc-pictures` ([doc/images/README.rst](doc/images/README.rst)).
 
-## Release 2.0: targets and results at both grades
+## Release 2.1: targets and results at both grades
 
-Every figure below comes from the eighth whole sign-off run, made by `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 9ea1631 and recorded in
-`runs/2026-12-23-signoff-8.rst` and `runs/signoff.csv`; the 1.0 GHz grade's slacks at TT and FF and its drop per rail come from the
-`make signoff` of the release run, whose layout is byte for byte the same
-(`runs/2026-12-23-release-2.0.rst`). It ran
-both configurations on the one layout: **SIGNOFF PASS** for `bunting_hce_1100` and for
-`bunting_hce`, 28 checks passed each, nothing pending, and every own check passed.
+Every figure below comes from the ninth whole sign-off run, made by `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 1ca05ad and recorded in
+`runs/2026-12-23-signoff-9.rst` and `runs/signoff.csv`, unless it names another run. It ran both
+configurations on the one layout: **SIGNOFF PASS** for `bunting_hce_1100` and for `bunting_hce`,
+28 checks passed each, nothing pending, and every own check passed. Release 2.0 (commit 2b5b4b6,
+the eighth run) stands beside it.
 
-| item | target | 1.1 GHz grade | 1.0 GHz grade | status |
-|---|---|---|---|---|
-| setup slack, func | at least 0 | SS +35.2 ps, TT +128.6 ps, FF +179.3 ps at 909 ps | SS +126.2 ps, TT +219.6 ps, FF +270.3 ps at 1.0 ns | met |
-| hold slack, func | at least 0 | SS +20.1 ps, TT +11.8 ps, FF +5.4 ps | the same layout and hold | met |
-| setup / hold slack, shift | at least 0 at 10 ns | SS +7.36 ns; hold FF +3.8 ps | the same | met |
-| throughput at 8 Huffman lanes | at most 4.0 cycles a field | 4.00 | 4.00 | met |
-| field latency, idle block | at most 19 cycles at 8 lanes | 19 | 19 | met, no margin for 124 fields |
-| cells | about 50,000, at most 100,000 | 46,935 synthesized, 57,380 placed without fill and taps | the same | met |
-| SLVT share | at most 35% of cells | 16.2% of the final cells | the same | met |
-| die area | at most 39,121.1 um2 | 39,121.1 um2, the outline of release 1.2 | the same | met |
-| utilization | 51.80% at the freeze, within a point | 52.29% at floorplan with scan flops, 54.07% placed (release 1.2: 52.29%, 53.88%) | the same | met |
-| static drop, VDD | at most 2.5% | 2.35%, 16.4 mV at the staging macro, macro power x1.1 | 2.14%, 15.0 mV | met |
-| static drop, VSS | at most 2.5% | 1.91%, 13.4 mV | 1.74%, 12.2 mV | met |
-| power, workload at TT | reported | 68.98 mW at 909 ps (54.6 mW in the memories), 1.30 mW leakage | 62.87 mW at 1.0 ns (49.8 mW in the memories), 1.30 mW leakage | reported |
-| clock insertion, skew | within the port limits | `clk` 303.4 ps SS, 217.7 TT, 168.6 FF; skew 33.4 ps, port skew 13.8 ps | the same tree | met |
-| grid track share | at most 20% over logic | M6 20.0%, M7 17.7% | the same | met |
-| spares | about 1%, 32 flops at least | 546 gates, 50 flops, 170 ties in 26 islands, as in release 1.2 | the same | met |
-| scan | every chain | 16 chains of 535 to 536 flops (8,564), shifted on the final netlist | the same | met |
-| DRC, LVS, routing, layers | clean, nothing above M7 | no marker, clean, 39 GDS layers none above M7 | the same | met |
-| bench, coverage, mutants | every run, 90%, 85% / 70% | 12 of 12 runs; 99.88% / 99.64%; 96.7% / 100% | the same | met |
+| item | target | 1.1 GHz grade | 1.0 GHz grade | release 2.0 (1.1 / 1.0 GHz) | status |
+|---|---|---|---|---|---|
+| power, workload at TT | at most 55.2 / 50.3 mW (20% under release 2.0) | **50.92 mW** (-26.2%), 23.65 mW of it the specification's fixed memory power | **46.44 mW** (-26.1%), 21.50 mW fixed | 68.98 / 62.87 mW | met |
+| power, throttled mixed run at TT | reported | 47.68 mW (-29.9%), 235.8 pJ a field | 43.49 mW (-29.9%), 236.4 pJ a field | 68.04 / 62.01 mW | reported |
+| setup slack, func | at least 0 | SS +25.9 ps, TT +123.6, FF +172.4 at 909 ps | SS +116.9 ps, TT +214.6, FF +263.4 at 1.0 ns | +35.2 / +126.2 ps at SS | met |
+| hold slack | at least 0 | +7.7 ps at FF, func and shift | the same layout | +3.8 ps (shift, FF) | met |
+| throughput at 8 Huffman lanes | at most 4.0 cycles a field | 4.00 | 4.00 | 4.00 | met |
+| field latency, idle block | at most 19 cycles at 8 lanes | 19 | 19 | 19 | met, no margin |
+| cells | about 50,000, at most 100,000 | 47,130 synthesized, 57,356 placed without fill and taps | the same | 46,935, 57,380 | met |
+| SLVT share | at most 35% of cells | 19.6% of the final cells | the same | 16.2% | met |
+| die area | at most 39,121.1 um2 | 39,121.1 um2, release 1.2's outline | the same | the same | met |
+| utilization | 51.80% at the freeze, within a point | 52.26% at floorplan with scan flops | the same | 52.29%, 54.07% | met |
+| static drop, VDD | at most 2.5% | 1.82%, 12.7 mV at the staging macro | 1.66%, 11.6 mV | 16.4 / 15.0 mV | met |
+| static drop, VSS | at most 2.5% | 1.61%, 11.3 mV | 1.47%, 10.3 mV | 13.4 / 12.2 mV | met |
+| clock insertion, skew | within the port limits | `clk` 325.5 ps SS, 236.1 TT, 184.9 FF; skew 21.3 ps, port skew 8.7 ps | the same tree | 303.4 ps SS; 33.4 ps, 13.8 ps | met |
+| memory clock gates | open whenever enabled | 10 gates, proved on the RTL; enables +123.7 ps or more at SS | the same | none | met |
+| flops behind a clock gate | reported | 7,155 of 8,564 (83.5%), 505 gates | the same | 7,151 (83.5%), 495 | reported |
+| grid track share | at most 20% over logic | M6 20.0%, M7 17.7% | the same | M6 20.0%, M7 17.7% | met |
+| scan | every chain | 16 chains of 535 to 536 flops (8,564) | the same | the same | met |
+| DRC, LVS, routing, layers | clean, nothing above M7 | no marker, clean, 39 GDS layers, none above M7 | the same | the same | met |
+| bench, coverage, mutants | every run, 90%, 85% / 70% | 12 of 12 runs; 99.88% / 99.64%; 96.7% / 100% | the same | the same | met |
 
-The measurements on release 1.2 at 909 ps, the failing classes (the packer's head count to the
-stream residuals at -45.2 ps, the memory read cycle, the dynamic table's context select, the
-Huffman reader, the static search, the lanes, and `rst_n` at -0.7 ps; VDD drop 17.6 mV) and the
-fix of each are in `doc/specification.rst`, The 1.1 GHz grade. Every class was met by the
-layout's own repair at 909 ps (threshold voltage and size); no RTL change, useful skew, macro move
-or pipeline stage was needed. The drop is held by VDD straps of the block's own metal across the
-staging macro. The run's before-and-after table against the sixth run is in
-`runs/2026-12-23-signoff-8.rst`.
-
-## Release 1.3: the framing check as a metal change
-
-Release 1.3 adds the field input's framing check (`doc/interface.rst`, Framing check): a beat
-whose `tlast`, `tkeep` or first flag disagrees with its field's lengths sets its context's bit in
-STATUS[15:12], which software clears by writing 1, and ID's version moves from 01 to 02. It is
-made as a metal-only change of release 1.2: it rebuilds release 1.2 from commit 1db935d, takes
-the fan-in of the changed registers from the synthesized new RTL, maps it onto the spare kinds,
-rewires spares in a copy of the routed base and routes only the touched nets again
-(`doc/specification.rst`, Spare cells and metal changes). Since release 2.0 changed the
-constraints, flow and RTL of this tree, `make eco` extracts release 1.3's commit a4c212f whole
-into `build/release-1.3/` and runs its own `make eco` there (its RTL, constraints, flow settings,
-change scripts and configuration `signoff/bunting_hce_eco.toml` of that commit); `make base`,
-`make signoff-eco` and `make views-eco` do the same. CI rebuilds it so and compares its spares
-taken, nets routed again and masks changed with release 1.3's record (`make eco-record`).
-
-The seventh run, `make signoff-eco SIGNOFF_FLAGS=--record` on a clean checkout of commit db16398
-(`runs/2026-12-23-eco-1.3.rst`), gave **SIGNOFF PASS** with 29 checks passed, the frozen check
-included: no cell added, moved or changed, pins and outline unchanged, and M7 and V6 unchanged.
-
-| item | release 1.2 (signoff-6, 8ca5c9e) | release 1.3 (signoff-7, db16398) |
-|---|---|---|
-| setup slack, func SS / TT / FF | +48.0 / +206.3 / +264.1 ps | +48.0 / +203.8 / +262.8 ps |
-| hold slack, func SS / TT / FF | +20.9 / +12.0 / +6.5 ps | +21.0 / +12.0 / +6.5 ps |
-| setup slack, shift SS | +7.38 ns | +7.14 ns |
-| spares taken | none | 113 gates (93 patch, 9 port buffers, 11 hold stages) and 17 flops of 546 and 50 |
-| cells added, moved | - | 0, 0 |
-| nets routed again | - | 328 |
-| masks changed | - | M1 to M6 and V1 to V5 (11); M7 and V6 held |
-| flops from spares outside the scan chains | - | 17 of 8,564 registers, not scan-tested |
-| drop VDD / VSS | 2.29% / 1.67% | 2.29% / 1.67% |
-| power, workload at TT | 62.69 mW | 62.72 mW |
-| coverage, lines / branches | 99.81% / 99.51% | 99.88% / 99.64% |
-| mutants, all / control | 96.7% / 100% | 96.7% / 100% |
-
-Release 1.3 is commit a4c212f. From a clean checkout of it, `make signoff-eco` and then
-`signoff run signoff/bunting_hce_eco.toml --release` both gave SIGNOFF PASS, 30 checks passed,
-with the record check at 19 of 19 against the seventh run (`runs/2026-12-23-release-1.3.rst`), so
-release 1.3 is signed off. Its RTL and change flow are those of db16398; a4c212f only stops the
-base from being extracted again by the own checks.
-
-The bench after a4c212f also checks a faulty beat taken just before a one-cycle core reset,
-which catches the last surviving mutant of the new logic; that bench, at commit 6049c7d, is
-locked and judges release 2.0.
-
-The framing check's bench run, its mutants and its review are in `runs/2026-12-23-framing-bench.rst`
-and `doc/design_review.rst` (cases 24 to 35). `make views-eco` writes the hand-off views of release
-1.3, and `doc/integration.rst` gives its register changes.
+The memories draw most of the block's power, and the kit's memory models draw it on every clock
+edge, enabled or not. Each memory clock pin now has its own clock gate, opened by terms of flops
+that cover every cycle in which the memory may be enabled; the exact enable stays on the memory's
+enable pin. `make gate-proof` proves on the RTL that every gate is open whenever its memory is
+enabled, from any register state, and `make equiv-release-2.0` proves the rest of the logic equal
+to release 2.0's RTL. The power by group, unit and field of both releases at both grades, for the
+workload (context 0 alone) and the throttled mixed run (`random_mixed`, all four contexts with
+input gaps and output back-pressure), is in `runs/2026-12-23-power-2.0.rst` and
+`runs/2026-12-23-power-2.1.rst`; the plan, the enables and the proofs are in
+`doc/specification.rst`, Power. No register gate was added beyond synthesis's 495: the measurement
+showed the memory gates meeting the target alone, and the reasons are written there.
 
 ## Releases
 
-Release 2.0 is commit 2b5b4b6: the new base, laid out for 1.1 GHz and signed off at both grades.
-From a clean checkout of it, `make signoff` and then `signoff run signoff/bunting_hce_1100.toml
---release` and `signoff run signoff/bunting_hce.toml --release` all gave SIGNOFF PASS, 29 checks passed each, with the record
-check at 19 of 19 for each level, so release 2.0 is signed off at both grades
-(`runs/2026-12-23-release-2.0.rst`). Its layout is that of the eighth run (commit 9ea1631); the
-commits between them change only the record and the documents.
+Release 2.1 is the release commit named in `runs/2026-12-23-release-2.1.rst`, whose layout is that
+of the ninth run; the commits after 1ca05ad change only records, documents and CI. Earlier
+releases, each signed off from a clean checkout of its commit by `make signoff` (or `make
+signoff-eco`) and `--release`, with their records in `runs/`:
 
-`make release-2.0` extracts 2b5b4b6 whole into `build/release-2.0/`, builds its layout there to
-the final DEF with that commit's own make and compares the DEF's SHA-256 with the release's,
-which two clean builds of 2b5b4b6 gave alike (`runs/2026-12-23-release-2.0-rebuild.rst`). It takes
-about 2 min from an empty folder on 7 cores, and `make release-2.0-selftest` shows the
-comparison failing on a wrong reference and on a missing DEF.
+| release | commit | what changed | sign-off runs |
+|---|---|---|---|
+| 2.1 | see `runs/2026-12-23-release-2.1.rst` | clock gates on the memory clock pins: 26% less power at both grades | signoff-9 (1ca05ad) and the release run |
+| 2.0 | 2b5b4b6 | new base for 1.1 GHz, signed off at 1.1 and 1.0 GHz; the framing check in the RTL | signoff-8 (9ea1631), `runs/2026-12-23-release-2.0.rst` |
+| 1.3 | a4c212f | the framing check as a metal-only change of release 1.2 | signoff-7 (db16398), `runs/2026-12-23-release-1.3.rst` |
+| 1.2 | 1db935d | spare cells and a metal-programmable version field | signoff-6 (8ca5c9e), `runs/2026-12-23-release-1.2.rst` |
+| 1.1 | f607f3c | latency of 19 cycles, re-layout at the frozen outline | signoff-5 (03b7279), `runs/2026-12-23-release.rst` |
+| 1.0 | fa865b5 | first full layout; not signed off (latency open) | signoff-4 (2deb5b5), `runs/2026-12-22-release.rst` |
 
-Release 1.3 is commit a4c212f, the metal change above. Release 1.2 is commit 1db935d: the base
-with spare cells and a metal-programmable version field. Its RTL, constraints and flow are those
-of commit 8ca5c9e, which the sixth run judged. From a clean checkout of 1db935d, `make signoff`
-and then `signoff run signoff/bunting_hce.toml --release` both gave SIGNOFF PASS, 29 checks
-passed, with the record check at 19 of 19 (`runs/2026-12-23-release-1.2.rst`), so release 1.2 is
-signed off. Release 1.1 is commit f607f3c, signed off the same way (`runs/2026-12-23-release.rst`),
-and it has no spares. Release 1.0 is commit fa865b5 and was not signed off
-(`runs/2026-12-22-release.rst`). The repository carries no tag, and releases are named by their
-commits.
+The repository carries no tag, and releases are named by their commits. `make release-2.0`
+extracts 2b5b4b6 whole into `build/release-2.0/`, builds its layout there with that commit's own
+make and holds the final DEF to the SHA-256 that two clean builds of 2b5b4b6 gave
+(`runs/2026-12-23-release-2.0-rebuild.rst`); CI runs it. `make eco` does the same for release 1.3
+(which builds release 1.2 from 1db935d itself) and CI compares its spares taken, nets routed again
+and masks changed with release 1.3's record; `make base`, `make signoff-eco` and `make views-eco`
+run release 1.3's own targets.
 
-Run times are those of one run on this machine (15 cores, 48 GB), alone on it unless stated, and
-vary with its load and from one machine of this kind to another. The eighth run took 26 min 23 s:
-1 min 35 s of layout, 714 s for the 1.1 GHz sign-off run, 734 s for the 1.0 GHz one and 35 s of
-own checks. The release run of 2.0 took 33 min 39 s for `make signoff` (962 s and 901 s in the two sign-off
-runs, with the hand-off views made on two other cores meanwhile), then 968 s for the 1.1 GHz
-`--release` and 966 s for the 1.0 GHz one. The sixth run took 17 min 13 s, and the release run of 1.2
-15 min 49 s for `make signoff` and 14 min 39 s for `--release`. For release 1.3, the seventh run
-took 24 min 34 s and the release run 15 min 34 s for `make signoff-eco` and 12 min 1 s for
-`--release`.
+Run times are those of one run on this machine (15 cores, 48 GB) and vary with its load. The
+ninth run took 29 min 49 s, with the power measurement on seven cores beside it: about 2 min of
+layout, 785 s for the 1.1 GHz sign-off run, 723 s for the 1.0 GHz one and 153 s of own checks.
+`make power-measure` takes about 27 minutes (four power runs of 6 to 7 minutes).
 
 ## What is signed off and what is open
 
-Release 2.0 (2b5b4b6) is signed off at both grades: the eighth whole run with `--record`, then `make signoff` and
-`--release` of both configurations on a clean checkout of the release commit, all SIGNOFF PASS. Releases 1.2 (1db935d) and 1.3 (a4c212f) are signed
-off, and CI rebuilds release 1.3 from its commit and compares it with its record. Nothing stands in
-`signoff/pending`.
+The new base of release 2.1 is signed off at both grades by the ninth whole run with `--record`
+(1ca05ad); the release run of `make signoff` and `--release` of both configurations on a clean
+checkout of the release commit is recorded in `runs/2026-12-23-release-2.1.rst`. Releases 2.0
+(2b5b4b6), 1.2 (1db935d) and 1.3 (a4c212f) are signed off; CI rebuilds release 2.0 and release
+1.3 from their commits and holds each to its record. Nothing stands in `signoff/pending`.
 
 The new base's metal changes touch M1 to M5 and V1 to V4 (the spare plan in
 `doc/specification.rst`, The 1.1 GHz grade): a net that a change must read or rewire loses its
@@ -168,44 +121,49 @@ eight lanes, and a capacity reduction's evictions are timed apart. At four to se
 every bench run passes and the latency is 22 cycles (`runs/2026-12-23-lanes4.rst`); the limit of
 19 is the eight-lane figure.
 
-Weaknesses that stand: at 1.1 GHz VDD keeps 1.1 mV of drop margin at the staging macro, and the
-grid's share of M6 over logic stands at its limit of 20.0%; the worst hold is +3.8 ps, on a scan
-hop in the shift mode at FF (release 1.2: +6.5 ps); `doc/views.rst` still gives the figures of
-the layout of 03b7279; the aligned reads and the read-ahead are built for eight lanes and are off below
-that; one mutant survivor has a written argument (`runs/2026-12-22-bench.rst`); the bench's own
-weaknesses are listed in `runs/2026-12-23-bench-build.rst`; no implant check ran on the spare
-islands; the framing check charges a fault to the `tid` of the beat that shows it, so a field of
-another context that cuts in without any `tlast` is charged to that context; `tkeep` and `tlast`
-are not driven unknown between beats by the bench; a fault that falls due on the edge at which
-the readies rise after a register reset is not predicted by the bench. The 17 flops of release
-1.3 that come from the spares are not in its scan chains; in release 2.0 they are scan flops. The
-outline is fixed at the freeze, and the RTL changes after it are in `doc/specification.rst`,
-Floorplan.
+Weaknesses that stand: the grid's share of M6 over logic stands at its limit of 20.0%; the worst
+setup path is now the memory read cycle at +25.9 ps at 909 ps, since the memories' clocks arrive
+behind their small gates about 60 ps after the registers that capture their reads; the tree is
+22 ps deeper at SS than release 2.0's for the same reason; the drop's new margin (VDD 4.8 mV at
+909 ps) comes from the workload's one context and was not analysed on the mixed run, so no strap
+was given up on it; the power figures are at TT without glitches, and the kit's memory models'
+clock-edge energy, on top of the specification's fixed memory power, may count the memories'
+clock power twice, which was not checked against real memory data; 1,409 flops stay outside any
+clock gate (no register gate was added); the metadata gate of contexts 0 and 1 is open in 93.6%
+of the workload's cycles against 76.4% enabled, since its enable can't see the eviction need
+early; the aligned reads and the read-ahead are built for eight lanes and are off below that; one
+mutant survivor has a written argument (`runs/2026-12-22-bench.rst`); the bench's own weaknesses
+are listed in `runs/2026-12-23-bench-build.rst`; no implant check ran on the spare islands; the
+framing check charges a fault to the `tid` of the beat that shows it, so a field of another
+context that cuts in without any `tlast` is charged to that context; `tkeep` and `tlast` are not
+driven unknown between beats by the bench; a fault that falls due on the edge at which the readies
+rise after a register reset is not predicted by the bench. The 17 flops of release 1.3 that come
+from the spares are not in its scan chains; from release 2.0 on they are scan flops. The outline
+is fixed at the freeze, and the RTL changes after it are in `doc/specification.rst`, Floorplan.
 
 ## Building and testing
 
-The test command is `make ci`, which CI runs through `.ci/run` on a clean checkout. It runs the
-lock check of both grades, the bench and mutants in the sign-off command, the bench's runs again in
-the four-state simulator at eight and at four Huffman lanes, synthesis and the flow through
-placement with its integration checks, equivalence of the placed netlist with the RTL, the early
-sign-off check of the placed DEF for both grades, the floorplan and scan targets, the check of
-unknown outputs after reset and of the grid's track share, the self-tests of the project's own
-checks, each of which is seen to fail on a bad input under `tests/cases/`, release 1.3 rebuilt
-from its commit and compared with its record, and the metal change stage of this layout on its
-test change with the plan's layer check. The release 1.3 step needs the repository's history,
-since it extracts releases 1.3 and 1.2 from their commits. `.ci/run` on a clean clone of the
-release commit 2b5b4b6 with an empty `HOME` passed 8 of the 9 steps in 19 min 57 s, the rebuild of
-release 1.3 and its comparison with the record included (356 s); its new change-stage step failed
-there, because the patch step lacked the layout's final DEF as a prerequisite on a clean build.
-Commit 5970761 adds it, and `.ci/run` on a clean clone of 5970761 passed all nine steps in
-21 min 35 s, alone on the machine with `-j 14` for the sign-off command and eight threads for the
-flow (release 1.3's step 335 s, the change stage 160 s), a little over the aim of 20 minutes.
+The test command is `make ci`, which CI runs through `.ci/run` on a clean checkout. Its steps run
+in three lanes side by side, each lane's steps one after another and each step's output in
+`build/ci/STEP.log`: the layout lane (synthesis and the flow through placement with its
+integration checks, equivalence of the placed netlist with the RTL and of the synthesized netlist
+with release 2.0's RTL, the early sign-off check of the placed DEF for both grades, the floorplan
+and scan targets, the check of unknown outputs after reset and of the grid's track share, the
+self-tests of the project's own checks, each seen to fail on a bad input under `tests/cases/`, and
+the metal change stage of this layout on its test change with the plan's layer check); the
+releases lane (release 1.3 rebuilt from its commit and compared with its record, release 2.0
+rebuilt and held to its DEF's hash); and the bench lane (the lock check of both grades, the bench,
+coverage and mutants in the sign-off command, the bench's runs again in the four-state simulator
+at eight and four Huffman lanes, and the memory gate proofs with their self-test). The releases
+lane needs the repository's history. The time of `.ci/run` on the release commit is in
+`runs/2026-12-23-release-2.1.rst`.
 
 `make signoff` is the sign-off of the layout. From a clean checkout it builds the layout to the
 merged GDS, the ECO stage included, runs `signoff run` on `signoff/bunting_hce_1100.toml` and then
 on `signoff/bunting_hce.toml`, and then the project's own checks (scan shift of all 16 chains,
 unknown control outputs after reset on the final netlist, GDS layer count, grid track share, clock
-report, floorplan, utilization and SLVT share on the final layout). It fails when any of them
+report, floorplan, utilization and SLVT share on the final layout, and the memory gate proof). It
+fails when any of them
 fails and ends with one summary line for each. `SIGNOFF_FLAGS` passes `--record` or `--release`
 on, and the spare cells' stage, their list and their final check run within it. The
 constraints read the core clock's period from `CLK_PERIOD_PS`: each configuration sets it in its
@@ -214,11 +172,9 @@ functional mode, and the flow sets it from `layout_period_ps` in `flow/settings.
 `make views` writes the hand-off views into `build/views/` (GDS, LEF abstract, netlists, SPEF
 and the shift mode's SDC once, and for each grade its functional SDC and Liberty at SS and FF at
 its own period), reads each back and compares port arcs of the models with flat timing at each
-grade's period (`doc/views.rst`). It needs `make final` first. On the layout of release 2.0 it
-passed at commit d4ed1b8, after which the timing model's comparison clocks the block at the
-layout's period (909 ps) instead of 1,000 ps: all 18 port arcs agree with flat timing within 2 ps
-at both corners. The figures in `doc/views.rst` are still those of the layout of 03b7279, and
-`make views-figures` prints the same figures from the last run.
+grade's period (`doc/views.rst`). It needs `make final` first. On the layout of the ninth run,
+at commit 1ca05ad, all 72 compared figures agreed within 2 ps (worst +0.80 ps), and
+`doc/views.rst` gives them; `make views-figures` prints them from the last run.
 
 | target | what it does |
 |---|---|
@@ -230,7 +186,7 @@ at both corners. The figures in `doc/views.rst` are still those of the layout of
 | `make place` | placement, placed timing report and picture |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make route`, `make gds`, `make final` | clock tree, routing, ECO, fill, GDS merge |
-| `make clock-report` | insertion delay and skew of each clock at port registers and macros |
+| `make clock-report` | insertion delay and skew of each clock at port registers, macros and memory gates, and each memory gate's delay |
 | `make spare-check`, `make spare-list` | every spare cell unchanged in the final layout; the list copied to `doc/spares.csv` |
 | `make scan-shift` | shift through all 16 chains of the routed netlist |
 | `make xcheck`, `make xcheck-netlist` | no control output unknown after reset, RTL and routed netlist |
@@ -246,6 +202,8 @@ at both corners. The figures in `doc/views.rst` are still those of the layout of
 | `make eco`, `make eco-record` | release 1.3 rebuilt from its commit; its figures against its record |
 | `make eco-layers`, `make eco-selftest` | release 1.3's layer check and its self-test, in its own tree |
 | `make signoff-eco`, `make views-eco` | the whole run and the hand-off views of release 1.3, in its own tree |
+| `make gate-proof`, `make gate-proof-selftest` | every memory clock gate proved open whenever its memory is enabled, on the RTL; the proof seen to fail on a gate that misses a write |
+| `make equiv-release-2.0`, `make equiv-release-2.0-selftest` | this tree's synthesized netlist, memory gates bypassed, equal to release 2.0's RTL; a planted fault found |
 | `make release-2.0`, `make release-2.0-selftest` | release 2.0's layout rebuilt from its commit and its final DEF against the release's SHA-256; the comparison's self-test |
 | `make ci` | every CI step |
 
