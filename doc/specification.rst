@@ -1248,7 +1248,14 @@ tree's synthesized netlist, with each memory gate's output tied to its clock
 input (``scripts/bypass_memory_gates``), equal to a reference made from
 release 2.0's RTL with the equivalence tool; the same netlist with the gates
 in place is found different, at the memories' clock pins, and a planted
-inverted flop is found too (``make equiv-release-2.0-selftest``). The bench
+inverted flop is found too (``make equiv-release-2.0-selftest``). The
+synthesized netlist with the gates in place is equal to this tree's RTL
+(``make equiv-gated``). The placed netlist's check with the gates in place
+ended undecided, on two compare points at the memories' clock pins under the
+equivalence tool's guard against clock pulses, so ``make equiv`` takes the
+gates out of both sides of that check; the undecided check stays as a listed
+miss (``make equiv-placed-gated``), and the sign-off's own equivalence check
+of the final netlist passed with the gates in place. The bench
 of commit 6049c7d passes unchanged on the new RTL.
 
 Enables, tree and hold. A gate's enable is checked for setup at the gate's

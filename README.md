@@ -129,7 +129,7 @@ behind their small gates about 60 ps after the registers that capture their read
 was given up on it; the power figures are at TT without glitches, and the kit's memory models'
 clock-edge energy, on top of the specification's fixed memory power, may count the memories'
 clock power twice, which was not checked against real memory data; 1,409 flops stay outside any
-clock gate (no register gate was added); the metadata gate of contexts 0 and 1 is open in 93.6%
+clock gate (no register gate was added); the placed netlist's equivalence with the RTL ended undecided with the memory clock gates in place (two compare points at the memories' clock pins under the equivalence tool's control rule, `make equiv-placed-gated`, a listed miss), so `make equiv` takes the gates out of both sides, and the gates are held by the proof on the RTL, by the synthesized netlist's equivalence with them in place (`make equiv-gated`) and by the sign-off's own equivalence check of the final netlist; the metadata gate of contexts 0 and 1 is open in 93.6%
 of the workload's cycles against 76.4% enabled, since its enable can't see the eviction need
 early; the aligned reads and the read-ahead are built for eight lanes and are off below that; one
 mutant survivor has a written argument (`runs/2026-12-22-bench.rst`); the bench's own weaknesses
@@ -184,7 +184,8 @@ at commit 1ca05ad, all 72 compared figures agreed within 2 ps (worst +0.80 ps), 
 | `make synth` | synthesis, with cell counts by unit |
 | `make floorplan` | floorplan, macros, pins, taps, grid and scan flops |
 | `make place` | placement, placed timing report and picture |
-| `make equiv` | equivalence of the placed netlist with the RTL |
+| `make equiv` | equivalence of the placed netlist with the RTL, memory clock gates bypassed on both sides |
+| `make equiv-gated`, `make equiv-placed-gated` | the synthesized netlist with the memory gates in place against the RTL; the placed one with them (a listed miss: undecided) |
 | `make route`, `make gds`, `make final` | clock tree, routing, ECO, fill, GDS merge |
 | `make clock-report` | insertion delay and skew of each clock at port registers, macros and memory gates, and each memory gate's delay |
 | `make spare-check`, `make spare-list` | every spare cell unchanged in the final layout; the list copied to `doc/spares.csv` |
