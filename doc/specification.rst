@@ -1265,8 +1265,8 @@ outside its memory's halo beside the clock pin, so the gate drives a short
 wire (about 69 ps at SS, 36 ps at FF) and its enable, with far more slack,
 takes the long way. The clock report lists each gate with the rise at its
 clock pin and at its memory. In the first trial the layout upsized the gates
-and placed them beside their enable logic, some 60 to 100 um from their
-memories, behind a buffer each (35 to 70 ps at SS); holding them at ``ICGx1``
+and placed them beside their enable logic, seven of them behind a buffer of
+the tree on the way to their memories (35 to 70 ps at SS); holding them at ``ICGx1``
 beside their memories took 0.16 mW off the workload at 909 ps (50.91 against
 51.07 mW). The tree balances the memories behind their gates with the
 registers, and with the slower small gates its insertion delay at SS grew

@@ -68,14 +68,16 @@ showed the memory gates meeting the target alone, and the reasons are written th
 
 ## Releases
 
-Release 2.1 is the release commit named in `runs/2026-12-23-release-2.1.rst`, whose layout is that
-of the ninth run; the commits after 1ca05ad change only records, documents and CI. Earlier
+Release 2.1 is commit 3b124d8, whose layout is that of the ninth run (1ca05ad); the commits
+between change only records, documents, CI and the equivalence check's handling of the memory
+gates. From a clean checkout of it, `make signoff` and then `--release` of both configurations all
+gave SIGNOFF PASS (`runs/2026-12-23-release-2.1.rst`), so release 2.1 is signed off at both grades. Earlier
 releases, each signed off from a clean checkout of its commit by `make signoff` (or `make
 signoff-eco`) and `--release`, with their records in `runs/`:
 
 | release | commit | what changed | sign-off runs |
 |---|---|---|---|
-| 2.1 | see `runs/2026-12-23-release-2.1.rst` | clock gates on the memory clock pins: 26% less power at both grades | signoff-9 (1ca05ad) and the release run |
+| 2.1 | 3b124d8 | clock gates on the memory clock pins: 26% less power at both grades | signoff-9 (1ca05ad) and the release run |
 | 2.0 | 2b5b4b6 | new base for 1.1 GHz, signed off at 1.1 and 1.0 GHz; the framing check in the RTL | signoff-8 (9ea1631), `runs/2026-12-23-release-2.0.rst` |
 | 1.3 | a4c212f | the framing check as a metal-only change of release 1.2 | signoff-7 (db16398), `runs/2026-12-23-release-1.3.rst` |
 | 1.2 | 1db935d | spare cells and a metal-programmable version field | signoff-6 (8ca5c9e), `runs/2026-12-23-release-1.2.rst` |
@@ -97,9 +99,9 @@ layout, 785 s for the 1.1 GHz sign-off run, 723 s for the 1.0 GHz one and 153 s 
 
 ## What is signed off and what is open
 
-The new base of release 2.1 is signed off at both grades by the ninth whole run with `--record`
-(1ca05ad); the release run of `make signoff` and `--release` of both configurations on a clean
-checkout of the release commit is recorded in `runs/2026-12-23-release-2.1.rst`. Releases 2.0
+Release 2.1 (3b124d8) is signed off at both grades: the ninth whole run with `--record` (1ca05ad),
+then `make signoff` and `--release` of both configurations on a clean checkout of the release
+commit, all SIGNOFF PASS (`runs/2026-12-23-release-2.1.rst`). Releases 2.0
 (2b5b4b6), 1.2 (1db935d) and 1.3 (a4c212f) are signed off; CI rebuilds release 2.0 and release
 1.3 from their commits and holds each to its record. Nothing stands in `signoff/pending`.
 
@@ -155,8 +157,9 @@ releases lane (release 1.3 rebuilt from its commit and compared with its record,
 rebuilt and held to its DEF's hash); and the bench lane (the lock check of both grades, the bench,
 coverage and mutants in the sign-off command, the bench's runs again in the four-state simulator
 at eight and four Huffman lanes, and the memory gate proofs with their self-test). The releases
-lane needs the repository's history. The time of `.ci/run` on the release commit is in
-`runs/2026-12-23-release-2.1.rst`.
+lane needs the repository's history. `.ci/run` on a clean clone of release commit 3b124d8 with an
+empty `HOME` passed all eleven steps in 18 min 14 s, alone on this machine, the layout lane being
+the longest (`runs/2026-12-23-release-2.1.rst`).
 
 `make signoff` is the sign-off of the layout. From a clean checkout it builds the layout to the
 merged GDS, the ECO stage included, runs `signoff run` on `signoff/bunting_hce_1100.toml` and then
