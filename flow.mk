@@ -68,7 +68,7 @@ $(eval $(call layout_step,1_floorplan,floorplan,$(SYNTH_NETLIST) $(TECH_LEF)))
 $(eval $(call layout_step,2_macros,macros,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call layout_step,3_pins,pins,$(FLOW_DIR)/2_macros.odb))
 $(eval $(call layout_step,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
-$(eval $(call layout_step,5_grid,grid,flow/feed_landings.tcl $(FLOW_DIR)/4_taps.odb))
+$(eval $(call layout_step,5_grid,grid,flow/row_straps.tcl flow/feed_landings.tcl $(FLOW_DIR)/4_taps.odb))
 $(eval $(call layout_step,6_scan,scan,$(FLOW_DIR)/5_grid.odb))
 $(eval $(call layout_step,7_global_place,global_place,$(FLOW_DIR)/6_scan.odb))
 $(eval $(call layout_step,7_stitch,stitch,$(FLOW_DIR)/7_global_place.odb))
@@ -208,6 +208,9 @@ flow-selftest: $(SYNTH_NETLIST) $(FLOW_DIR)/7_global_place.odb $(FLOW_DIR)/9_det
 	! scripts/check_floorplan --def $(FLOW_DIR)/selftest/outline_moved.def --settings flow/settings.tcl \
 	    > $(FLOW_DIR)/selftest/outline_moved.log
 	grep -q '^FAIL  outline' $(FLOW_DIR)/selftest/outline_moved.log
+	! scripts/check_floorplan --def $(FLOW_DIR)/9_detail_place.def --settings tests/cases/settings_odd_rows.tcl \
+	    > $(FLOW_DIR)/selftest/odd_rows.log
+	grep -q '^FAIL  rows .*471 rows is odd' $(FLOW_DIR)/selftest/odd_rows.log
 	tests/cases/netlist_grown.py $(SYNTH_NETLIST) $(FLOW_DIR)/selftest/netlist_grown.v 1200
 	! scripts/check_floorplan --def $(FLOW_DIR)/9_detail_place.def --settings flow/settings.tcl \
 	    --netlist $(FLOW_DIR)/selftest/netlist_grown.v > $(FLOW_DIR)/selftest/netlist_grown.log

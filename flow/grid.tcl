@@ -18,8 +18,7 @@ foreach layer {M5 M6 M7} {
 }
 # macro row
 # The macro row draws about two thirds of the power, so it gets M6 straps between those of the
-# core grid. They also cross the register unit, which leaves the share of M6 over logic just under
-# the limit.
+# core grid, cut back to the row after the grid is built (flow/row_straps.tcl).
 add_pdn_stripe -grid core -layer M6 -width [dict get $m6_row_strap width] -spacing [dict get $m6_row_strap spacing] \
     -pitch [dict get $m6_row_strap pitch] -offset [dict get $m6_row_strap offset] \
     -number_of_straps [dict get $m6_row_strap count]
@@ -41,6 +40,7 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
+source flow/row_straps.tcl
 source flow/feed_landings.tcl
 
 write_db $flow_dir/5_grid.odb

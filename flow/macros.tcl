@@ -93,16 +93,17 @@ if {$row_end + $macro_halo + $register_region_gap >= [dict get $outline notch_x]
 }
 
 # literal staging macro
-# It draws the most current of the narrow arm, so it is centred on the arm's easternmost feed
-# point of the VSS array, which lies off the VDD array. At the east edge its VSS drop was three
-# times the limit, and flush with the notch above the feed point still 25% over it.
+# It draws the most current of the narrow arm, so it is centred on a feed point of the VSS array,
+# the easternmost one whose VDD columns on both sides lie on the die. A macro fed from one side
+# (at the arm's end, where the VDD column falls off the die) was estimated over the drop limit.
 set inst [find_macro $staging_macro]
 set master [$inst getMaster]
 set orient [expr {[pins_face_west $master] ? "R0" : "MY"}]
 set staging_width [um [$master getWidth]]
 set staging_height [um [$master getHeight]]
 set feed_column [expr {$feed_pitch / 2 + $vss_feed_offset}]
-while {$feed_column + $feed_pitch + $staging_width / 2 + $macro_halo <= [dict get $outline x1]} {
+while {$feed_column + $feed_pitch + $staging_width / 2 + $macro_halo <= [dict get $outline x1] &&
+       $feed_column + $feed_pitch + $feed_pitch / 2 <= [dict get $outline die_x1]} {
     set feed_column [expr {$feed_column + $feed_pitch}]
 }
 set feed_row [expr {$feed_pitch / 2 + $vss_feed_offset}]

@@ -32,16 +32,16 @@ set clock_gate_cell ICGx1_ASAP7_75t_L
 set reset_inputs {rst_n axil_rst_n}
 
 # floorplan
-# The outline was sized at the RTL freeze for 52% of the core with scan flops, and is fixed
-# from then on: W = 2H in whole sites and rows, and the notch takes 0.4 of W and half of H.
-# The freeze's netlist took 51.80% of it. Later RTL moves the utilization, which the floorplan
-# check reports and holds within a point of the freeze's.
+# Release 3.0's outline, 15% under the freeze's die bounding box: W = 2H in whole sites and rows,
+# and the notch takes 0.4 of W and half of H, so the row count is even and the notch's edge lies
+# on a row boundary. 470 rows, 4,700 sites. The floorplan check holds the utilization within a
+# point of freeze_utilization.
 set freeze_utilization 0.5180
 set utilization_allowance 0.01
-set core_width 276.480
-set core_height 138.240
-set notch_width 110.592
-set notch_height 69.120
+set core_width 253.800
+set core_height 126.900
+set notch_width 101.520
+set notch_height 63.450
 set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
@@ -88,7 +88,7 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set m6_strap {width 0.544 spacing 0.32 pitch 8.1 offset 1.0}
 set m7_strap {width 0.544 spacing 0.32 pitch 8.1 offset 2.0}
-set m6_row_strap {width 0.544 spacing 0.32 pitch 8.1 offset 78.25 count 7}
+set m6_row_strap {width 0.544 spacing 0.32 pitch 8.1 offset 70.15 count 7}
 set macro_m5_strap {width 0.504 spacing 0.24 pitch 2.16 offset 0.3}
 set m6_m7_cut_pitch {0.34 0.08}
 set strap_track_share_limit 0.20
@@ -132,7 +132,7 @@ set spare_mix {
     xnor2 XNOR2x1_ASAP7_75t_R 1
     flop SDFHx1_ASAP7_75t_L 1
 }
-set spare_pitch 34.0
+set spare_pitch 30.0
 set spare_units {u_ingest u_dynamic u_repr u_regs}
 set spare_unit_islands 2
 set spare_dense_scale {flop 3}
