@@ -15,7 +15,7 @@ include gates.mk
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 SIGNOFF_CORES ?= 14
 
-.PHONY: power-sources model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest ci-eco ci-change ci-release20 ci-gates bench model
+.PHONY: power-sources power-sources-check power-sources-selftest model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest ci-eco ci-change ci-release20 ci-gates bench model
 
 all: place
 
@@ -67,7 +67,7 @@ ci-early: $(FLOW_DIR)/9_detail_place.def
 	signoff run signoff/bunting_hce_1100.toml -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/9_detail_place.def --out $(CI_DIR)/early-bunting_hce_1100
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/9_detail_place.def --out $(CI_DIR)/early-bunting_hce
 
-ci-floorplan: check-floorplan
+ci-floorplan: check-floorplan power-sources-check power-sources-selftest
 	scripts/slvt_share $(FLOW_DIR)/9_detail_place.v
 
 ci-selftest: flow-selftest
@@ -96,5 +96,23 @@ model: model-slot model-qpack
 model-variants: model-qpack-variants
 
 # supply feed points of the drop analysis, written from the grid into the sign-off configuration
+POWER_SOURCES := signoff/power_sources.toml
+POWER_SOURCES_FRESH := $(FLOW_DIR)/power_sources/fresh.toml
+
 power-sources: $(FLOW_DIR)/5_grid.def
-	scripts/feed_points --def $< --out signoff/power_sources.toml
+	scripts/feed_points --def $< --out $(POWER_SOURCES)
+
+# The committed feed points must be those of the grid as built, since a hand-made or stale file
+# puts points off the die or misses a feed.
+power_sources_compare = ( if cmp -s $(POWER_SOURCES_FRESH) $(1); then echo "power-sources-check: PASS, $(1) holds the grid's feed points"; \
+    else diff $(1) $(POWER_SOURCES_FRESH) | cut -c1-160 | head -12; echo "power-sources-check: FAIL, $(1) differs from the grid's feed points"; exit 1; fi )
+
+power-sources-check: $(FLOW_DIR)/5_grid.def
+	@mkdir -p $(dir $(POWER_SOURCES_FRESH))
+	scripts/feed_points --def $< --out $(POWER_SOURCES_FRESH)
+	@$(call power_sources_compare,$(POWER_SOURCES))
+
+# release 2.1's file, five of whose points lie outside this outline, must fail
+power-sources-selftest: power-sources-check
+	@! $(call power_sources_compare,tests/cases/power_sources_2.1.toml)
+	@echo "power-sources-selftest passed: the comparison failed on release 2.1's feed points"

@@ -22,7 +22,7 @@ signoff: $(SIGNOFF_BUILD)
 	@$(MAKE) --no-print-directory signoff-checks
 
 # Every check runs, each with its own log, and the summary gives one line to each.
-SIGNOFF_OWN_CHECKS = scan-shift xcheck-netlist gds-layers track-share-final clock-report floorplan-final slvt-final gate-proof
+SIGNOFF_OWN_CHECKS = scan-shift xcheck-netlist gds-layers track-share-final clock-report floorplan-final slvt-final gate-proof power-sources-check
 
 signoff-checks:
 	@failed=0; \
