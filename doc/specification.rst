@@ -688,6 +688,14 @@ die area (L)             31,476.9 um\ :sup:`2`
 die bounding box         39,121.1 um\ :sup:`2`
 ======================== =========================================
 
+The floorplan check holds the utilization at the floorplan (cells with scan
+flops and macros over the core's L) within one point of a reference. Up to
+release 2.1 the reference was the freeze's 51.80%, in the freeze's outline.
+Release 3.0's outline is 15% smaller and release 2.1's netlist takes 62.02% of
+it, so the reference becomes 62.02%, that of the unchanged netlist in the new
+outline. The check still catches RTL that grows or shrinks the logic by more
+than a point, about 258 um\ :sup:`2` of cells.
+
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test. Later changes, each with its reason, are the latency changes
 after release 1.0 (the latency limit), the metal-programmable version field of

@@ -34,9 +34,11 @@ set reset_inputs {rst_n axil_rst_n}
 # floorplan
 # Release 3.0's outline, 15% under the freeze's die bounding box: W = 2H in whole sites and rows,
 # and the notch takes 0.4 of W and half of H, so the row count is even and the notch's edge lies
-# on a row boundary. 470 rows, 4,700 sites. The floorplan check holds the utilization within a
-# point of freeze_utilization.
-set freeze_utilization 0.5180
+# on a row boundary. 470 rows, 4,700 sites.
+# The floorplan check holds the utilization within a point of the reference, that of release
+# 2.1's netlist in this outline. The freeze's 51.80% was the reference of the earlier outline,
+# where release 2.1 stood at 52.26%; in this one it would fail every netlist.
+set reference_utilization 0.6202
 set utilization_allowance 0.01
 set core_width 253.800
 set core_height 126.900
