@@ -658,34 +658,30 @@ Floorplan
 
 The outline is an L, a bounding box of width W and height H = W/2 with its
 northeast corner of 0.4W by 0.5H removed for the connection-state cache. The
-core's area is 0.8 W H = 1.6 H\ :sup:`2`, and at the starting utilization of
-52% it is (cell area + macro area) / 0.52, with the cell area of the
-synthesized netlist with its scan flops. The macros take 8,708 um\ :sup:`2`
-(four of 16.72 x 84 um, four of 16.72 x 42 um and one of 8.36 x 33.6 um). The
-planned 50,000 cells (9,600 scan flops of 0.3645 um\ :sup:`2` and 40,000
-other cells of about 0.08 um\ :sup:`2`) take about 6,700 um\ :sup:`2`, which
-gives H = 136 um and W = 272 um. The outline is computed again from the
-synthesized netlist at RTL freeze and then fixed, snapped to the 0.27 um rows
-and 0.054 um sites.
+core sits 1.08 um inside the die on every edge, on 0.27 um rows and 0.054 um
+sites. W = 2H is whole sites for any row count, and so is 0.4W, but 0.5H is
+whole rows only for an even row count, so the notch's edge lies on a row
+boundary only then. The floorplan check holds the outline to the settings, the
+rows and sites of the DEF to it, and fails an odd row count.
 
-The RTL was frozen at commit 4afff40. Its synthesized netlist with scan
-flops takes 7,131.0 um\ :sup:`2` of cells, and with the 8,707.8
-um\ :sup:`2` of macros the outline at 52% is as below. The outline stays
-fixed from then on. The one later RTL change (commit 456ecbf, a closing QPACK
-field's decision leaves before its section prefix) takes the cells to
-7,142.1 um\ :sup:`2` and the utilization to 51.84% in the same outline.
+Up to release 2.1 the outline was the one sized at the RTL freeze for 52% of
+the core (die 278.640 x 140.400 um, bounding box 39,121.1 um\ :sup:`2`, the
+specification's ceiling). Release 3.0 recovers area, because the block is
+paid four times on the SmartNIC: its outline has 470 rows, 15.6% under the
+freeze's bounding box. 472 rows would give 33,312.4 um\ :sup:`2`, over the
+target of 33,250 um\ :sup:`2`.
 
 ======================== =========================================
 quantity                 value
 ======================== =========================================
-core W x H               276.480 x 138.240 um
-core notch               110.592 x 69.120 um
-core area (L)            30,576.5 um\ :sup:`2` (51.80% utilization)
-core bounding box        38,220.6 um\ :sup:`2`
-die W x H                278.640 x 140.400 um (core margin 1.08 um)
-die notch                110.592 x 69.120 um
-die area (L)             31,476.9 um\ :sup:`2`
-die bounding box         39,121.1 um\ :sup:`2`
+core W x H               253.800 x 126.900 um (4,700 sites, 470 rows)
+core notch               101.520 x 63.450 um (1,880 sites, 235 rows)
+core area (L)            25,765.8 um\ :sup:`2` (62.02% utilization)
+core bounding box        32,207.2 um\ :sup:`2`
+die W x H                255.960 x 129.060 um (core margin 1.08 um)
+die notch                101.520 x 63.450 um
+die area (L)             26,592.8 um\ :sup:`2`
+die bounding box         33,034.2 um\ :sup:`2`
 ======================== =========================================
 
 The floorplan check holds the utilization at the floorplan (cells with scan
@@ -696,42 +692,74 @@ it, so the reference becomes 62.02%, that of the unchanged netlist in the new
 outline. The check still catches RTL that grows or shrinks the logic by more
 than a point, about 258 um\ :sup:`2` of cells.
 
+::
+
+   y=H      +------+------+-----+-----+------+------+----+
+            |  T0  |  T1  | M0  | M1  |  T2  |  T3  |regs|   notch
+            |      |      |     |     |      |      |    |<- s_axil_*, axil_clk_en, axil_rst_n
+   y=H/2    |      |      | NB  | PB  |      |      |    +--------------------------------+
+   y=H-84   +------+------+-----+-----+------+------+    |                                |
+    west    |  ingest   static   dynamic-table control  repr |  Huffman lanes   S   packer  |
+    pins    |                                            |  S: staging macro at x = 200   |
+   y=0      +--------------------------------------------+--------------------------------+
+                         south pins: m_sec_* from 0.35W, then m_enc_* to 0.95W
+
+The eight dynamic-table macros stand in one row along the north edge of the
+west part, from y = H - 84 um, with the metadata macros stacked above the
+bucket macros so that the buckets lie nearest the control logic. Every signal
+pin of these macros is on one long edge, so the row is 6 x 16.72 + 3 x 12 +
+2 x 2 = 140.3 um wide: macros in mirrored pairs, their pins facing a shared
+channel of 12 um, and backs 2 um apart. The channels hold about five hold
+buffers for each of the 992 macro inputs. The row cannot shrink, and it cannot
+move into the arm, which is 63.45 um tall against the 88 um that a table macro
+or a stacked pair needs with its halos. So the whole cut comes out of the
+logic, whose placeable area falls from about 19,870 to 14,614 um\ :sup:`2`.
+
+The register unit keeps a fenced column between the row's halo and the notch
+edge, 8.88 um wide and 84 um tall, where the AXI4-Lite pins are. These pins
+stop 0.072 um short of the notch edge, the M4 spacing to wide metal, because
+the router counts the notch as an obstruction. The south band under the row
+is 42.8 um tall, and every west pin lies in it, because the macro row blocks
+M1 to M4 above it. The field flows west to east along the south band, and the
+Huffman lanes, packer and staging macro fill the arm under the notch, next to
+the south output pins.
+
+The staging macro draws the most current of the arm. It is centred on the VSS
+feed point at (200, 40) um, between the VDD feed columns at x = 180 and
+220 um. At 255.96 um the die no longer reaches the VDD column at x = 260 um, so
+the arm's easternmost VSS point at x = 240 um, where the macro stood up to
+release 2.1, has a VDD column on its west side alone, and a macro there was
+estimated at about 18 mV of drop against the 17.5 mV limit.
+
+Each region's cells, in the placed layout of commit 59aa555 (stage
+``9_detail_place``, taps and fill left out, ``scripts/region_budget``):
+
+========== =========== ========== ========= ======= ======= ===============================================
+region     x (um)      y (um)     placeable cells   density units (um\ :sup:`2`)
+========== =========== ========== ========= ======= ======= ===============================================
+south band 1.1-153.4   1.1-43.9   6,279.5   3,424.9 54.5%   dynamic 1,348, ingest 895, repr 573, static 289
+channels   1.1-143.4   43.9-128.0 1,520.4   912.2   60.0%   dynamic 631, ingest 196
+registers  143.4-153.4 43.9-128.0 837.7     207.4   24.8%   registers 172
+arm        153.4-254.9 1.1-64.5   5,976.7   3,201.3 53.6%   Huffman 1,999, repr 917
+logic                             14,614.3  7,745.7 53.0%
+========== =========== ========== ========= ======= ======= ===============================================
+
+The plan put ingest, the static matcher, the dynamic-table control and the
+front of the representation builder in the band and channels, at about 55%
+and 60%, and the Huffman unit with the representation builder's stream end
+in the arm at 55%. The placer keeps a target density of 62%. Repair after
+placement and the clock tree add about 640 um\ :sup:`2`, which takes the
+logic to 57.4% in the final layout.
+
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test. Later changes, each with its reason, are the latency changes
 after release 1.0 (the latency limit), the metal-programmable version field of
 release 1.2 (the review of release 1.1, which asked for a base that a metal
 change can fix) and the framing check of release 1.3 (the same review, which
-found ``tkeep`` and ``tlast`` unread). The last is carried by spare cells in
-metal alone and leaves the outline and the placed cells of release 1.2.
-
-::
-
-   y=H      +------+------+-----+-----+------+------+------+
-            |  T0  |  T1  | M0  | M1  |  T2  |  T3  | regs |   notch
-            |      |      |     |     |      |      |      |<- s_axil_*, axil_clk_en, axil_rst_n
-   y=H/2    |      |      | NB  | PB  |      |      |      +------------------------------+
-   y=H-84   +------+------+-----+-----+------+------+      |                              |
-    west    |  ingest   static   dynamic-table control  repr |  Huffman lanes, packer     |
-    pins    |                                               |  literal staging macro     |
-   y=0      +-----------------------------------------------+----------------------------+
-                         south pins: m_sec_* from 0.35W, then m_enc_* to 0.95W
-
-The eight dynamic-table macros stand in one row along the north edge of the
-west part, from y = H - 84 um, with the metadata macros stacked above the
-bucket macros so that the buckets lie nearest the control logic. The row is
-6 x 16.72 + 3 x 12 + 2 x 2 = 140 um wide: macros in mirrored pairs, their pins
-facing a shared channel of 12 um, and backs 2 um apart. That leaves about
-23 um of the west part's 163 um for the register unit, at the east end of the
-row against the notch edge where the AXI4-Lite pins are. These pins stop
-0.072 um short of the notch edge, the M4 spacing to wide metal, because the
-router counts the notch as an obstruction. The 12 um channels
-hold about five hold buffers for each of the 992 macro inputs. The south band
-under the row is about 50 um tall, and every west pin lies in it, because the
-macro row blocks M1 to M4 above it. The field flows west to east along the
-south band, and the Huffman lanes, packer and staging macro fill the narrow
-arm under the notch, next to the south output pins. The staging macro is centred on the
-arm's easternmost VSS feed point, because it draws the most current of the
-arm and its drop at the east edge was three times the limit.
+found ``tkeep`` and ``tlast`` unread), and the memory clock gates of release
+2.1 (the power target). The framing check is carried by spare cells in metal
+alone and leaves the outline and the placed cells of release 1.2. Release 3.0
+keeps release 2.1's RTL.
 
 Layout stages after placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -775,14 +803,17 @@ M7. The grid has M1 and M2 rails on every row and M5 vertical straps of
 wide at a pitch of 2.16 um, that land on its M4 supply pins. M6 horizontal and
 M7 vertical straps of 0.544 um come in VDD and VSS pairs at a pitch of 8.1 um.
 The macro row draws about two thirds of the power, so seven more M6 pairs lie
-between these from y = 79 um to y = 129 um. The SoC feeds each rail on M7 at
+between these from y = 71 um to y = 120 um. They end at the row's east halo,
+because across the register unit's column they took the grid's share of the
+M6 tracks over logic to 20.2%. The SoC feeds each rail on M7 at
 points of a 40 um square array, with the VSS array offset by 20 um from the
 VDD array. A feed point over a macro that lies between two M6 crossings of its
 rail gets an M6 landing of its own rail through it, across the macro and its
 halo, with cut arrays up to the M7 strap and down to the macro's M5 straps.
 Without it the point's whole current runs along the M7 strap to the nearest
-crossings. Only the staging macro's VSS point is such a point. The grid may take at most 20% of the M6 and M7 tracks over logic,
-and more over the macro row, where few signals pass.
+crossings. Only the staging macro's VSS point is such a point. The grid may
+take at most 20% of the M6 and M7 tracks over logic, and more over the macro
+row, where few signals pass.
 
 The static drop must be within 2.5% of the supply on each rail at the typical
 corner, with 3 mW for each 256x128 macro, 2 mW for each 256x64 macro and
