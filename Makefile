@@ -9,13 +9,14 @@ include power.mk
 include views.mk
 include eco.mk
 include release20.mk
+include release21.mk
 include change.mk
 include gates.mk
 
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 SIGNOFF_CORES ?= 14
 
-.PHONY: power-sources power-sources-check power-sources-selftest model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest ci-eco ci-change ci-release20 ci-gates bench model
+.PHONY: power-sources power-sources-check power-sources-selftest model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest ci-eco ci-change ci-release20 ci-release21 ci-gates bench model
 
 all: place
 
@@ -82,6 +83,9 @@ ci-change: change-layers change-selftest
 
 # release 2.0 rebuilt from its commit and held to its final DEF's hash
 ci-release20: release-2.0 release-2.0-selftest
+
+# release 2.1 rebuilt from its commit and held to its final DEF's hash, outside the CI lanes
+ci-release21: release-2.1 release-2.1-selftest
 
 # the memory clock gates proved on the RTL, and the proof seen to fail on a gate that misses a write
 ci-gates: gate-proof gate-proof-selftest
