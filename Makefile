@@ -25,7 +25,7 @@ all: place
 # tree and what reads it, the released layouts in their own trees, and the bench with the gate
 # proofs. Each lane has its own cores; a step's output goes to build/ci/STEP.log.
 CI_LANE_FLOW := ci-flow ci-equiv ci-early ci-floorplan ci-checks ci-selftest ci-change
-CI_LANE_RELEASES := ci-eco ci-release20
+CI_LANE_RELEASES := ci-eco ci-release20 ci-release21
 CI_LANE_BENCH := ci-bench ci-gates
 CI_STEPS := $(CI_LANE_BENCH) $(CI_LANE_FLOW) $(CI_LANE_RELEASES)
 CI_DIR := build/ci
