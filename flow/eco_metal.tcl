@@ -1,4 +1,3 @@
-# metal-only functional change on the routed base: spares rewired, touched nets routed again
 set timing_corners {slow fast}
 set ::clock_tree_built 1
 set eco_dir $::env(ECO_DIR)

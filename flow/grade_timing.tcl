@@ -1,7 +1,3 @@
-# Timing of a routed database at a grade's period, one corner a session, with given parasitics:
-# every endpoint within 150 ps of a miss, as a full path, for scripts/path_classes to sort by class.
-# Environment: TIMING_DB (database), TIMING_SPEF, TIMING_CORNER (slow or fast), TIMING_OUT (folder),
-# CLK_PERIOD_PS (read by the SDC), TIMING_MODE_SDC (optional, default the functional SDC).
 foreach name {TIMING_DB TIMING_SPEF TIMING_CORNER TIMING_OUT CLK_PERIOD_PS} {
     if {![info exists ::env($name)]} {
         error "grade_timing: $name is not set"

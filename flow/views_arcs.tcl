@@ -1,4 +1,4 @@
-# port arcs compared between the timing model and flat timing
+# compared ports
 # Inputs are taken on clk alone. The register side's inputs are captured by axil_clk in flat
 # timing but against clk, at another edge, in the model.
 set arc_clock clk

@@ -1,6 +1,3 @@
-# Breaks a copy of the globally placed layout in the ways that the flow's continuous-integration
-# checks must catch: two overlapping macros, a supply with no wires, a constraint that names a
-# missing port and outputs left without a delay.
 source flow/settings.tcl
 read_db $flow_dir/7_global_place.odb
 set block [ord::get_db_block]

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Copies a DEF with the first placed standard cell moved one site east, a bad input for the
-layer check of a metal change."""
+"""Copies a DEF with the first placed standard cell moved one site east."""
 import re
 import sys
 

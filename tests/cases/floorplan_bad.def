@@ -1,6 +1,5 @@
-# A placed layout that misses the floorplan targets. The first macro pair faces west, one halo is
-# short, a cell sits in a halo, a section pin is on the west edge, a register pin is on M8 and
-# most cells are SLVT.
+# faults: the first macro pair faces west, one halo is short, a cell sits in a halo, a section pin
+# is on the west edge, a register pin is on M8 and most cells are SLVT
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

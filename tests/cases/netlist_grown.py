@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of a synthesized netlist with flops added, which takes the floorplan's
-utilization more than a point over the freeze's."""
+"""Writes a copy of a synthesized netlist with flops added, which takes the utilization over the freeze's."""
 
 import re
 import sys

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a routed netlist with one flop cut out of a scan chain.
-
-The flop after the middle of the chain takes the scan input of the middle flop. The chain is then
-one flop shorter, and its output changes polarity because every flop inverts.
-"""
+"""Copy a routed netlist with one flop cut out of a scan chain."""
 
 import argparse
 import re

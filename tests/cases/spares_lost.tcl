@@ -1,4 +1,3 @@
-# Takes one spare gate out of a copy of the final database for the spare check's self-test.
 source flow/settings.tcl
 read_db $flow_dir/14_fill.odb
 set block [ord::get_db_block]
