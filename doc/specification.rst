@@ -834,7 +834,7 @@ Spare cells and metal changes
 
 The base layers of a release carry spare cells, so that a functional fix after
 the base masks are made needs new metal and via masks only. Spares stand in
-26 islands. 18 lie on a grid of 34 um over the logic, each moved to the nearest
+26 islands. 18 lie on a grid of 30 um over the logic, each moved to the nearest
 place within 11 um where its four rows fit, and 8 more stand in the densest
 part of ingest, the dynamic-table control, the representation builder and the
 register unit, two for each. No island lies within 4 um of a macro, in the
@@ -853,8 +853,8 @@ OR       OR2x2, OR3x1            1, 1       52
 AO, OA   AO21x1, OA21x2, AO22x1  1, 1, 1    78
 AOI, OAI AOI21x1, OAI21x1        1, 1       52
 XOR      XOR2x1, XNOR2x1         1, 1       52
-flop     SDFHx1 (LVT)            1 to 3     50
-tie      TIELOx1                 about 6    170
+flop     SDFHx1 (LVT)            1 to 3     51
+tie      TIELOx1                 about 6    171
 ======== ======================= ========== =====
 
 The mix follows the one fix known at the base's hand-off, the field input's
@@ -867,9 +867,10 @@ size, since a fix draws on the islands near its logic and leaves the rest.
 Islands in the densest units have three flops and the others one. Islands of
 the register unit have none, because ``clk`` sinks at its fence, which is
 clocked by ``axil_clk``, made the tree two levels deeper and added about
-50 ps of insertion delay. The 50 flops cover the framing check's 17 three
-times over. The spares take 77.2 um\ :sup:`2`, 1.0% of the standard-cell
-area.
+50 ps of insertion delay. The 51 flops cover the framing check's 17 three
+times over. The spares take 77.6 um\ :sup:`2`, 1.0% of the standard-cell
+area. Release 3.0's smaller logic area puts the grid at 30 um, against 34 um
+in the freeze's outline, so that it still holds 18 islands.
 
 Each spare's inputs are tied low through tie cells of its island, at most
 eight pins to a tie cell, and its output is open. Spares and their ties are
