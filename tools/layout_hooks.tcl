@@ -15,3 +15,8 @@ proc route_time_options {minutes} {
 proc check_routes {report} {
     detailed_route -check_only -output_drc $report
 }
+
+# sizing and buffering give slack beyond their target for area and power
+proc optimization_settings {} {
+    set_opt_config -spend_slack 1
+}
