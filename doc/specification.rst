@@ -713,7 +713,7 @@ channel of 12 um, and backs 2 um apart. The channels hold about five hold
 buffers for each of the 992 macro inputs. The row cannot shrink, and it cannot
 move into the arm, which is 63.45 um tall against the 88 um that a table macro
 or a stacked pair needs with its halos. So the whole cut comes out of the
-logic, whose placeable area falls from about 19,870 to 14,614 um\ :sup:`2`.
+logic, whose placeable area falls from 19,424 to 14,614 um\ :sup:`2` (halos left out).
 
 The register unit keeps a fenced column between the row's halo and the notch
 edge, 8.88 um wide and 84 um tall, where the AXI4-Lite pins are. These pins
@@ -731,25 +731,28 @@ the arm's easternmost VSS point at x = 240 um, where the macro stood up to
 release 2.1, has a VDD column on its west side alone, and a macro there was
 estimated at about 18 mV of drop against the 17.5 mV limit.
 
-Each region's cells, in the placed layout of commit 59aa555 (stage
-``9_detail_place``, taps and fill left out, ``scripts/region_budget``):
+Each region's cells in release 3.0's layout (commit d1d9563), placed (stage
+``9_detail_place``) and final, taps and fill left out, from
+``scripts/region_budget``. Cells placed under no unit are the repairs' buffers
+and the spares. The same regions of release 2.1 held the logic at 40.0%
+placed and 42.6% final.
 
-========== =========== ========== ========= ======= ======= ===============================================
-region     x (um)      y (um)     placeable cells   density units (um\ :sup:`2`)
-========== =========== ========== ========= ======= ======= ===============================================
-south band 1.1-153.4   1.1-43.9   6,279.5   3,424.9 54.5%   dynamic 1,348, ingest 895, repr 573, static 289
-channels   1.1-143.4   43.9-128.0 1,520.4   912.2   60.0%   dynamic 631, ingest 196
-registers  143.4-153.4 43.9-128.0 837.7     207.4   24.8%   registers 172
-arm        153.4-254.9 1.1-64.5   5,976.7   3,201.3 53.6%   Huffman 1,999, repr 917
-logic                             14,614.3  7,745.7 53.0%
-========== =========== ========== ========= ======= ======= ===============================================
+========== =========== ========== ========= ======= ======= ===== ===============================================
+region     x (um)      y (um)     placeable placed  density final units placed (um\ :sup:`2`)
+========== =========== ========== ========= ======= ======= ===== ===============================================
+south band 1.1-153.4   1.1-43.9   6,279.5   3,445.1 54.9%   59.6% dynamic 1,307, ingest 907, repr 573, static 292
+channels   1.1-143.4   43.9-128.0 1,520.4   924.3   60.8%   68.6% dynamic 633, ingest 184
+registers  143.4-153.4 43.9-128.0 837.7     204.7   24.4%   26.3% registers 169
+arm        153.4-254.9 1.1-64.5   5,976.7   3,180.7 53.2%   54.8% Huffman 1,996, repr 919
+logic                             14,614.3  7,754.7 53.1%   56.6%
+========== =========== ========== ========= ======= ======= ===== ===============================================
 
 The plan put ingest, the static matcher, the dynamic-table control and the
 front of the representation builder in the band and channels, at about 55%
-and 60%, and the Huffman unit with the representation builder's stream end
-in the arm at 55%. The placer keeps a target density of 62%. Repair after
-placement and the clock tree add about 640 um\ :sup:`2`, which takes the
-logic to 57.4% in the final layout.
+and 60%, and the Huffman unit with the representation builder's stream end in
+the arm at 55%. The placer keeps a target density of 62%. The repairs after
+placement and the clock tree add about 520 um\ :sup:`2`, mostly buffers in
+the band and channels.
 
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test. Later changes, each with its reason, are the latency changes
