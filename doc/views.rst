@@ -2,7 +2,7 @@ Bunting-HCE hand-off views
 ==========================
 
 Bunting-HCE is handed to integration as a hard block on the reduced ASAP7 stack (M1 to M7),
-with the L-shaped outline of 278.640 x 140.400 um whose upper right notch of 110.592 x 69.120 um
+with the L-shaped outline of 255.960 x 129.060 um whose upper right notch of 101.520 x 63.450 um
 is left to the SoC. The one layout is signed off at two grades, and its views are handed off for
 both. ``make views`` writes the views from the routed and filled database
 ``build/flow/14_fill.odb`` and the merged GDS ``build/flow/final.gds`` into ``build/views``.
@@ -68,9 +68,9 @@ Layout abstract
 
 The abstract writer blocks every layer that the block uses over the whole die box, notch
 included. ``scripts/lef_outline`` replaces each of these boxes with the two rectangles of the L
-(0 to 278.640 by 0 to 71.280 um, and 0 to 168.048 by 71.280 to 140.400 um) and fails on any
+(0 to 255.960 by 0 to 65.610 um, and 0 to 154.440 by 65.610 to 129.060 um) and fails on any
 other obstruction shape, so a change in the writer cannot pass unnoticed. Every layer from the
-implants to M7 is obstructed over 31,476.9 um2, the area of the L. The supply pins VDD and VSS
+implants to M7 is obstructed over 26,592.8 um2, the area of the L. The supply pins VDD and VSS
 are the M7 straps.
 
 =====================  =====  =====  ==========================================
@@ -139,9 +139,9 @@ The comments of ``constraints/`` are not carried into the written files. At inte
 block's ports are driven by the top's cells, whose own transitions then replace the zero input
 transition. The layout's hold ECO reads the functional SDC without its driving cell too, so input
 hold is closed at zero input transition. In flat timing of the views at the fast corner, with zero
-input transition and the fast SPEF alone loaded, the worst input hold is +5.98 ps
-(``s_axil_awaddr[3]`` to ``u_regs.aw_word_held[1]``) at both grades (views of commit 1ca05ad; it
-was +6.28 ps on the layout of 03b7279).
+input transition and the fast SPEF alone loaded, the worst input hold is +7.64 ps
+(``s_axil_bready`` to ``u_regs.write_done``) at both grades (views of commit 20b9f2c on
+release 3.0's layout; it was +5.98 ps on release 2.1's).
 
 Arc comparison
 --------------
@@ -164,49 +164,50 @@ error within it cannot turn a met hold check at the top into a miss. It leaves r
 interpolation of the model at 5 fF and zero input transition, and for its derating of each whole
 arc rather than each stage, which together gave differences of up to 0.88 ps.
 
-The figures below come from ``make views`` at commit 1ca05ad on the layout of the ninth whole
-run (``14_fill.odb`` with SHA-256 c0757528971d..., final DEF b19ec8f06b2a...), all values in ps.
+The figures below come from ``make views`` at commit 20b9f2c on release 3.0's layout, that of
+commit d1d9563 (``14_fill.odb`` with SHA-256 f1ba3f96f8a2..., final DEF d4caaee30830...), all
+values in ps.
 The 1.0 GHz grade, ``clk`` at 1000 ps:
 
 ======  ===================  ==============  =======  =======  ==========
 Corner  Figure               Port or group   Flat     Model    Difference
 ======  ===================  ==============  =======  =======  ==========
-slow    setup                s_field_tvalid  1020.02  1020.02  0.00
-slow    hold                 s_field_tvalid  216.28   216.28   0.00
-slow    setup                m_sec_tready    952.48   952.48   0.00
-slow    hold                 m_sec_tready    204.62   204.62   0.00
-slow    setup                m_enc_tready    1022.96  1022.96  0.00
-slow    hold                 m_enc_tready    225.90   225.90   0.00
-slow    setup                axil_clk_en     1010.99  1010.99  0.00
-slow    hold                 axil_clk_en     209.62   209.62   0.00
-slow    clock to output max  field           581.08   581.64   +0.56
-slow    clock to output min  field           490.96   490.95   -0.01
-slow    clock to output max  section         580.81   581.29   +0.48
-slow    clock to output min  section         391.80   391.79   -0.01
-slow    clock to output max  encoder         557.69   558.17   +0.48
-slow    clock to output min  encoder         413.42   413.15   -0.27
-slow    clock to output max  register        686.21   686.82   +0.61
-slow    clock to output min  register        442.47   442.31   -0.16
-slow    clock to output max  scan            559.75   560.55   +0.80
-slow    clock to output min  scan            424.68   424.68   0.00
-fast    setup                s_field_tvalid  1006.46  1006.46  0.00
-fast    hold                 s_field_tvalid  129.17   129.17   0.00
-fast    setup                m_sec_tready    970.96   970.96   0.00
-fast    hold                 m_sec_tready    126.13   126.13   0.00
-fast    setup                m_enc_tready    1008.29  1008.29  0.00
-fast    hold                 m_enc_tready    136.68   136.68   0.00
-fast    setup                axil_clk_en     1011.60  1011.60  0.00
-fast    hold                 axil_clk_en     138.06   138.06   0.00
-fast    clock to output max  field           309.72   310.07   +0.35
-fast    clock to output min  field           268.46   268.31   -0.15
-fast    clock to output max  section         312.95   313.29   +0.34
-fast    clock to output min  section         217.89   217.78   -0.11
-fast    clock to output max  encoder         300.38   300.72   +0.34
-fast    clock to output min  encoder         230.86   230.72   -0.14
-fast    clock to output max  register        363.24   363.60   +0.36
-fast    clock to output min  register        246.26   246.08   -0.18
-fast    clock to output max  scan            324.65   325.12   +0.47
-fast    clock to output min  scan            231.91   231.91   0.00
+slow    setup                s_field_tvalid  951.09   951.09   0.00
+slow    hold                 s_field_tvalid  186.33   186.33   0.00
+slow    setup                m_sec_tready    943.97   943.97   0.00
+slow    hold                 m_sec_tready    187.33   187.33   0.00
+slow    setup                m_enc_tready    987.23   987.23   0.00
+slow    hold                 m_enc_tready    183.00   183.00   0.00
+slow    setup                axil_clk_en     1007.45  1007.45  0.00
+slow    hold                 axil_clk_en     202.62   202.62   0.00
+slow    clock to output max  field           587.86   588.54   +0.68
+slow    clock to output min  field           504.93   504.65   -0.28
+slow    clock to output max  section         538.32   539.07   +0.75
+slow    clock to output min  section         372.58   372.58   0.00
+slow    clock to output max  encoder         499.41   499.82   +0.41
+slow    clock to output min  encoder         377.80   377.80   0.00
+slow    clock to output max  register        621.36   622.10   +0.74
+slow    clock to output min  register        365.99   365.89   -0.10
+slow    clock to output max  scan            545.56   546.33   +0.77
+slow    clock to output min  scan            377.01   377.00   -0.01
+fast    setup                s_field_tvalid  952.67   952.67   0.00
+fast    hold                 s_field_tvalid  103.78   103.78   0.00
+fast    setup                m_sec_tready    967.36   967.36   0.00
+fast    hold                 m_sec_tready    123.23   123.23   0.00
+fast    setup                m_enc_tready    994.06   994.06   0.00
+fast    hold                 m_enc_tready    121.26   121.26   0.00
+fast    setup                axil_clk_en     1008.10  1008.10  0.00
+fast    hold                 axil_clk_en     130.97   130.97   0.00
+fast    clock to output max  field           329.08   329.55   +0.47
+fast    clock to output min  field           282.47   282.42   -0.05
+fast    clock to output max  section         285.33   285.83   +0.50
+fast    clock to output min  section         202.39   202.27   -0.12
+fast    clock to output max  encoder         268.92   269.24   +0.32
+fast    clock to output min  encoder         211.06   210.95   -0.11
+fast    clock to output max  register        325.89   326.30   +0.41
+fast    clock to output min  register        203.32   203.13   -0.19
+fast    clock to output max  scan            318.50   318.96   +0.46
+fast    clock to output min  scan            205.57   205.57   0.00
 ======  ===================  ==============  =======  =======  ==========
 
 The 1.1 GHz grade, ``clk`` at 909 ps:
@@ -214,47 +215,47 @@ The 1.1 GHz grade, ``clk`` at 909 ps:
 ======  ===================  ==============  ======  ======  ==========
 Corner  Figure               Port or group   Flat    Model   Difference
 ======  ===================  ==============  ======  ======  ==========
-slow    setup                s_field_tvalid  929.02  929.02  0.00
-slow    hold                 s_field_tvalid  216.28  216.28  0.00
-slow    setup                m_sec_tready    861.48  861.48  0.00
-slow    hold                 m_sec_tready    204.62  204.62  0.00
-slow    setup                m_enc_tready    931.96  931.96  0.00
-slow    hold                 m_enc_tready    225.90  225.90  0.00
-slow    setup                axil_clk_en     919.99  919.99  0.00
-slow    hold                 axil_clk_en     209.62  209.62  0.00
-slow    clock to output max  field           581.08  581.64  +0.56
-slow    clock to output min  field           490.96  490.95  -0.01
-slow    clock to output max  section         580.81  581.29  +0.48
-slow    clock to output min  section         391.80  391.79  -0.01
-slow    clock to output max  encoder         557.69  558.17  +0.48
-slow    clock to output min  encoder         413.42  413.15  -0.27
-slow    clock to output max  register        686.21  686.82  +0.61
-slow    clock to output min  register        442.47  442.31  -0.16
-slow    clock to output max  scan            559.75  560.55  +0.80
-slow    clock to output min  scan            424.68  424.68  0.00
-fast    setup                s_field_tvalid  915.46  915.46  0.00
-fast    hold                 s_field_tvalid  129.17  129.17  0.00
-fast    setup                m_sec_tready    879.96  879.96  0.00
-fast    hold                 m_sec_tready    126.13  126.13  0.00
-fast    setup                m_enc_tready    917.29  917.29  0.00
-fast    hold                 m_enc_tready    136.68  136.68  0.00
-fast    setup                axil_clk_en     920.60  920.60  0.00
-fast    hold                 axil_clk_en     138.06  138.06  0.00
-fast    clock to output max  field           309.72  310.07  +0.35
-fast    clock to output min  field           268.46  268.31  -0.15
-fast    clock to output max  section         312.95  313.29  +0.34
-fast    clock to output min  section         217.89  217.78  -0.11
-fast    clock to output max  encoder         300.38  300.72  +0.34
-fast    clock to output min  encoder         230.86  230.72  -0.14
-fast    clock to output max  register        363.24  363.60  +0.36
-fast    clock to output min  register        246.26  246.08  -0.18
-fast    clock to output max  scan            324.65  325.12  +0.47
-fast    clock to output min  scan            231.91  231.91  0.00
+slow    setup                s_field_tvalid  860.09  860.09  0.00
+slow    hold                 s_field_tvalid  186.33  186.33  0.00
+slow    setup                m_sec_tready    852.97  852.97  0.00
+slow    hold                 m_sec_tready    187.33  187.33  0.00
+slow    setup                m_enc_tready    896.23  896.23  0.00
+slow    hold                 m_enc_tready    183.00  183.00  0.00
+slow    setup                axil_clk_en     916.45  916.45  0.00
+slow    hold                 axil_clk_en     202.62  202.62  0.00
+slow    clock to output max  field           587.86  588.54  +0.68
+slow    clock to output min  field           504.93  504.65  -0.28
+slow    clock to output max  section         538.32  539.07  +0.75
+slow    clock to output min  section         372.58  372.58  0.00
+slow    clock to output max  encoder         499.41  499.82  +0.41
+slow    clock to output min  encoder         377.80  377.80  0.00
+slow    clock to output max  register        621.36  622.10  +0.74
+slow    clock to output min  register        365.99  365.89  -0.10
+slow    clock to output max  scan            545.56  546.33  +0.77
+slow    clock to output min  scan            377.01  377.00  -0.01
+fast    setup                s_field_tvalid  861.67  861.67  0.00
+fast    hold                 s_field_tvalid  103.78  103.78  0.00
+fast    setup                m_sec_tready    876.36  876.36  0.00
+fast    hold                 m_sec_tready    123.23  123.23  0.00
+fast    setup                m_enc_tready    903.06  903.06  0.00
+fast    hold                 m_enc_tready    121.26  121.26  0.00
+fast    setup                axil_clk_en     917.10  917.10  0.00
+fast    hold                 axil_clk_en     130.97  130.97  0.00
+fast    clock to output max  field           329.08  329.55  +0.47
+fast    clock to output min  field           282.47  282.42  -0.05
+fast    clock to output max  section         285.33  285.83  +0.50
+fast    clock to output min  section         202.39  202.27  -0.12
+fast    clock to output max  encoder         268.92  269.24  +0.32
+fast    clock to output min  encoder         211.06  210.95  -0.11
+fast    clock to output max  register        325.89  326.30  +0.41
+fast    clock to output min  register        203.32  203.13  -0.19
+fast    clock to output max  scan            318.50  318.96  +0.46
+fast    clock to output min  scan            205.57  205.57  0.00
 ======  ===================  ==============  ======  ======  ==========
 
-All 72 figures agree within 2 ps (the worst difference is +0.80 ps). The inputs are taken on ``clk`` alone. The register side's
-inputs are captured by ``axil_clk`` in flat timing but by ``clk`` in the model, at a different
-edge, so they are not compared. The register group's outputs are compared, since their launch
+All 72 figures agree within 2 ps (the worst difference is +0.77 ps). The inputs are taken on
+``clk`` alone. The register side's inputs are captured by ``axil_clk`` in flat timing but by
+``clk`` in the model, at a different edge, so they are not compared. The register group's outputs are compared, since their launch
 edge is the same in both.
 
 Self-test
