@@ -11,13 +11,13 @@ Picture             Make target                    DEF                    Shows
 ``route.png``       ``build/flow/route.png``       ``final.def``          Signal wiring on M2 to M7 in the layer
                                                                           colours, the supply straps on M5 to M7 laid
                                                                           over it in light grey, and the macros with
-                                                                          their names, 1857 x 936 pixels.
+                                                                          their names, 1706 x 860 pixels.
 ``place_units.png`` ``build/flow/place_units.png`` ``9_detail_place.def`` Placed cells coloured by top-level unit, the
                                                                           macros outlined and named, and the register
-                                                                          region in grey, 1741 x 877 pixels.
+                                                                          region in grey, 1599 x 806 pixels.
 ``spares.png``      ``build/flow/spares.png``      ``final.def``          Spare cells and their tie cells over the
                                                                           dimmed cells, the core outline and the
-                                                                          macros, 1741 x 877 pixels.
+                                                                          macros, 1599 x 806 pixels.
 =================== ============================== ====================== ============================================
 
 The DEF files are those of ``build/flow``. The routed picture is drawn at 0.15 um a pixel and the
@@ -51,6 +51,5 @@ and are drawn in cyan. Every cell is grown by one pixel, because a single spare 
 or three pixels wide. An island is labelled with the number that follows ``spare_i`` in its cells'
 names. The target prints the counts, which are also written in the picture's legend.
 
-The layout has no spare cells yet, so the ``spares.png`` in this folder was drawn with
-``make doc-pictures SPARE_PATTERN='u_regs*'`` and shows the 969 cells of the register unit
-instead. With the default pattern the picture shows no marks.
+The pictures in this folder are of release 3.0's layout, made by ``make final doc-pictures``
+at commit 20b9f2c, whose layout is that of commit d1d9563. ``spares.png`` shows its 26 islands.
