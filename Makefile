@@ -6,6 +6,7 @@ include checks.mk
 include scan.mk
 include signoff.mk
 include power.mk
+include drop.mk
 include views.mk
 include eco.mk
 include release20.mk

@@ -16,7 +16,7 @@ power_config = $(if $(filter workload,$(lastword $(subst -, ,$(1)))),signoff/$(f
 POWER_PAIRS = $(foreach label,$(POWER_LABELS),$(label):$(call power_config,$(label)))
 power_runs = $(foreach label,$(POWER_LABELS),--run $(label)=$(POWER_DIR)/$(label)=$(call power_config,$(label)))
 
-.PHONY: power-configs power-measure power-table memory-shares power-measure-selftest
+.PHONY: power-configs power-runs power-measure power-table memory-shares power-measure-selftest
 
 # The sign-off command takes a configuration outside signoff/, and its includes are named from the
 # project's root, so the copies under build/ need no change but the workload line.
@@ -26,17 +26,27 @@ $(POWER_DIR)/%-random_mixed.toml: signoff/%.toml design.json scripts/power_confi
 
 power-configs: $(foreach grade,$(POWER_GRADES),$(POWER_DIR)/$(grade)-random_mixed.toml)
 
-# one power run at a time, each into its own folder, on the layout that make final built
-power-measure: power-configs
+# $(call power_run,LABEL,CONFIG): the power and drop checks of one configuration into its own folder,
+# timed. The drop check fails above its limit and still writes its figures, so a run whose power
+# check passed goes on to the tables whatever the drop; any other failure stops.
+power_run = start=$$(date +%s); \
+    $(pinned) signoff run $(2) --only power,ir --out $(POWER_DIR)/$(1) -j $(POWER_JOBS) > $(POWER_DIR)/$(1).log 2>&1; \
+    status=$$?; echo "$$(( $$(date +%s) - start )) s" > $(POWER_DIR)/$(1).time; \
+    echo "$(1): $$(grep -E '^(PASS|FAIL|ERROR) +(power|ir) ' $(POWER_DIR)/$(1).log | tr -s ' ' | paste -sd ';' -) ($$(cat $(POWER_DIR)/$(1).time))"; \
+    if [ $$status -gt 1 ] || ! grep -qE '^PASS +power ' $(POWER_DIR)/$(1).log || ! grep -qE '^(PASS|FAIL) +ir ' $(POWER_DIR)/$(1).log; then \
+        tail -5 $(POWER_DIR)/$(1).log; exit 1; fi
+
+# one run at a time, each into its own folder, on the layout that make final built; the drop
+# runs (drop.mk) take the same folders, so make power-measure drop-runs runs these four once
+power-runs: power-configs
 	$(call need_file,$(FLOW_DIR)/final.def)
 	$(call need_file,$(FLOW_DIR)/final.v)
 	@for pair in $(POWER_PAIRS); do \
-	    label=$${pair%%:*}; config=$${pair#*:}; start=$$(date +%s); \
-	    signoff run $$config --only power --out $(POWER_DIR)/$$label -j $(POWER_JOBS) > $(POWER_DIR)/$$label.log 2>&1; \
-	    status=$$?; echo "$$(( $$(date +%s) - start )) s" > $(POWER_DIR)/$$label.time; \
-	    echo "$$label: $$(grep -E '^(PASS|FAIL|ERROR) +power' $(POWER_DIR)/$$label.log || tail -3 $(POWER_DIR)/$$label.log) ($$(cat $(POWER_DIR)/$$label.time))"; \
-	    test $$status -eq 0 || exit 1; \
+	    label=$${pair%%:*}; config=$${pair#*:}; \
+	    $(call power_run,$$label,$$config); \
 	done
+
+power-measure: power-runs
 	@$(MAKE) --no-print-directory power-table
 
 power-table:
