@@ -37,8 +37,8 @@ applicable before routing. Other records: ``2026-12-22-cells.rst``,
 ``2026-12-23-bench-build.rst``, ``2026-12-23-lanes4.rst``, ``2026-12-23-release-1.2.rst``
 ``2026-12-23-framing-bench.rst``, ``2026-12-23-release-1.3.rst``, ``2026-12-23-release-2.0.rst``,
 ``2026-12-23-release-2.0-rebuild.rst``, ``2026-12-23-power-2.0.rst``, ``2026-12-23-signoff-9.rst``,
-``2026-12-23-power-2.1.rst``, ``2026-12-23-release-2.1.rst`` and
-``2026-12-24-release-2.1-rebuild.rst``.
+``2026-12-23-power-2.1.rst``, ``2026-12-23-release-2.1.rst``,
+``2026-12-24-release-2.1-rebuild.rst`` and ``2026-12-24-drop-3.0.rst``.
 ``signoff.csv`` holds the figures of the last run made with ``--record`` for each configuration:
 ``bunting_hce`` and ``bunting_hce_1100`` (signoff-9, one layout judged at 1.0 ns and at 909 ps) and
 ``bunting_hce_eco`` (signoff-7, which release 1.3's own commit judges).
