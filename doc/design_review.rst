@@ -208,3 +208,43 @@ that shows it.
 40  release 2.0's rebuild needs a reference              low      its final DEF's SHA-256 from two clean builds of     make release-2.0 (in CI), its
                                                                   2b5b4b6, held by make release-2.0                    record of the two builds
 === ==================================================== ======== ==================================================== ==================================
+
+
+Review of the area recovery
+---------------------------
+
+The plan of the area recovery (Bunting-HCE specification, Floorplan and Area recovery) was worked
+through from release 2.1's layout and the new outline. Each case below has the run or test that
+shows it.
+
+=== ==================================================== ======== ==================================================== ==================================
+#   case                                                 severity answer                                               covered by
+=== ==================================================== ======== ==================================================== ==================================
+41  the macro row cannot shrink, since every signal pin  high     the specification's Floorplan gives each region's    scripts/region_budget on the
+    of its memories is on one long edge, and the arm is           area and density: the logic's placeable area falls   placed layout of d1d9563: band
+    too low for a memory, so the whole cut comes out of           from 19,424 to 14,614 um2 and its placed density     54.9%, channels 60.8%, registers
+    the logic                                                     from 40.0% to 53.1%; the placer keeps its 62% target 24.4%, arm 53.2%; global route
+                                                                                                                       overflow 0; sign-off classes at
+                                                                                                                       909 ps SS, worst read cycle +26.0
+                                                                                                                       ps (flow timing of the eleventh
+                                                                                                                       run's parasitics)
+42  the staging memory, centred on the arm's east VSS    high     the memory is centred on the VSS point at (200, 40)  check_floorplan's staging item;
+    point as before, would be fed from one VDD column,            um between the VDD columns at 180 and 220 um, chosen the eleventh run's drop at the
+    since the column at x = 260 um falls off the die              by the macro stage as the easternmost VSS point with staging memory, VDD 14.3 mV at 909
+                                                                  a VDD column on each side on the die                 ps and @@drop_vdd_1000@@ mV at 1.0
+                                                                                                                       ns, against 17.5 mV
+43  a feed file made by hand keeps points outside the    medium   make power-sources writes the file from the grid,    power-sources-check in CI and in
+    new outline (five of release 2.1's 36 points)                 and make power-sources-check compares the committed  make signoff; its self-test fails
+                                                                  file with a fresh one                                on release 2.1's file (tests/cases
+                                                                                                                       /power_sources_2.1.toml)
+44  an odd row count puts the notch's edge in the middle medium   the outline has 470 rows; the floorplan check holds  check_floorplan's rows item passes
+    of a row, since 0.5H is then half a row                       W = 2H, the notch at 0.4W by 0.5H in whole sites and on the layout (470 rows, 4,700
+                                                                  rows, and the DEF's rows to the outline              sites, notch 1,880 sites by 235
+                                                                                                                       rows) and fails on
+                                                                                                                       tests/cases/settings_odd_rows.tcl
+                                                                                                                       (471 rows) in make flow-selftest
+45  the floorplan check is anchored on the freeze's      medium   the reference becomes 62.02%, release 2.1's netlist  check_floorplan's utilization item
+    51.80%, which the unchanged netlist misses by ten             in the new outline, set in a commit of its own       at 62.02%; make flow-selftest sees
+    points in the new outline                                     (59aa555) with the reason in the specification's     it fail on a netlist grown by
+                                                                  Floorplan                                            1,200 flops (1.70 points over)
+=== ==================================================== ======== ==================================================== ==================================

@@ -1406,3 +1406,79 @@ from 16.4 to 12.7 mV on VDD and from 13.4 to 11.3 mV on VSS at 909 ps (15.0
 to 11.6 mV and 12.2 to 10.3 mV at 1.0 ns), with the grid and straps of
 release 2.0. The SLVT share rose from 16.2% to 19.6% and the utilization at
 the floorplan is 52.26%.
+
+Area recovery
+-------------
+
+Four encoders sit on the SmartNIC, so the block's area is paid four times.
+Release 3.0 is release 2.1's RTL in an outline 15.6% smaller (Floorplan),
+built for 909 ps and judged at both grades from one layout, with release
+2.1's function, cycle counts, pin sides, stack, port budgets, limits and
+bench. Its workload power at TT must not exceed release 2.1's 50.92 mW at
+909 ps and 46.44 mW at 1.0 ns.
+
+Supply
+~~~~~~
+
+The SoC's 40 um feed arrays stay. On the 255.96 um die the VDD column at
+x = 260 um is lost, and points that fall in the notch or off the die are left
+out: 16 VDD and 17 VSS points remain, each taken on the nearest M7 strap of
+its rail. ``signoff/power_sources.toml`` is written from the grid by ``make
+power-sources``, and ``make power-sources-check`` fails when the committed
+file differs from a fresh one. The staging macro stands between two VDD
+columns (Floorplan). The grid keeps release 2.1's pitches, widths, landings and
+the five VDD straps across the staging macro; the macro row's M6 straps end
+at the row's halo, which brings the grid's share of M6 over logic to 19.5%.
+
+The drop is given per rail at both grades for the workload, the throttled
+mixed run and the workload with every memory clock gate held open
+(``make drop-runs``). The last bounds the memories' clock power for traffic on
+every context, since the mixed run draws less than the workload. It is a run
+of the sign-off's own power and drop checks, whose bench forces the ten gate
+latches of the simulated final netlist open, and a check afterwards holds
+each memory clock pin's activity to ``clk``'s. The figures are in the record
+of the whole run of release 3.0.
+
+Clock tree and the memory read cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup class of release 2.1 was the memory read cycle, +25.9 ps at
+909 ps SS: the table memory's clock arrived at 359.1 ps late-derated and the
+capturing context register's at 297.5 ps early-derated, and clock
+reconvergence gave back 14.7 ps of the 61.6 ps. The difference has two
+parts. The tree balances each memory gate's clock pin with the registers'
+leaves, and behind the gate come the gate itself and a buffer that the tree
+builder puts in front of the memory's 25 fF clock pin, about 70 ps at SS. The
+memory pins therefore land at the late end of the registers' range (the flow's
+report of release 3.0's tree: registers 301 to 325 ps at SS, memories 311 to
+325 ps), while many capturing registers sit at its early end. The constraints'
+5% derates then act on the part of each clock path below the last common
+buffer, about 230 ps on the memory's side and 170 ps on the register's, and
+add about 20 ps.
+
+In release 3.0's outline the tree's trunk is shorter: the mean insertion at
+SS fell from 325.5 to 293.4 ps, and the same path now has its memory clock at
+326.3 ps and its register at 269.3 ps, 57.0 ps apart with 14.8 ps given back.
+The read cycle class is +26.0 ps, against +25.9 ps, and it is no longer the
+only class near the top: the packer class is at +28.9 ps. A tree that clocks
+the memories early on purpose was tried with 30 ps of useful skew under the
+skew limit of 30 ps, and again with the limit at 62 ps: the builder held the
+whole limit back for routing and spent no skew (its message CTS-0911), so the
+tree keeps its 30 ps limit and no skew on purpose.
+
+Repairs and power
+~~~~~~~~~~~~~~~~~
+
+In the first layout of the new outline (the tenth whole run, commit 59aa555)
+the repairs added about 1,100 more cells than in release 2.1's, and the
+workload drew 51.17 mW at 909 ps and 46.66 mW at 1.0 ns, 0.5% over release
+2.1. The cells of release 2.1's netlist are the same in both; the denser
+placement had more paths within the repairs' margins. From release 3.0 on,
+every stage's repairs give the slack beyond their margins back for area and
+power, which took the final cells from 58,448 to 57,697 and the flow's worst
+setup at SS from +12.9 to +19.8 ps, and the workload to 50.47 mW and
+46.02 mW. A narrower enable of the table memories' gates (the verify read's
+row count in cycle 3, 9.1 points fewer clock edges of the busy table memory
+in the RTL measurement, about 0.27 mW) was laid out twice and drew 51.29 and
+51.05 mW, since synthesis and the repairs changed the rest of the netlist by
+more, so the RTL stays release 2.1's.

@@ -3,36 +3,36 @@ bunting_hce,bench_capacity_change_latency_cycles,254
 bunting_hce,bench_cycles_per_field,4
 bunting_hce,bench_field_latency_cycles,19
 bunting_hce,bench_huffman_lanes,8
-bunting_hce,cell_area_um2,8269.79
-bunting_hce,core_area_um2,38220.6
+bunting_hce,cell_area_um2,8278.71
+bunting_hce,core_area_um2,32207.2
 bunting_hce,cycles_per_field_at_8_lanes,4
-bunting_hce,die_area_um2,39121.1
+bunting_hce,die_area_um2,33034.2
 bunting_hce,excepted_endpoints,0
 bunting_hce,exceptions,4
-bunting_hce,hold_slack_ns,0.007693
+bunting_hce,hold_slack_ns,0.006344
 bunting_hce,period_ns,1
-bunting_hce,power_mw,46.4366
-bunting_hce,setup_slack_ns,0.11686
+bunting_hce,power_mw,46.0245
+bunting_hce,setup_slack_ns,0.117171
 bunting_hce,synth_cells,47130
 bunting_hce,timed_endpoints,37261
-bunting_hce,wire_length_um,433678
+bunting_hce,wire_length_um,439536
 bunting_hce_1100,bench_capacity_change_latency_cycles,254
 bunting_hce_1100,bench_cycles_per_field,4
 bunting_hce_1100,bench_field_latency_cycles,19
 bunting_hce_1100,bench_huffman_lanes,8
-bunting_hce_1100,cell_area_um2,8269.79
-bunting_hce_1100,core_area_um2,38220.6
+bunting_hce_1100,cell_area_um2,8278.71
+bunting_hce_1100,core_area_um2,32207.2
 bunting_hce_1100,cycles_per_field_at_8_lanes,4
-bunting_hce_1100,die_area_um2,39121.1
+bunting_hce_1100,die_area_um2,33034.2
 bunting_hce_1100,excepted_endpoints,0
 bunting_hce_1100,exceptions,4
-bunting_hce_1100,hold_slack_ns,0.007693
+bunting_hce_1100,hold_slack_ns,0.006344
 bunting_hce_1100,period_ns,0.909
-bunting_hce_1100,power_mw,50.9221
-bunting_hce_1100,setup_slack_ns,0.02586
+bunting_hce_1100,power_mw,50.4706
+bunting_hce_1100,setup_slack_ns,0.026171
 bunting_hce_1100,synth_cells,47130
 bunting_hce_1100,timed_endpoints,37261
-bunting_hce_1100,wire_length_um,433678
+bunting_hce_1100,wire_length_um,439536
 bunting_hce_eco,bench_capacity_change_latency_cycles,254
 bunting_hce_eco,bench_cycles_per_field,4
 bunting_hce_eco,bench_field_latency_cycles,19
