@@ -56,6 +56,13 @@ Target                   What it does
 ``make track-share``     the grid's track share on M6 and M7
 =======================  =============================================================
 
+``make check-floorplan`` holds the placed layout to the outline, its rows and sites, the
+utilization reference, the macro row, the staging macro's feed columns, the pins, the layers, the
+grid's share and the scan chains. ``make pin-table-check`` holds the pin table of
+``doc/integration.rst`` to ``scripts/pin_table`` on the final DEF, and ``make power-sources-check``
+the committed feed points to a fresh ``make power-sources``; each has a ``-selftest`` target that
+sees it fail on a bad input.
+
 Equivalence and proofs
 ----------------------
 
@@ -83,7 +90,8 @@ Target                               What it does
 Power
 -----
 
-``make power-measure`` takes about 27 minutes, as four power runs of 6 to 7 minutes each.
+``make power-measure`` takes about 32 minutes, as four power and drop runs of 7 to 8 minutes each,
+and ``make drop-runs`` two more of about 8.5 minutes.
 
 ===============================  ======================================================
 Target                           What it does
@@ -92,6 +100,10 @@ Target                           What it does
 ``make power-measure``           power of the layout at both grades on the workload and
                                  the throttled mixed run, by group, unit and field
 ``make power-measure-selftest``  the power measurement's self-test
+``make drop-runs``               the static drop per rail at both grades on the workload,
+                                 the mixed run and every memory gate held open, and its
+                                 table
+``make drop-table-selftest``     the drop table's and the open runs' self-test
 ``make memory-shares``           share of cycles in which each memory is enabled, read,
                                  written and clocked, on the RTL in the same runs
 ===============================  ======================================================
@@ -157,6 +169,10 @@ Target                         What it does
                                DEF held to the release's SHA-256
 ``make release-2.0-selftest``  the comparison seen to fail on a reference one digit
                                off and on a missing DEF
+``make release-2.1``           release 2.1's layout rebuilt from its commit, its final
+                               DEF held to the release's SHA-256
+``make release-2.1-selftest``  the comparison seen to fail on a reference one digit
+                               off and on a missing DEF
 =============================  =======================================================
 
 Continuous integration
@@ -178,12 +194,13 @@ Lane      Steps
 layout    synthesis and the flow through placement with its integration checks,
           equivalence of the placed netlist with the RTL and of the synthesized
           netlist with release 2.0's RTL, the early sign-off check of the placed DEF
-          for both grades, the floorplan and scan targets, the check of unknown
+          for both grades, the floorplan and scan targets with the feed points' and
+          the pin table's checks, the check of unknown
           outputs after reset and of the grid's track share, the self-tests of the
           project's own checks on the bad inputs of ``tests/cases/``, and the metal
           change stage of this layout on its test change with the plan's layer check
 releases  release 1.3 rebuilt from its commit and compared with its record, and
-          release 2.0 rebuilt and held to its DEF's hash
+          releases 2.0 and 2.1 rebuilt and held to their DEFs' hashes
 bench     the lock check of both grades, the bench, coverage and mutants in the
           sign-off command, the bench's runs again in the four-state simulator at
           eight and four Huffman lanes, and the memory gate proofs with their
