@@ -224,15 +224,19 @@ shows it.
     of its memories is on one long edge, and the arm is           area and density: the logic's placeable area falls   placed layout of d1d9563: band
     too low for a memory, so the whole cut comes out of           from 19,424 to 14,614 um2 and its placed density     54.9%, channels 60.8%, registers
     the logic                                                     from 40.0% to 53.1%; the placer keeps its 62% target 24.4%, arm 53.2%; global route
-                                                                                                                       overflow 0; sign-off classes at
-                                                                                                                       909 ps SS, worst read cycle +26.0
-                                                                                                                       ps (flow timing of the eleventh
+                                                                                                                       without overflow; worst class at
+                                                                                                                       909 ps SS the read cycle, +26.0 ps
+                                                                                                                       (flow timing with the eleventh
                                                                                                                        run's parasitics)
 42  the staging memory, centred on the arm's east VSS    high     the memory is centred on the VSS point at (200, 40)  check_floorplan's staging item;
     point as before, would be fed from one VDD column,            um between the VDD columns at 180 and 220 um, chosen the eleventh run's drop at the
     since the column at x = 260 um falls off the die              by the macro stage as the easternmost VSS point with staging memory, VDD 14.3 mV at 909
-                                                                  a VDD column on each side on the die                 ps and @@drop_vdd_1000@@ mV at 1.0
-                                                                                                                       ns, against 17.5 mV
+                                                                  a VDD column on each side on the die                 ps and 13.1 mV at 1.0 ns against
+                                                                                                                       17.5 mV; with every memory clocked
+                                                                                                                       18.1 mV at 909 ps (over, open) and
+                                                                                                                       16.5 mV at 1.0 ns (make drop-
+                                                                                                                       runs); a trial centred on VDD
+                                                                                                                       column 220 gave 19.9 mV on VSS
 43  a feed file made by hand keeps points outside the    medium   make power-sources writes the file from the grid,    power-sources-check in CI and in
     new outline (five of release 2.1's 36 points)                 and make power-sources-check compares the committed  make signoff; its self-test fails
                                                                   file with a fresh one                                on release 2.1's file (tests/cases

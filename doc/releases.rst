@@ -12,6 +12,8 @@ record.
 =======  =======  =================================================  ==============================  ======================================
 Release  Commit   What changed                                       Sign-off runs                   Record
 =======  =======  =================================================  ==============================  ======================================
+3.0      @@rel@@  release 2.1's RTL in an outline 15.6% smaller,     signoff-11 (d1d9563) and the    ``runs/2026-12-24-release-3.0.rst``
+                  power no higher than release 2.1's                 release run
 2.1      3b124d8  clock gates on the memory clock pins, 26% less     signoff-9 (1ca05ad) and the     ``runs/2026-12-23-release-2.1.rst``
                   power at both grades                               release run
 2.0      2b5b4b6  new base for 1.1 GHz, signed off at 1.1 and        signoff-8 (9ea1631) and the     ``runs/2026-12-23-release-2.0.rst``
@@ -28,6 +30,23 @@ Release  Commit   What changed                                       Sign-off ru
 
 Run times in the records are those of one run on this machine (15 cores, 48 GB). They vary with
 its load and are not a property of a release.
+
+Release 3.0
+-----------
+
+Release 3.0 is the area recovery. It keeps release 2.1's RTL, function, cycle counts, pin sides,
+stack and port budgets, and lays them out in an outline of 470 rows, die 255.960 x 129.060 um,
+33,034.2 um2 against 39,121.1 um2 (Bunting-HCE specification, Floorplan and Area recovery). The
+macro row cannot shrink, so the cut comes out of the logic, whose placed density rises from 40.0%
+to 53.1%. The staging macro stands between two VDD feed columns, the macro row's M6 straps end at
+the row's halo, and the feed points are written from the grid and checked in CI. In the denser
+layout the repairs added about 1,100 cells and the workload drew 0.5% more than release 2.1 (the
+tenth whole run, commit 59aa555); with the repairs giving slack beyond their margins back for power,
+it draws 0.9% less at both grades.
+
+The layout of release 3.0 is that of the eleventh whole run (signoff-11, commit d1d9563). The
+commits from d1d9563 to the release change only records, documents, CI and checks. Its
+comparison with release 2.1 is in ``runs/2026-12-24-signoff-11.rst``.
 
 Release 2.1
 -----------

@@ -1,13 +1,13 @@
 Static drop of release 3.0's outline at both grades
 ===================================================
 
-The layout is that of commit b1c4f05 (release 3.0's outline of 470 rows, the staging macro between
-VDD feed columns 180 and 220, 16 VDD and 17 VSS feed points). ``make final FLOW_CPUS=8-14
-FLOW_THREADS=8`` built it in 2 min 18 s, final DEF SHA-256 2600418847007d96.... The sign-off
-command's power and drop checks then judged it at both grades under three loads, with ``make
-power-measure drop-runs FLOW_CPUS=8-14 POWER_JOBS=6`` at commit 760b667. That ran six
-``signoff run CONFIG --only power,ir`` one after the other on cores 8 to 14, while a whole sign-off
-run used cores 0 to 7. The three loads are:
+The layout is release 3.0's, that of commit d1d9563 and of the eleventh whole run (release 3.0's
+outline of 470 rows, the staging macro between VDD feed columns 180 and 220, 16 VDD and 17 VSS feed
+points, final DEF SHA-256 d4caaee3083e1965...). ``make final`` in the working tree built it. The
+sign-off command's power and drop checks then judged it at both grades under three loads, with
+``make drop-runs FLOW_CPUS=0-7 POWER_JOBS=6`` at commit 1f73821, which ran six ``signoff run
+CONFIG --only power,ir`` one after the other on cores 0 to 7 (53 min in all) while CI ran on cores
+8 to 14. The three loads are:
 
 * the workload, with each grade's own configuration (context 0, 2,000 fields)
 * the throttled mixed run ``+test=random_mixed +seed=3``, with the configurations that
@@ -27,30 +27,40 @@ columns are the worst terminals of the staging macro ``u_huffman.u_literal_ram.u
 ==============  ==============  ========  ======  =====  ======  =====  ============  ============  ========
 grade           load            power mW  VDD mV  VDD %  VSS mV  VSS %  macro VDD mV  macro VSS mV  ir check
 ==============  ==============  ========  ======  =====  ======  =====  ============  ============  ========
-909 ps          workload          51.167   14.53  2.075   12.24  1.748         14.53          9.66  pass
-909 ps          mixed run         47.875   13.37  1.910   11.89  1.699         13.37          8.94  pass
-909 ps          memories open     69.637   18.27  2.611   13.90  1.985         18.27         11.95  fail
-1.0 ns          workload          46.661   13.24  1.892   11.16  1.594         13.24          8.80  pass
-1.0 ns          mixed run         43.664   12.19  1.742   10.84  1.549         12.19          8.15  pass
-1.0 ns          memories open     63.469   16.65  2.379   12.67  1.810         16.65         10.89  pass
+909 ps          workload          50.471   14.33  2.047   11.69  1.670         14.33          9.49  pass
+909 ps          mixed run         47.219   13.19  1.884   11.29  1.612         13.19          8.78  pass
+909 ps          memories open     68.940   18.08  2.582   13.51  1.930         18.08         11.78  fail
+1.0 ns          workload          46.024   13.06  1.866   10.65  1.522         13.06          8.65  pass
+1.0 ns          mixed run         43.065   12.02  1.718   10.29  1.469         12.02          8.01  pass
+1.0 ns          memories open     62.832   16.47  2.353   12.31  1.759         16.47         10.73  pass
 ==============  ==============  ========  ======  =====  ======  =====  ============  ============  ========
+
+The same runs on the tenth whole run's layout (commit b1c4f05's build, before the repairs gave
+slack back) gave 51.17, 47.88 and 69.64 mW at 909 ps, with 14.53, 13.37 and 18.27 mV on VDD, and
+13.24, 12.19 and 16.65 mV at 1.0 ns; the tables below of the open runs' activity and power are
+from that layout.
 
 The worst points do not move with the load. On VDD the worst terminal of the block is the staging
 macro's own, at (200, 40.128) um, between the two VDD feed columns. On VSS it is the clock buffer
-``clkbuf_leaf_112_clk`` at (151.362, 3.78) um on the south edge, and the macro's worst VSS terminal
-lies at (200, 39.744) um.
+``clkbuf_leaf_100_clk`` at (186.3, 12.42) um, and with every memory open the pair bucket memory at
+(85.6, 64.656) um; the macro's worst VSS terminal lies at (200, 39.744) um.
 
-The bound fails the limit at 909 ps alone, on VDD by 0.8 mV::
+The bound fails the limit at 909 ps alone, on VDD by 0.6 mV::
 
-   FAIL  ir           1 of 2 items passed, 506 s
-           fail drop/VDD: 2.6107 % (at most 2.5), 18.3 mV at u_huffman.u_literal_ram.u_macro (200, 40.128)
-   figures: power_mw=69.637
+   bunting_hce_1100-memories_open: PASS power 3 of 3 items passed, 363 s;FAIL ir 1 of 2 items passed, 519 s (521 s)
+   drop/VDD: 2.5823 % (at most 2.5), 18.1 mV at u_huffman.u_literal_ram.u_macro (200, 40.128)
 
-The workload and the mixed run keep 3.0 mV and 4.1 mV of margin at 909 ps. The bound is a
+The workload and the mixed run keep 3.2 mV and 4.3 mV of margin at 909 ps. The bound is a
 load that the gates' enables never give, since each gate opens only in cycles in which its memory
 may be enabled (Bunting-HCE specification, Power), so the failure is no violation of the
-specification. It shows that without the memory gates the staging macro's corner would be 0.8 mV
-over the limit at 909 ps, and that the gates take 3.7 mV off it on the workload.
+specification. It shows that without the memory gates the staging macro's corner would be 0.6 mV
+over the limit at 909 ps, and that the gates take 3.8 mV off it on the workload. Traffic on every
+context that kept the staging memory's clocks open in every cycle would come near that bound.
+
+Two changes of the supply near the staging macro were tried on the workload and not taken: the
+macro centred on VDD column 220 with VSS straps across it gave 14.9 mV on VDD and 19.9 mV on VSS
+(seven straps; fourteen took the grid's share of M6 over logic to 20.3%), and four gaps of VDD
+straps across the macro at (200, 40), nineteen straps, took that share to 20.8%.
 
 Memories open
 -------------
@@ -101,18 +111,18 @@ The memories' clock pins at 909 ps equal release 2.0's 29.56 mW, which had no me
 Times
 -----
 
-Each run's time on seven cores, with a whole sign-off run on the other eight. The times vary with
-the machine's load.
+Each run's time on cores 0 to 7 of release 3.0's layout, with CI on the other seven. The times
+vary with the machine's load.
 
 ==============  ============  =============  =================
 grade           workload (s)  mixed run (s)  memories open (s)
 ==============  ============  =============  =================
-909 ps          480           460            510
-1.0 ns          491           484            533
+909 ps          532           483            521
+1.0 ns          493           527            606
 ==============  ============  =============  =================
 
-The six runs and the two tables took 3,001 s. The power check took 333 to 390 s of each run and
-the drop check the rest. ``make drop-table-selftest`` passed in 7 s on these runs. It saw
+The six runs and the table took 53 min. The power check took 327 to 438 s of each run and the
+drop check the rest. ``make drop-table-selftest`` passed in 7 s on these runs. It saw
 ``scripts/drop_table`` fail on a run folder without ``ir/VSS.voltage.csv``, on an unparsed
 voltage, on a report without ``ir_drop_mv``, on another layout's report and on a missing folder.
 It saw ``scripts/memory_gates_open`` fail on a memory clock pin left gated and on a netlist
