@@ -12,7 +12,7 @@ record.
 =======  =======  =================================================  ==============================  ======================================
 Release  Commit   What changed                                       Sign-off runs                   Record
 =======  =======  =================================================  ==============================  ======================================
-3.0      @@rel@@  release 2.1's RTL in an outline 15.6% smaller,     signoff-11 (d1d9563) and the    ``runs/2026-12-24-release-3.0.rst``
+3.0      abad331  release 2.1's RTL in an outline 15.6% smaller,     signoff-11 (d1d9563) and the    ``runs/2026-12-24-release-3.0.rst``
                   power no higher than release 2.1's                 release run
 2.1      3b124d8  clock gates on the memory clock pins, 26% less     signoff-9 (1ca05ad) and the     ``runs/2026-12-23-release-2.1.rst``
                   power at both grades                               release run
@@ -45,7 +45,9 @@ tenth whole run, commit 59aa555); with the repairs giving slack beyond their mar
 it draws 0.9% less at both grades.
 
 The layout of release 3.0 is that of the eleventh whole run (signoff-11, commit d1d9563). The
-commits from d1d9563 to the release change only records, documents, CI and checks. Its
+commits from d1d9563 to abad331 change only records, documents, CI and checks. From a clean
+checkout of abad331, ``make signoff`` and the ``--release`` runs of both configurations all gave
+SIGNOFF PASS, so release 3.0 is signed off at both grades. Its
 comparison with release 2.1 is in ``runs/2026-12-24-signoff-11.rst``.
 
 Release 2.1

@@ -19,14 +19,15 @@ arm under the notch. `doc/images/place_units.png` shows the units in colour and
 
 ## Results of release 3.0
 
-Release 3.0 is release 2.1's RTL in an outline 15.6% smaller, signed off at both grades. Every
-figure below comes from the eleventh whole sign-off run (signoff-11), made by
+Release 3.0 is commit abad331: release 2.1's RTL in an outline 15.6% smaller, signed off at both
+grades. `make signoff` and the `--release` runs of both configurations on a clean checkout of
+abad331 gave SIGNOFF PASS with the layout of the eleventh whole sign-off run
+(`runs/2026-12-24-release-3.0.rst`). Every figure below comes from that run (signoff-11), made by
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit d1d9563 and recorded in
-`runs/2026-12-24-signoff-11.rst` and `runs/signoff.csv`, unless it names another run. That run gave
+`runs/2026-12-24-signoff-11.rst` and `runs/signoff.csv`, unless it names another run. It gave
 SIGNOFF PASS for both configurations, with 28 checks passed each, nothing pending and every own
-check passed. The release run of the release commit is recorded in
-`runs/2026-12-24-release-3.0.rst`. The mixed run's power and the drop of the mixed run and of the
-bound come from `make power-measure drop-runs` on the same layout (`runs/2026-12-24-drop-3.0.rst`).
+check passed. The mixed run's power and the drop of the mixed run and of the bound come from
+`make power-measure drop-runs` on the same layout (`runs/2026-12-24-drop-3.0.rst`).
 
 | item | target | 1.1 GHz grade | 1.0 GHz grade | status |
 |---|---|---|---|---|
@@ -60,7 +61,7 @@ release and its sign-off runs are in [doc/releases.rst](doc/releases.rst).
 
 | release | commit | what it brought |
 |---|---|---|
-| 3.0 | the release commit of `runs/2026-12-24-release-3.0.rst` | outline 15.6% smaller (33,034.2 um2), power no higher than release 2.1's |
+| 3.0 | abad331 | outline 15.6% smaller (33,034.2 um2), power no higher than release 2.1's |
 | 2.1 | 3b124d8 | clock gates on the memory clock pins, 26% less power at both grades |
 | 2.0 | 2b5b4b6 | new base for 1.1 GHz, signed off at 1.1 and 1.0 GHz, framing check in the RTL |
 | 1.3 | a4c212f | framing check as a metal-only change of release 1.2 |
@@ -106,9 +107,8 @@ tool on the cores in `FLOW_CPUS` with `FLOW_THREADS` threads (8 by default).
 The test command is `make ci`, which CI runs through `.ci/run` on a clean checkout. Its steps run
 in three lanes side by side (the layout, the rebuilt releases, and the bench with the gate
 proofs), and each step's output is in `build/ci/STEP.log`. The releases lane needs the
-repository's history. On a clean clone of 1f73821 all twelve steps passed in 20 min 54 s, with
-both layout lanes on cores 8 to 14 while the drop runs used the others; the release's own CI run is
-in `runs/2026-12-24-release-3.0.rst`.
+repository's history. On a clean clone of abad331 all twelve steps passed in 19 min 21 s
+(`runs/2026-12-24-release-3.0.rst`).
 
 These are the commands most work starts with:
 
