@@ -17,7 +17,7 @@ include gates.mk
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 SIGNOFF_CORES ?= 14
 
-.PHONY: power-sources power-sources-check power-sources-selftest pin-table-check pin-table-check-selftest model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest ci-eco ci-change ci-release20 ci-release21 ci-gates bench model
+.PHONY: power-sources power-sources-check power-sources-selftest pin-table-check pin-table-check-selftest model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest ci-eco ci-change ci-release20 ci-release21 ci-gates ci-disk-selftest bench model
 
 all: place
 
@@ -33,6 +33,7 @@ CI_DIR := build/ci
 CI_FLOW_CPUS ?= 0-7
 CI_RELEASE_CPUS ?= 8-14
 CI_SIGNOFF_CORES ?= 6
+CI_DISK_GB ?= 14
 
 # $(call ci_lane,STEPS,MAKE ARGUMENTS): each step's result as a line of build/ci/results
 ci_lane = for step in $(1); do \
@@ -43,6 +44,7 @@ ci_lane = for step in $(1); do \
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results
+	@$(call ci_disk_check,$(CI_DISK_GB))
 	@start=$$(date +%s); \
 	( $(call ci_lane,$(CI_LANE_FLOW),FLOW_CPUS=$(CI_FLOW_CPUS) SIGNOFF_CORES=$(CI_SIGNOFF_CORES)) ) & \
 	( $(call ci_lane,$(CI_LANE_RELEASES),FLOW_CPUS=$(CI_RELEASE_CPUS)) ) & \
@@ -52,7 +54,22 @@ ci:
 	    grep -q "^=== $$step passed" $(CI_DIR)/results || { echo "--- $$step:"; tail -20 $(CI_DIR)/$$step.log; }; \
 	done; \
 	passed=$$(grep -c ' passed in ' $(CI_DIR)/results); failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	echo "ci: build folder $$(du -sk build/. | awk '{printf "%.1f", $$1 / 1048576}') GB at the end"; \
 	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; test $$failed -eq 0
+
+# The steps write about CI_DISK_GB into build/ (the build folder's size at the end of a whole run
+# is printed on the last lines). A run that would fill the disk fails at its start, not 18 minutes
+# in: $(call ci_disk_check,GB) fails unless that much is free under build/.
+ci_disk_check = free=$$(df -P -k $(CI_DIR)/. | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	if test -z "$$free" || test "$$free" -lt $(1); then \
+	    echo "ci: FAIL, $${free:-unknown} GB free under build/, the steps need $(1) GB"; exit 1; fi; \
+	echo "ci: $$free GB free under build/, the steps need $(1) GB"
+
+# the disk check seen to fail on a need larger than any disk
+ci-disk-selftest:
+	@mkdir -p $(CI_DIR)
+	@$(call ci_disk_check,1)
+	@! ( $(call ci_disk_check,1000000) ) && echo "ci-disk-selftest passed: the check failed on a need of 1,000,000 GB"
 
 # the lock of the 1.1 GHz grade too, then the bench; the four-state runs too, since only they can see an unknown output, and again at four lanes
 ci-bench:
@@ -88,7 +105,7 @@ pin-table-check-selftest: pin-table-check
 	    $(FLOW_DIR)/pin_table.rst $(FLOW_DIR)/integration_bad.rst
 	@echo "pin-table-check-selftest passed: the comparison failed on notes with a pin group's layer changed"
 
-ci-selftest: flow-selftest
+ci-selftest: flow-selftest ci-disk-selftest
 
 ci-checks: xcheck track-share checks-selftest
 
@@ -101,7 +118,7 @@ ci-change: change-layers change-selftest
 # release 2.0 rebuilt from its commit and held to its final DEF's hash
 ci-release20: release-2.0 release-2.0-selftest
 
-# release 2.1 rebuilt from its commit and held to its final DEF's hash, outside the CI lanes
+# release 2.1 rebuilt from its commit and held to its final DEF's hash
 ci-release21: release-2.1 release-2.1-selftest
 
 # the memory clock gates proved on the RTL, and the proof seen to fail on a gate that misses a write
