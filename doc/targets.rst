@@ -180,13 +180,17 @@ Continuous integration
 
 ``make ci`` runs every CI step, and ``.ci/run`` calls it on a clean checkout. The steps run in
 three lanes side by side, each lane's steps one after another, and each step's output goes to
-``build/ci/STEP.log``. The releases lane needs the repository's history.
+``build/ci/STEP.log``. The releases lane needs the repository's history. The steps write about
+11 GB into ``build/`` (10.8 GB at the end of the run on 64cee56), so ``make ci`` fails at its start
+when less than ``CI_DISK_GB`` (14 by default) is free there, and prints the folder's size at its end.
 
-===========  ================================================
-Target       What it does
-===========  ================================================
-``make ci``  every CI step, with one result line for each
-===========  ================================================
+===========================  ================================================
+Target                       What it does
+===========================  ================================================
+``make ci``                  every CI step, with one result line for each
+``make ci-disk-selftest``    the disk check seen to fail on a need of
+                             1,000,000 GB; in the layout lane's self-test step
+===========================  ================================================
 
 ========  ==========================================================================
 Lane      Steps

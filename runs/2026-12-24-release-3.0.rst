@@ -87,3 +87,22 @@ compares the committed feed points with a fresh file and the integration notes' 
 final DEF, each with its self-test.
 
 The run times are those of these runs on this machine. They are not a property of the release.
+
+Landing
+-------
+
+CI's run on the landing after this record (main at 3e916a5, the release record's commit) failed:
+eleven steps passed, and the metal change stage stopped after 1,106 s when it could not write its
+database because the disk was full. Earlier clean-clone runs' build folders were left on the same
+disk (removed since). From 64cee56, ``make ci`` checks that 14 GB is free under ``build/`` before
+its first step and prints the build folder's size at its end. ``.ci/run`` on a clean clone of
+64cee56 with an empty ``HOME``, alone on this machine::
+
+   ci: 86 GB free under build/, the steps need 14 GB
+   ...
+   === ci-change passed in 218 s
+   ci: build folder 10.8 GB at the end
+   ci: 12 passed, 0 failed in 1093 s
+
+The layout and releases are those of abad331: against 3e916a5, 64cee56 changes only the Makefile's CI
+target and a comment.

@@ -107,7 +107,9 @@ tool on the cores in `FLOW_CPUS` with `FLOW_THREADS` threads (8 by default).
 The test command is `make ci`, which CI runs through `.ci/run` on a clean checkout. Its steps run
 in three lanes side by side (the layout, the rebuilt releases, and the bench with the gate
 proofs), and each step's output is in `build/ci/STEP.log`. The releases lane needs the
-repository's history. On a clean clone of abad331 all twelve steps passed in 19 min 21 s
+repository's history. The steps write about 11 GB into `build/`, and `make ci` fails at its start
+when less than 14 GB is free there. On a clean clone of 64cee56 with an empty HOME all twelve steps
+passed in 18 min 13 s and left 10.8 GB in `build/`; on abad331, the release commit, in 19 min 21 s
 (`runs/2026-12-24-release-3.0.rst`).
 
 These are the commands most work starts with:
