@@ -190,6 +190,31 @@ is carried to the core as it is accepted, and the core applies it at the
 context's next section start. The peer maximum capacity is taken at a restart
 and holds until the next.
 
+Registers of the 8K derivative
+------------------------------
+
+The 8K derivative (Bunting-HCE specification, The 8K derivative) has the
+base's map with these differences. The base's map and widths stay as they
+are, and in the base the two new addresses hold no register and read zero.
+
+======== ============== ====== ============ ======================================================
+offset   name           access reset        fields
+======== ============== ====== ============ ======================================================
+0x008    CAPABILITY     RO     0x00002000   [15:0] capacity maximum in bytes
+0x104+   CAPACITY       RW     0x00001000   [13:0] dynamic table capacity in bytes
+0x10C+   STATE          RO                  [15:0] insert count, [28:16] zero, [29] restart
+                                            pending, [30] capacity reduction pending, [31] core
+                                            mode
+0x110+   TABLE_SIZE     RO                  [13:0] table size in bytes
+======== ============== ====== ============ ======================================================
+
+Software tells the derivative from the base by CAPABILITY, which reads zero
+in the base, whose capacity maximum is 4,096. The ID is the same in both.
+STATE has no free bit above its 13-bit table size, so in the derivative the
+table size is read from TABLE_SIZE and STATE[28:16] reads zero, which keeps
+software from reading a table of 8,192 bytes as an empty one. A CAPACITY
+value above 8,192 is stored as written and applied as 8,192.
+
 Requests that meet
 ------------------
 

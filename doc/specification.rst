@@ -1482,3 +1482,168 @@ row count in cycle 3, 9.1 points fewer clock edges of the busy table memory
 in the RTL measurement, about 0.27 mW) was laid out twice and drew 51.29 and
 51.05 mW, since synthesis and the repairs changed the rest of the netlist by
 more, so the RTL stays release 2.1's.
+
+The 8K derivative
+-----------------
+
+Bunting-HCE 8K is the same encoder with an 8 KiB dynamic table in each
+context, for peers that advertise more than the protocol's default of 4,096
+bytes (``SETTINGS_HEADER_TABLE_SIZE`` in HTTP/2,
+``SETTINGS_QPACK_MAX_TABLE_CAPACITY`` in HTTP/3), so that long cookie and
+authorization fields stay referenceable. It is built as the level
+``bunting_hce_8k`` beside the base, from the same RTL with the define
+``HCE_TABLE_8K``, which selects the table geometry in the packages. Its
+ports, pin sides, modes, clocks, port budgets, stack, cycle targets and the
+shape rule of the outline are the base's, at 1.0 GHz only. Without the define
+the RTL elaborates to release 2.1's design, and the base's synthesized
+netlist is meant to stay that of release 3.0.
+
+Function
+~~~~~~~~
+
+Everything in the chapters above holds, with these differences.
+
+- The programmed capacity takes CAPACITY[13:0]. The effective capacity is the
+  programmed one, at most 8,192, and in QPACK mode at most the peer maximum
+  capacity. The initial capacity stays 4,096 in HPACK mode and 0 in QPACK
+  mode.
+- MaxEntries still comes from the peer maximum capacity, so the encoded
+  Required Insert Count wraps at 2 x MaxEntries as in the base.
+- A context holds up to 8,192/32 = 256 entries.
+- The register map gains the capacity maximum, and the table size moves to a
+  register of its own (Bunting-HCE interface, Registers of the 8K derivative).
+
+Every count of bytes and every distance in entries grows by one bit.
+
+=============================================== ======= ==========
+quantity                                        base    derivative
+=============================================== ======= ==========
+table size, capacities, smallest capacity
+written, size update and Set Dynamic Table
+Capacity values                                 13 bits 14 bits
+distance of an entry from the oldest live
+entry: HPACK index less 62, window length,
+Known Received Count, floors, lowest and
+highest referenced entry of a section           8 bits  9 bits
+entry numbers on the ports, insert count        16 bits 16 bits
+entry number in a bucket slot                   8 bits  8 bits
+=============================================== ======= ==========
+
+The widths matter at the table's limits. HPACK at capacity 8,192 with 128
+fields of 32 bytes holds exactly 0x2000 bytes, and the 129th insert must
+evict entry 0. 195 live entries of 10 bytes put the oldest at HPACK index
+62 + 194 = 256. With 256 live QPACK entries the Known Received Count can lie
+256 entries above the oldest, and an insert that the floors allow must still
+be taken.
+
+Memories
+~~~~~~~~
+
+========================================= ================== ===== ============================================
+instance                                  macro              count contents
+========================================= ================== ===== ============================================
+``u_dynamic/u_table_ram_0`` to ``_3``     fakeram7_256x256   4     one context's ring, 256 rows of 32 bytes
+``u_dynamic/u_meta_ram_0`` to ``_3``      fakeram_256x64     4     one context's entry records, 256 records
+``u_dynamic/u_name_bucket_ram``           fakeram_256x64     1     64 name buckets a context, as in the base
+``u_dynamic/u_pair_bucket_ram``           fakeram_256x64     1     64 pair buckets a context, as in the base
+``u_huffman/u_literal_ram``               fakeregfile_128x64 1     literal staging, as in the base
+========================================= ================== ===== ============================================
+
+The eleven macros take 15,666 um\ :sup:`2` against the base's 8,708. The
+256x256 macro is 33.25 x 84 um, has all 523 signal pins on its west edge on
+M4, and has no write mask, so rows are written whole. Every memory clock pin
+has its own gate decoded from flops as in the base, twelve gates in all,
+since the staging macro's read and write clocks are gated apart.
+
+Ring. An entry of L bytes takes max(1, ceil(L/32)) rows from a row boundary.
+That is at most (L + 32)/32 rows, with equality only for an empty entry, so a
+full table of 8,192 bytes takes at most 256 rows, and exactly 256 only when
+every entry is empty. The ring of 256 rows therefore never holds a live row
+twice. An insert into a full ring writes the rows of the entries that its
+evictions have freed before it.
+
+Records. A record keeps the base's layout in the low bits of the 64-bit row
+(ring row 8 bits, name length 12 bits, value length 12 bits), and each
+context's records fill their own macro, addressed by entry number modulo 256.
+
+Buckets and entry numbers. The buckets stay 64 name and 64 pair buckets of
+four slots a context, 256 slots for up to 256 entries, so older candidates
+are shifted out sooner and the hit rate at a full table of 8 KiB is lower than
+the base's at 4 KiB. It is measured, not targeted. Slots keep entry numbers
+modulo 256. A window of up to 256 live entries is still unambiguous modulo
+256, but a full window covers every slot value, so a stale slot of an evicted
+entry can name a live entry 256 numbers later. The verify compares that
+entry's lengths and bytes with the field's, so such a slot gives a match only
+when the live entry equals the field.
+
+Pipeline
+~~~~~~~~
+
+The slot keeps four cycles and the base's schedule (Units and pipeline).
+Verify reads and insert writes move 32 bytes a row, so a field of up to 64
+bytes verifies in the slot's two table reads and inserts in its two writes,
+and the extra slot that the base takes for verify and insert rows 2 and 3 is
+never taken. The other extra slots (a name lookup after a failed pair
+candidate, evictions of more than two entries) stay. The two eviction reads
+of a slot still free room for a field of up to 32 bytes.
+
+The throughput and latency targets are the base's (one field every 4 cycles
+for fields of up to 32 bytes at eight lanes, at most 19 cycles from a field's
+last input byte to its first representation byte on an idle block), measured
+by the derivative's own bench runs.
+
+The widest new logic is the 32-byte verify compare in the table's read
+cycle, one more level of reduction than the base's 16 bytes, on the base's
+worst timing class. Release 1.2, built for 1.0 ns, had about +51 ps on this
+class, and one more level of about 24 ps leaves about +27 ps before the
+longer wires to the south row of memories. A placement trial at 1.0 ns with
+scan flops, gates, OCV and uncertainty confirms the margin before the
+derivative's RTL freeze, and a path more than 5% of the period short is fixed
+in the RTL.
+
+Floorplan
+~~~~~~~~~
+
+The outline follows the shape rule (a 2:1 bounding box less its northeast
+0.4W x 0.5H, an even row count), with a die bounding box of at most
+58,000 um\ :sup:`2`: the specification's starting utilization of 52% with
+the derivative's macros and about 8,000 um\ :sup:`2` of cells with scan
+flops. Because the block is paid four times, the outline is the smallest that
+closes in placement and global-route trials at 1.0 ns, and it is fixed at the
+derivative's RTL freeze.
+
+::
+
+   y=H      +---------+---------+---------+---------+----+
+            |   T0    |   T1    |   T2    |   T3    |regs|   notch
+   y=H-84   +---------+---------+---------+---------+    +------------------------+
+    west    |  ingest  static   dynamic-table control    repr |  Huffman, packer  S |
+    pins    +---+----+---+----+---+----+--+                   |                    |
+   y=0      |M0 | M1 |M2 | M3 |NB | PB |   south pins m_sec_*, m_enc_* east of the memories
+            +---+----+---+----+---+----+----------------------+--------------------+
+
+The four table macros stand in the north row of the west part as two
+mirrored pairs, each pair facing one channel that carries its 1,046 signal
+pins, twice the base's channel. The six 256x64 macros stand as three mirrored
+pairs along the south edge of the west part, under the dynamic-table control
+in the band between the rows, so every memory of the manager lies within one
+band's height of it. The output pins move east of the south row. Ingest and
+the static matcher stay at the west pins, and the arm holds the
+representation builder's stream end, the Huffman unit and the staging macro
+between two VDD feed columns.
+
+Power, test and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the drop the 256x256 macro counts 5 mW (the specification's figures grow
+by 1 mW per 64 bits of word), the others as in the base. The grid keeps the
+base's layers, pitches and landings, with at most 20% of the M6 and M7 tracks
+over logic, and its feed file is made from the grid. Scan keeps 16 chains on
+``scan_in[15:0]``, and spares keep about 1% of the cells.
+
+The derivative's bench is the base's bench built with ``HCE_TABLE_8K``, which
+sets the capacity maximum, the CAPACITY mask, the scoreboard decoder's limit,
+the capacity draws and the register map that the bench expects. Its design
+description lists runs of its own that reach capacities above 4,096 and
+tables of 129 to 256 entries, and the base's twelve runs stay as they are.
+The derivative is signed off from the same commit as both base grades.
