@@ -33,7 +33,14 @@ set_clock_gating -cells $clock_gate_cell
 set_keep_hierarchy -all -across
 
 # read and constrain
-read_rtl -top $top {*}$sources
+# the design's defines (the derivative's table geometry), from the make include
+set define_options {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend define_options -define $define
+    }
+}
+read_rtl -top $top {*}$define_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # build

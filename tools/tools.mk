@@ -6,8 +6,8 @@ pinned = taskset -c $(FLOW_CPUS)
 # simulation, compiled and run at once in four states: $(call simulate,FILE_LIST,TOP,PLUSARGS[,DEFINES])
 simulate = poppy sim -f $(1) --top $(2) $(addprefix +define+,$(4)) $(3)
 
-# synthesis: $(call synthesize,OUT_DIR,TOP,SDC,SOURCES,LOG)
-synthesize = $(pinned) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
+# synthesis, with the design's defines in RTL_DEFINES: $(call synthesize,OUT_DIR,TOP,SDC,SOURCES,LOG)
+synthesize = env SYNTH_DEFINES='$(RTL_DEFINES)' $(pinned) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
 
 # a functional patch mapped onto spare kinds: $(call eco_map,OUT,PATCH,KINDS,LOG)
 eco_map = $(pinned) gatesyn tools/eco_map.tcl $(1) $(2) $(3) > $(4) 2>&1
@@ -26,7 +26,7 @@ unmatched_synth = SDC-002.*(nothing is named|reaches nothing|names nothing|is le
 tool_versions = gatesyn --version; laypnr -version; openroad -version
 
 # equivalence: reference of the RTL, $(call equiv_reference,OUT,TOP,LIBERTY,REMOVED_PORTS,SOURCES,LOG)
-equiv_reference = $(pinned) gatesyn ref --top $(2) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(4)) \
+equiv_reference = $(pinned) gatesyn ref --top $(2) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(4)) $(addprefix -D,$(RTL_DEFINES)) \
     --threads $(FLOW_THREADS) --findings $(1).findings -o $(1) $(5) > $(6) 2>&1
 
 # equivalence job: $(call equiv_job,OUT,NETLIST,NAME,TOP,LIBERTY,CLOCKS,CONSTANTS)
