@@ -13,6 +13,7 @@ include release20.mk
 include release21.mk
 include change.mk
 include gates.mk
+include derivative.mk
 
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 SIGNOFF_CORES ?= 14

@@ -2,6 +2,11 @@ include tools/tools.mk
 
 DESIGN_TOP := bunting_hce
 DESIGN_JSON ?= design.json
+# the 8K derivative builds with HCE_VARIANT=8k in its own tree (derivative.mk)
+HCE_VARIANT ?=
+export HCE_VARIANT
+RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(DESIGN_JSON))
+settings_value = $(shell echo 'source flow/settings.tcl; puts $$$(1)' | HCE_VARIANT=$(HCE_VARIANT) tclsh)
 KIT_DIR := build/kit
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
@@ -10,9 +15,9 @@ TECH_LEF := $(KIT_DIR)/asap7_tech_m7.lef
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 # the grade that the layout is built for, read by constraints/func.sdc in synthesis and layout
-LAYOUT_PERIOD_PS := $(shell echo 'source flow/settings.tcl; puts $$layout_period_ps' | tclsh)
+LAYOUT_PERIOD_PS := $(call settings_value,layout_period_ps)
 export CLK_PERIOD_PS := $(LAYOUT_PERIOD_PS)
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/load.tcl flow/rc.tcl constraints/func.sdc tools/layout_hooks.tcl
+FLOW_COMMON := flow/settings.tcl $(if $(HCE_VARIANT),flow/settings_$(HCE_VARIANT).tcl) flow/libraries.tcl flow/load.tcl flow/rc.tcl constraints/func.sdc tools/layout_hooks.tcl
 PLATFORM_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 .PHONY: stack synth floorplan place check-floorplan early-def flow-ci flow-selftest FORCE
@@ -40,7 +45,7 @@ $(TECH_LEF): $(KIT_DIR)/stack.sums
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/synth.sums: tools/synth.tcl flow/settings.tcl constraints/func.sdc $(DESIGN_JSON) $(SYNTH_SOURCES) FORCE
+$(SYNTH_DIR)/synth.sums: tools/synth.tcl $(filter flow/settings%,$(FLOW_COMMON)) constraints/func.sdc $(DESIGN_JSON) $(SYNTH_SOURCES) FORCE
 	@test -n "$(SYNTH_SOURCES)" || { echo "$(DESIGN_JSON) lists no source files"; exit 1; }
 	$(input_sums)
 
@@ -94,7 +99,7 @@ $(FLOW_DIR)/func_without_driving_cell.sdc: constraints/func.sdc
 # GDS from the kit's drawn cells, found at run time
 KIT_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MEMORY_LEFS = $(foreach master,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+MEMORY_LEFS = $(foreach master,$(call settings_value,memory_masters),$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -240,7 +245,7 @@ EQUIV_REMOVED_PORTS := scan_out
 EQUIV_INVERTER := INVx1_ASAP7_75t_R
 # a register that drives an output, so that the planted fault shows within a cycle
 EQUIV_PLANTED_FLOP := u_regs.s_axil_rdata
-LIBERTY_FILES = $(shell echo 'proc read_liberty {file} {puts $$file}; source flow/settings.tcl; source flow/libraries.tcl' | tclsh)
+LIBERTY_FILES = $(shell echo 'proc read_liberty {file} {puts $$file}; source flow/settings.tcl; source flow/libraries.tcl' | HCE_VARIANT=$(HCE_VARIANT) tclsh)
 
 .PHONY: equiv equiv-selftest
 

@@ -52,6 +52,24 @@ proc place_under {inst x top orient} {
     error "[$inst getName] found no place under $top um"
 }
 
+# Places a macro with its bottom at or above bottom, stepping one M4 track higher on each try.
+proc place_over {inst x bottom orient} {
+    set block [ord::get_db_block]
+    set step [um [[[$block getTech] findLayer M4] getPitch]]
+    set y $bottom
+    for {set try 0} {$try < 4} {incr try} {
+        $inst setPlacementStatus PLACED
+        if {![catch {place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient}]} {
+            if {[um [[$inst getBBox] yMin]] >= $bottom - 1e-6} {
+                $inst setPlacementStatus FIRM
+                return
+            }
+        }
+        set y [expr {$y + $step}]
+    }
+    error "[$inst getName] found no place over $bottom um"
+}
+
 set outline [core_outline]
 set height [dict get $outline y1]
 set halo [expr {round($macro_halo * $dbu)}]
@@ -90,6 +108,30 @@ set row_end [expr {$x - $macro_back_gap}]
 if {$row_end + $macro_halo + $register_region_gap >= [dict get $outline notch_x]} {
     error [format "the macro row ends at %.2f um and leaves no room before the notch at %.2f um" \
         $row_end [dict get $outline notch_x]]
+}
+
+# south row
+# The derivative's metadata and bucket macros stand on the core's south edge from its west
+# corner, paired as in the north row, one macro a column.
+if {[info exists south_row_columns]} {
+    set x [dict get $outline x0]
+    set column_index 0
+    foreach column $south_row_columns {
+        set facing_east [expr {$column_index % 2 == 0}]
+        set inst [find_macro $column]
+        set master [$inst getMaster]
+        set orient [expr {[pins_face_west $master] == $facing_east ? "MY" : "R0"}]
+        place_over $inst $x [dict get $outline y0] $orient
+        # halo
+        odb::dbBox_create $inst $halo $halo $halo $halo
+        if {[um [[$inst getBBox] yMax]] > [dict get $outline y0] + $south_row_depth + 0.1} {
+            error [format "%s reaches above the south row's depth of %.1f um" [$inst getName] $south_row_depth]
+        }
+        set gap [expr {$facing_east ? $south_row_channel : $macro_back_gap}]
+        set x [expr {$x + [um [$master getWidth]] + $gap}]
+        incr column_index
+    }
+    puts [format "south row from %.2f to %.2f um" [dict get $outline x0] [expr {$x - $macro_back_gap}]]
 }
 
 # literal staging macro

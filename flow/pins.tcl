@@ -60,18 +60,28 @@ if {$pin_depth > $core_margin} {
     error "pins of $pin_depth um reach into the core, which starts $core_margin um inside the die"
 }
 
-# lowest edge of the macro row, whose macros block M1 to M4 above it
+# Macros of the west part block M1 to M4, so the west pins stand in the band between the macro
+# row along the north edge and, in the derivative, the row along the south edge.
+set middle [expr {([dict get $outline y0] + [dict get $outline y1]) / 2}]
 set row_base [dict get $outline y1]
+set south_top ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMax] < [dict get $outline notch_x] * $dbu} {
-        set row_base [expr {min($row_base, double([[$inst getBBox] yMin]) / $dbu)}]
+        set bottom [expr {double([[$inst getBBox] yMin]) / $dbu}]
+        set top [expr {double([[$inst getBBox] yMax]) / $dbu}]
+        if {$top > $middle} {
+            set row_base [expr {min($row_base, $bottom)}]
+        } elseif {$south_top eq "" || $top > $south_top} {
+            set south_top $top
+        }
     }
 }
 set band_top [expr {$row_base - $macro_halo - $corner_space}]
+set band_bottom [expr {$south_top eq "" ? $corner_space : $south_top + $macro_halo + $corner_space}]
 
 # west edge
 set names [ports_matching $west_pins]
-set positions [spread_on_tracks $names $corner_space $band_top [track_positions $side_pin_layer]]
+set positions [spread_on_tracks $names $band_bottom $band_top [track_positions $side_pin_layer]]
 foreach name $names y $positions {
     place_pin -pin_name $name -layer $side_pin_layer -location [list [expr {$pin_depth / 2}] $y] \
         -pin_size [list $pin_depth $side_width]

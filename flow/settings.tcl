@@ -208,3 +208,8 @@ proc spare_patch_kinds {} {
     }
     return [concat $kinds $::eco_flop_kind]
 }
+
+# the 8K derivative's build tree, outline and macro plan, over the settings above
+if {[info exists ::env(HCE_VARIANT)] && $::env(HCE_VARIANT) eq "8k"} {
+    source flow/settings_8k.tcl
+}
