@@ -4,7 +4,7 @@ Bench, mutants and coverage
 The bench has twelve runs, each ending with BENCH PASS, all together 2.72 s in Verilator and
 about 7 s in the four-state simulator on four jobs. ``signoff run --only
 lock,design,bench,mutants,coverage`` passed every requested check on both commits below. The
-second run, with the tests of commit ce4115d, is in build/helper_mutants/run1.
+second run, with the tests of commit ce4115d, is in build/mutants_rerun/run1.
 
 =========  ==================================================  ==================================================
 check      commit a836683                                      commit 70c495b
@@ -27,7 +27,7 @@ Survivors
 
 Four mutants survived at commit a836683. One is now caught, and for the other three no output
 of the mutant run can differ from the design's. Each mutant was also run by hand on a copy of the
-RTL in build/helper_mutants/mut/, over all twelve runs in the four-state simulator.
+RTL in build/mutants_rerun/mutated_rtl/, over all twelve runs in the four-state simulator.
 
 =========================================================  ==========================================
 mutant                                                     outcome at commit 70c495b
