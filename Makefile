@@ -11,6 +11,7 @@ include views.mk
 include eco.mk
 include release20.mk
 include release21.mk
+include release30.mk
 include change.mk
 include gates.mk
 include derivative.mk
