@@ -34,7 +34,7 @@ KIT_CELL_MODELS = $(wildcard $(KIT_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_T
     $(KIT_PLATFORM)/verilog/stdcell/empty.v
 
 # $(call xcheck_run,FILE_LIST,LOG): passes only when the bench's last line is XCHECK PASS
-xcheck_run = $(checked) $(call simulate,$(1),$(XCHECK_TOP),) > $(2) 2>&1; status=$$?; \
+xcheck_run = $(checked) $(call simulate,$(1),$(XCHECK_TOP),,$(RTL_DEFINES)) > $(2) 2>&1; status=$$?; \
     grep -E '^(xcheck|XCHECK)' $(2) || tail -20 $(2); \
     test $$status -eq 0 && grep -E '^XCHECK (PASS|FAIL)$$' $(2) | tail -1 | grep -qx 'XCHECK PASS'
 

@@ -1,13 +1,14 @@
 # sign-off of the level: the layout from scratch, the sign-off run, then the project's own checks
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS = build/signoff_logs
-# the 1.1 GHz grade and the specification's 1.0 GHz, both on the one layout
-SIGNOFF_CONFIGS = signoff/bunting_hce_1100.toml signoff/bunting_hce.toml
-SIGNOFF_BUILD = final
+# the derivative on its own layout, then the base's 1.1 GHz grade and the specification's
+# 1.0 GHz, both on the base's layout
+SIGNOFF_CONFIGS = signoff/bunting_hce_8k.toml signoff/bunting_hce_1100.toml signoff/bunting_hce.toml
+SIGNOFF_BUILD = final 8k-final
 
 .PHONY: signoff signoff-checks track-share-final floorplan-final slvt-final
 
-# Both grades judge the one layout, one whole run at a time, the faster grade first.
+# One whole run at a time.
 signoff: $(SIGNOFF_BUILD)
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -21,8 +22,9 @@ signoff: $(SIGNOFF_BUILD)
 	done
 	@$(MAKE) --no-print-directory signoff-checks
 
-# Every check runs, each with its own log, and the summary gives one line to each.
-SIGNOFF_OWN_CHECKS = scan-shift xcheck-netlist gds-layers track-share-final clock-report floorplan-final slvt-final gate-proof power-sources-check
+# Every check runs on both layouts, each with its own log, and the summary gives one line to each.
+SIGNOFF_LAYOUT_CHECKS = scan-shift xcheck-netlist gds-layers track-share-final clock-report floorplan-final slvt-final gate-proof power-sources-check
+SIGNOFF_OWN_CHECKS = $(SIGNOFF_LAYOUT_CHECKS) $(addprefix 8k-,$(SIGNOFF_LAYOUT_CHECKS))
 
 signoff-checks:
 	@failed=0; \
@@ -37,13 +39,13 @@ signoff-checks:
 	    level=$$(basename $$config .toml); \
 	    verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log 2>/dev/null | tail -1); \
 	    status=$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null || echo missing); \
-	    printf '%-16s %s (exit %s, %s)\n' $$level "$${verdict:-no verdict}" "$$status" "$$(cat $(SIGNOFF_LOGS)/$$level.time 2>/dev/null)"; \
+	    printf '%-22s %s (exit %s, %s)\n' $$level "$${verdict:-no verdict}" "$$status" "$$(cat $(SIGNOFF_LOGS)/$$level.time 2>/dev/null)"; \
 	    case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) test "$$status" = 0 || failed=$$((failed + 1));; *) failed=$$((failed + 1));; esac; \
 	done; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	    line=$$(grep -hE '(PASS|FAIL|passed|failed)' $(SIGNOFF_LOGS)/$$check.log | tail -1); \
 	    test -n "$$line" || line=$$(grep -v '^[[:space:]]*$$' $(SIGNOFF_LOGS)/$$check.log | tail -1); \
-	    printf '%-16s %s: %s\n' $$check "$$(cat $(SIGNOFF_LOGS)/$$check.result)" "$$line"; \
+	    printf '%-22s %s: %s\n' $$check "$$(cat $(SIGNOFF_LOGS)/$$check.result)" "$$line"; \
 	done; \
 	echo "make signoff: $$failed failed"; test $$failed -eq 0
 

@@ -32,7 +32,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # typical-only memory views
-set memory_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+# Every memory of the kit that is loaded, those of the base or of the derivative.
+set memory_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -early 0.90 -cell_delay $memory_cells
 set_timing_derate -late 1.10 -cell_delay $memory_cells
 
