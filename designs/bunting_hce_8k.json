@@ -66,13 +66,13 @@
       "+test=random_hpack +seed=1",
       "+test=random_qpack +seed=2",
       "+test=random_mixed +seed=3",
-      "+test=capacity",
-      "+test=oversized",
+      "+test=capacity,table_8k",
+      "+test=oversized,compression",
       "+test=core_reset",
       "+test=register_reset",
       "+test=registers,framing",
-      "+test=review",
-      "+test=static"
+      "+test=review,static",
+      "+test=random_8k +seed=4"
     ],
     "defines": [
       "HCE_TABLE_8K"
