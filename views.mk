@@ -14,6 +14,7 @@ views_corner_ff := fast
 VIEWS_GRADES := bunting_hce bunting_hce_1100
 views_period_bunting_hce := 1000
 views_period_bunting_hce_1100 := 909
+views_period_bunting_hce_8k := 1000
 
 VIEWS_SHARED := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .pg.v _ss.spef _ff.spef _shift.sdc)
 VIEWS_GRADED := $(foreach grade,$(VIEWS_GRADES),$(addprefix $(VIEWS_DIR)/$(grade),_func.sdc _ss.lib _ff.lib))
@@ -25,6 +26,11 @@ VIEWS_ARCS := $(foreach grade,$(VIEWS_GRADES),$(foreach side,flat model,$(foreac
 views_without_grade := env -u CLK_PERIOD_PS
 
 .PHONY: views views-selftest views-figures
+
+# the derivative's views, in its own tree, with those of the base
+ifeq ($(HCE_VARIANT),)
+views: 8k-views
+endif
 
 views: $(VIEWS_FILES) $(VIEWS_DIR)/README.rst $(VIEWS_WORK)/lef_check.log $(VIEWS_ARCS)
 	@scripts/views_summary --views $(VIEWS_DIR) --top $(DESIGN_TOP) --gds-source $(VIEWS_GDS) \

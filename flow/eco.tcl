@@ -3,7 +3,8 @@ set timing_corners {slow fast}
 set ::clock_tree_built 1
 # Hold is repaired with the inputs switching at zero transition, as the hand-off timing model has
 # them, so that a top whose drivers are faster than the SDC's still meets input hold.
-set mode_sdc build/flow/func_without_driving_cell.sdc
+source flow/settings.tcl
+set mode_sdc $flow_dir/func_without_driving_cell.sdc
 source flow/load.tcl
 source flow/figures.tcl
 clear_figures 13_eco

@@ -1,5 +1,6 @@
-set views_dir build/views
-set work_dir build/views_work
+source flow/settings.tcl
+set views_dir [file dirname $flow_dir]/views
+set work_dir [file dirname $flow_dir]/views_work
 set stage_input 14_fill
 if {[info exists ::env(VIEWS_DATABASE)]} {
     set stage_database $::env(VIEWS_DATABASE)

@@ -1,7 +1,8 @@
 set corner $::env(VIEWS_CORNER)
 set suffix [dict get {slow ss fast ff} $corner]
 set liberty $::env(VIEWS_LIBERTY)
-set views_dir build/views
+source flow/settings.tcl
+set views_dir [file dirname $flow_dir]/views
 set stage_input 14_fill
 if {[info exists ::env(VIEWS_DATABASE)]} {
     set stage_database $::env(VIEWS_DATABASE)

@@ -1,6 +1,7 @@
 set corner $::env(VIEWS_CORNER)
 set suffix [dict get {slow ss fast ff} $corner]
-set views_dir build/views
+source flow/settings.tcl
+set views_dir [file dirname $flow_dir]/views
 source flow/settings.tcl
 set timing_corners [list $corner]
 source flow/libraries.tcl

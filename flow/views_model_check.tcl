@@ -1,6 +1,7 @@
 set corner $::env(VIEWS_CORNER)
 set liberty $::env(VIEWS_LIBERTY)
-set work_dir build/views_work
+source flow/settings.tcl
+set work_dir [file dirname $flow_dir]/views_work
 source flow/settings.tcl
 source flow/views_arcs.tcl
 

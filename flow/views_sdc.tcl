@@ -1,5 +1,6 @@
 set mode $::env(VIEWS_MODE)
-set views_dir build/views
+source flow/settings.tcl
+set views_dir [file dirname $flow_dir]/views
 set stage_input 14_fill
 if {[info exists ::env(VIEWS_DATABASE)]} {
     set stage_database $::env(VIEWS_DATABASE)
