@@ -19,7 +19,7 @@ include derivative.mk
 SIGNOFF_CONFIG := signoff/bunting_hce.toml
 SIGNOFF_CORES ?= 14
 
-.PHONY: power-sources power-sources-check power-sources-selftest pin-table-check pin-table-check-selftest model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest ci-eco ci-change ci-release20 ci-release21 ci-gates ci-disk-selftest bench model
+.PHONY: power-sources power-sources-check power-sources-selftest pin-table-check pin-table-check-selftest model-variants all ci ci-checks ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-selftest ci-eco ci-change ci-release20 ci-release21 ci-release30 ci-bench-8k ci-derivative ci-gates ci-disk-selftest bench model
 
 all: place
 
@@ -28,14 +28,14 @@ all: place
 # tree and what reads it, the released layouts in their own trees, and the bench with the gate
 # proofs. Each lane has its own cores; a step's output goes to build/ci/STEP.log.
 CI_LANE_FLOW := ci-flow ci-equiv ci-early ci-floorplan ci-checks ci-selftest ci-change
-CI_LANE_RELEASES := ci-eco ci-release20 ci-release21
-CI_LANE_BENCH := ci-bench ci-gates
+CI_LANE_RELEASES := ci-derivative ci-eco ci-release20 ci-release21 ci-release30
+CI_LANE_BENCH := ci-bench ci-bench-8k ci-gates
 CI_STEPS := $(CI_LANE_BENCH) $(CI_LANE_FLOW) $(CI_LANE_RELEASES)
 CI_DIR := build/ci
 CI_FLOW_CPUS ?= 0-7
 CI_RELEASE_CPUS ?= 8-14
 CI_SIGNOFF_CORES ?= 6
-CI_DISK_GB ?= 14
+CI_DISK_GB ?= 18
 
 # $(call ci_lane,STEPS,MAKE ARGUMENTS): each step's result as a line of build/ci/results
 ci_lane = for step in $(1); do \
@@ -122,6 +122,19 @@ ci-release20: release-2.0 release-2.0-selftest
 
 # release 2.1 rebuilt from its commit and held to its final DEF's hash
 ci-release21: release-2.1 release-2.1-selftest
+
+# the derivative's bench with coverage and mutants, and its runs in the four-state simulator
+ci-bench-8k:
+	signoff run signoff/bunting_hce_8k.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/bench-bunting_hce_8k
+	$(MAKE) --no-print-directory bench-runs-8k
+
+# the derivative's flow through global placement, its equivalence, early check and floorplan check
+ci-derivative:
+	$(MAKE) --no-print-directory 8k-flow-ci 8k-place 8k-equiv 8k-equiv-gated 8k-check-floorplan 8k-power-sources-check
+	signoff run signoff/bunting_hce_8k.toml -j $(SIGNOFF_CORES) --early $(DERIVATIVE_DIR)/flow/9_detail_place.def --out $(CI_DIR)/early-bunting_hce_8k
+
+# release 3.0 rebuilt from its commit and held to its final DEF's hash
+ci-release30: release-3.0 release-3.0-selftest
 
 # the memory clock gates proved on the RTL, and the proof seen to fail on a gate that misses a write
 ci-gates: gate-proof gate-proof-selftest
