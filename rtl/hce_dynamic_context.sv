@@ -27,10 +27,10 @@ module hce_dynamic_context
   input  logic            section_open,
   input  logic [2:0]      uncounted,
   input  logic            reference_load,
-  input  logic [7:0]      lowest,
-  input  logic [7:0]      highest,
+  input  logic [DISTANCE_BITS-1:0] lowest,
+  input  logic [DISTANCE_BITS-1:0] highest,
   input  logic            push,
-  input  logic [6:0][7:0] prefix_floor,
+  input  logic [6:0][DISTANCE_BITS-1:0] prefix_floor,
 
   output context_t        state
 );
@@ -50,19 +50,19 @@ module hce_dynamic_context
 
   // register copies
   // a write in the cycle of a take belongs to the next section start
-  logic [12:0] written;
+  logic [CAPACITY_BITS-1:0] written;
   logic        smallest_kept;
 
-  assign written = register_write_data[12:0];
+  assign written = register_write_data[CAPACITY_BITS-1:0];
   assign smallest_kept = state.smallest_valid & ~take;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       state.mode_register <= 1'b0;
       state.restart_pending <= 1'b0;
-      state.capacity_register <= 13'(TABLE_CAPACITY_MAX);
+      state.capacity_register <= CAPACITY_BITS'(HPACK_INITIAL_CAPACITY);
       state.change_pending <= 1'b0;
-      state.smallest <= 13'(TABLE_CAPACITY_MAX);
+      state.smallest <= CAPACITY_BITS'(HPACK_INITIAL_CAPACITY);
       state.smallest_valid <= 1'b0;
       state.peer_register <= 20'd0;
     end else begin
@@ -99,8 +99,8 @@ module hce_dynamic_context
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       state.mode.qpack <= 1'b0;
-      state.mode.capacity <= 13'(TABLE_CAPACITY_MAX);
-      state.mode.peer_capacity <= 13'd0;
+      state.mode.capacity <= CAPACITY_BITS'(HPACK_INITIAL_CAPACITY);
+      state.mode.peer_capacity <= '0;
       state.mode.twice_max_entries <= 16'd0;
       state.mode.reduction_pending <= 1'b0;
       state.table_state <= '0;

@@ -8,8 +8,8 @@ package hce_dynamic_pkg;
     logic        mode;
     logic [19:0] peer;
     logic        change;
-    logic [12:0] capacity;
-    logic [12:0] smallest;
+    logic [CAPACITY_BITS-1:0] capacity;
+    logic [CAPACITY_BITS-1:0] smallest;
     logic        smallest_valid;
   } taken_t;
 
@@ -27,14 +27,14 @@ package hce_dynamic_pkg;
     logic [15:0] insert_count;
     logic [15:0] insert_modulo;
     logic [15:0] oldest;
-    logic [12:0] table_bytes;
+    logic [CAPACITY_BITS-1:0] table_bytes;
     logic [7:0]  ring_head;
   } table_state_t;
 
   typedef struct packed {
     logic        qpack;
-    logic [12:0] capacity;
-    logic [12:0] peer_capacity;
+    logic [CAPACITY_BITS-1:0] capacity;
+    logic [CAPACITY_BITS-1:0] peer_capacity;
     logic [15:0] twice_max_entries;
     logic        reduction_pending;
   } mode_state_t;
@@ -43,9 +43,9 @@ package hce_dynamic_pkg;
     // core copies of the registers
     logic            mode_register;
     logic            restart_pending;
-    logic [12:0]     capacity_register;
+    logic [CAPACITY_BITS-1:0] capacity_register;
     logic            change_pending;
-    logic [12:0]     smallest;
+    logic [CAPACITY_BITS-1:0] smallest;
     logic            smallest_valid;
     logic [19:0]     peer_register;
     // table
@@ -57,12 +57,12 @@ package hce_dynamic_pkg;
     logic [15:0]     eviction_floor;
     logic [2:0]      uncounted;
     logic            referenced;
-    logic [7:0]      lowest;
-    logic [7:0]      highest;
+    logic [DISTANCE_BITS-1:0] lowest;
+    logic [DISTANCE_BITS-1:0] highest;
     // prefixes: prefix_floor[j] is the lowest entry of the j + 1 newest prefixes
     logic [2:0]      prefix_count;
     logic [2:0]      history_count;
-    logic [6:0][7:0] prefix_floor;
+    logic [6:0][DISTANCE_BITS-1:0] prefix_floor;
   } context_t;
 
 endpackage

@@ -11,11 +11,26 @@ package hce_pkg;
   parameter int FIELD_BUFFERS = 3;
   parameter int STAGING_ROWS = 128;
   parameter int STAGING_THRESHOLD = 512;
-  parameter int TABLE_CAPACITY_MAX = 4096;
   parameter int ENTRY_OVERHEAD = 32;
-  parameter int ENTRIES_MAX = 128;
   parameter int STATIC_LATENCY = 3;
   parameter int SWEEP_ROWS = 256;
+
+  // dynamic table geometry
+`ifdef HCE_TABLE_8K
+  parameter int TABLE_CAPACITY_MAX = 8192;
+  parameter bit EMPTY_ENTRY_ROW = 1'b1;
+`else
+  parameter int TABLE_CAPACITY_MAX = 4096;
+  parameter bit EMPTY_ENTRY_ROW = 1'b0;
+`endif
+  parameter int HPACK_INITIAL_CAPACITY = 4096;
+  parameter int ENTRIES_MAX = TABLE_CAPACITY_MAX / ENTRY_OVERHEAD;
+  parameter int CAPACITY_BITS = $clog2(TABLE_CAPACITY_MAX) + 1;
+  parameter int DISTANCE_BITS = $clog2(ENTRIES_MAX) + 1;
+  parameter int TABLE_ROWS = 256;
+  parameter int TABLE_ROW_BYTES = TABLE_CAPACITY_MAX / TABLE_ROWS;
+  parameter int TABLE_ROW_BITS = 8 * TABLE_ROW_BYTES;
+  parameter int METADATA_RAMS = CONTEXTS * ENTRIES_MAX / 256;
 
   // field input tuser
   parameter int TUSER_FIRST = 0;
@@ -32,13 +47,19 @@ package hce_pkg;
   // register map
   parameter logic [11:0] REG_ID = 12'h000;
   parameter logic [11:0] REG_STATUS = 12'h004;
+  parameter logic [11:0] REG_CAPABILITY = 12'h008;
   parameter logic [11:0] REG_CONTEXT_BASE = 12'h100;
   parameter int REG_CONTEXT_STRIDE = 'h20;
   parameter logic [4:0] REG_CONTROL = 5'h00;
   parameter logic [4:0] REG_CAPACITY = 5'h04;
   parameter logic [4:0] REG_PEER_MAXIMUM = 5'h08;
   parameter logic [4:0] REG_STATE = 5'h0C;
+  parameter logic [4:0] REG_TABLE_SIZE = 5'h10;
   parameter logic [31:0] ID_VALUE = 32'h4843_4502;
+
+  // the capacity maximum reads zero where it is the protocol's default
+  parameter logic [31:0] CAPABILITY_VALUE = TABLE_CAPACITY_MAX > HPACK_INITIAL_CAPACITY ? 32'(TABLE_CAPACITY_MAX) : 32'd0;
+  parameter bit TABLE_SIZE_IN_STATE = CAPACITY_BITS <= 13;
 
   typedef enum logic [1:0] {
     WRITE_CONTROL = 2'd0,
@@ -94,7 +115,7 @@ package hce_pkg;
     logic            qpack;
     kind_t           kind;
     name_reference_t name_reference;
-    logic [7:0]      index;
+    logic [DISTANCE_BITS-1:0] index;
     logic [7:0]      encoder_index;
     logic            insert;
     logic            never_indexed;
@@ -107,10 +128,10 @@ package hce_pkg;
     logic            section_start;
     logic            section_end;
     logic [1:0]      size_update_count;
-    logic [12:0]     size_update_first;
-    logic [12:0]     size_update_second;
+    logic [CAPACITY_BITS-1:0] size_update_first;
+    logic [CAPACITY_BITS-1:0] size_update_second;
     logic            set_capacity;
-    logic [12:0]     capacity;
+    logic [CAPACITY_BITS-1:0] capacity;
     logic [15:0]     encoded_insert_count;
     logic [15:0]     delta_base;
     logic [15:0]     lowest_reference;
@@ -122,7 +143,7 @@ package hce_pkg;
     logic        qpack;
     logic        reduction_pending;
     logic        restart_pending;
-    logic [12:0] table_bytes;
+    logic [CAPACITY_BITS-1:0] table_bytes;
     logic [15:0] insert_count;
   } context_status_t;
 

@@ -151,7 +151,7 @@ module hce_registers
 
   // context registers
   logic [CONTEXTS-1:0] mode;
-  logic [12:0]         capacity [CONTEXTS];
+  logic [CAPACITY_BITS-1:0] capacity [CONTEXTS];
   logic [19:0]         peer_maximum [CONTEXTS];
 
   logic        write_control;
@@ -159,7 +159,7 @@ module hce_registers
   logic        write_peer_maximum;
   logic        new_mode;
   logic        new_restart;
-  logic [12:0] new_capacity;
+  logic [CAPACITY_BITS-1:0] new_capacity;
   logic [19:0] new_peer_maximum;
 
   logic        write_status;
@@ -172,7 +172,8 @@ module hce_registers
   assign new_mode = write_strobe[0] ? write_data[0] : mode[write_context];
   assign new_restart = write_strobe[0] & write_data[1];
   assign new_capacity[7:0] = write_strobe[0] ? write_data[7:0] : capacity[write_context][7:0];
-  assign new_capacity[12:8] = write_strobe[1] ? write_data[12:8] : capacity[write_context][12:8];
+  assign new_capacity[CAPACITY_BITS-1:8] = write_strobe[1] ? write_data[CAPACITY_BITS-1:8]
+                                                          : capacity[write_context][CAPACITY_BITS-1:8];
   assign new_peer_maximum[7:0] = write_strobe[0] ? write_data[7:0] : peer_maximum[write_context][7:0];
   assign new_peer_maximum[15:8] = write_strobe[1] ? write_data[15:8] : peer_maximum[write_context][15:8];
   assign new_peer_maximum[19:16] = write_strobe[2] ? write_data[19:16] : peer_maximum[write_context][19:16];
@@ -192,14 +193,14 @@ module hce_registers
     );
 
     logic        mode_q;
-    logic [12:0] capacity_q;
+    logic [CAPACITY_BITS-1:0] capacity_q;
     logic [19:0] peer_maximum_q;
 
     // the gate opens for this context alone and needs no context term below
     always_ff @(posedge context_clk) begin
       if (!axil_rst_n) begin
         mode_q <= 1'b0;
-        capacity_q <= 13'h1000;
+        capacity_q <= CAPACITY_BITS'(HPACK_INITIAL_CAPACITY);
         peer_maximum_q <= 20'h0;
       end else begin
         if (write_control)
@@ -245,7 +246,7 @@ module hce_registers
       event_data <= {30'd0, new_restart, new_mode};
     end else if (write_capacity) begin
       event_select <= WRITE_CAPACITY;
-      event_data <= {19'd0, new_capacity};
+      event_data <= 32'(new_capacity);
     end else begin
       // a STATUS write shares the peer maximum's data, with its clear mask in bits 15:12
       event_select <= write_status ? WRITE_STATUS : WRITE_PEER_MAXIMUM;
@@ -321,16 +322,19 @@ module hce_registers
       read_value = {ID_VALUE[31:8], version};
     else if (read_word == REG_STATUS[11:2])
       read_value = status_word;
+    else if (CAPABILITY_VALUE != 32'd0 && read_word == REG_CAPABILITY[11:2])
+      read_value = CAPABILITY_VALUE;
     else if (read_word[9:5] == REG_CONTEXT_BASE[11:7]) begin
       case (read_word[2:0])
         REG_CONTROL[4:2]: read_value = {31'd0, mode[read_context]};
-        REG_CAPACITY[4:2]: read_value = {19'd0, capacity[read_context]};
+        REG_CAPACITY[4:2]: read_value = 32'(capacity[read_context]);
         REG_PEER_MAXIMUM[4:2]: read_value = {12'd0, peer_maximum[read_context]};
         REG_STATE[4:2]: read_value = {context_status[read_context].qpack,
                             context_status[read_context].reduction_pending,
                             context_status[read_context].restart_pending,
-                            context_status[read_context].table_bytes,
+                            TABLE_SIZE_IN_STATE ? 13'(context_status[read_context].table_bytes) : 13'd0,
                             context_status[read_context].insert_count};
+        REG_TABLE_SIZE[4:2]: read_value = TABLE_SIZE_IN_STATE ? 32'd0 : 32'(context_status[read_context].table_bytes);
         default: read_value = 32'd0;
       endcase
     end
