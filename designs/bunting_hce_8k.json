@@ -20,6 +20,7 @@
     "rtl/hce_ram_128x64_2p.sv",
     "rtl/hce_ram_256x256.sv",
     "rtl/hce_ram_256x64.sv",
+    "rtl/hce_ram_256x64_optional.sv",
     "rtl/hce_registers.sv",
     "rtl/hce_representation.sv",
     "rtl/hce_representation_fifo.sv",

@@ -96,11 +96,11 @@ module hce_dynamic_table
   logic            section_open;
   logic [2:0]      uncounted_next;
   logic            reference_load;
-  logic [7:0]      lowest_next;
-  logic [7:0]      highest_next;
+  logic [DISTANCE_BITS-1:0] lowest_next;
+  logic [DISTANCE_BITS-1:0] highest_next;
   logic            push;
   logic [1:0]      push_context;
-  logic [6:0][7:0] prefix_floor_next;
+  logic [6:0][DISTANCE_BITS-1:0] prefix_floor_next;
 
   // lookup stage, declared here because every step reads it
   logic            l_valid_q;
@@ -123,9 +123,9 @@ module hce_dynamic_table
   logic [63:0]     l_name_copy_q;
   logic [63:0]     l_pair_copy_q;
   logic            l_pair_valid_q;
-  logic [7:0]      l_pair_entry_q;
+  logic [DISTANCE_BITS-1:0] l_pair_entry_q;
   logic            l_name_valid_q;
-  logic [7:0]      l_name_entry_q;
+  logic [DISTANCE_BITS-1:0] l_name_entry_q;
   target_t         l_target_q;
   logic [7:0]      l_row_q;
   logic [2:0]      l_target_rows_q;
@@ -134,29 +134,29 @@ module hce_dynamic_table
   logic            l_pair_name_q;
   logic            l_name_match_q;
   logic            l_name_checked_q;
-  logic [127:0]    l_compare_q;
+  logic [TABLE_ROW_BITS-1:0] l_compare_q;
   logic signed [14:0] l_need_q;
-  logic [7:0]      l_reads_q;
+  logic [DISTANCE_BITS-1:0] l_reads_q;
   logic [13:0]     l_freed_q;
   logic            l_enough_q;
-  logic [7:0]      l_count_q;
+  logic [DISTANCE_BITS-1:0] l_count_q;
   logic signed [14:0] l_threshold_q;
   logic [13:0]     l_bytes_kept_q;
   logic            l_read_late_q;
-  logic [7:0]      l_floor_distance_q;
-  logic [7:0]      l_history_distance_q;
-  logic [7:0]      l_lowest_distance_q;
-  logic [7:0]      l_pair_distance_q;
-  logic [7:0]      l_name_distance_q;
-  logic [7:0]      l_pair_index_q;
-  logic [7:0]      l_name_index_q;
+  logic [DISTANCE_BITS-1:0] l_floor_distance_q;
+  logic [DISTANCE_BITS-1:0] l_history_distance_q;
+  logic [DISTANCE_BITS-1:0] l_lowest_distance_q;
+  logic [DISTANCE_BITS-1:0] l_pair_distance_q;
+  logic [DISTANCE_BITS-1:0] l_name_distance_q;
+  logic [DISTANCE_BITS-1:0] l_pair_index_q;
+  logic [DISTANCE_BITS-1:0] l_name_index_q;
   logic [7:0]      l_pair_encoder_q;
   logic [7:0]      l_name_encoder_q;
   logic [1:0]      l_updates_q;
-  logic [12:0]     l_update_first_q;
-  logic [12:0]     l_update_second_q;
+  logic [CAPACITY_BITS-1:0] l_update_first_q;
+  logic [CAPACITY_BITS-1:0] l_update_second_q;
   logic            l_set_capacity_q;
-  logic [12:0]     l_target_capacity_q;
+  logic [CAPACITY_BITS-1:0] l_target_capacity_q;
   logic            l_qpack_change_q;
 
   logic [1:0]      l_context;
@@ -300,8 +300,9 @@ module hce_dynamic_table
   assign name_length = l_field_q.name_length;
   assign value_length = l_field_q.value_length;
   assign field_length = 13'(name_length) + 13'(value_length);
-  assign field_rows = 3'((field_length + 13'd15) >> 4);
-  assign name_rows = 3'((name_length + 12'd15) >> 4);
+  assign field_rows = 3'((field_length + 13'(TABLE_ROW_BYTES - 1)) >> $clog2(TABLE_ROW_BYTES))
+                    | 3'(EMPTY_ENTRY_ROW && field_length == 13'd0);
+  assign name_rows = 3'((name_length + 12'(TABLE_ROW_BYTES - 1)) >> $clog2(TABLE_ROW_BYTES));
   assign full_class = ~l_field_q.oversized & field_length <= 13'(FIELD_BUFFER_BYTES);
   assign name_class = ~l_field_q.oversized & ~full_class & name_length <= 12'(FIELD_BUFFER_BYTES);
   assign short_field = field_length <= 13'd32;
@@ -309,12 +310,12 @@ module hce_dynamic_table
 
   logic        insert_class;
 
-  logic [7:0]  l_oldest;
-  logic [7:0]  l_newest_count;
-  logic [7:0]  l_live;
+  logic [DISTANCE_BITS-1:0] l_oldest;
+  logic [DISTANCE_BITS-1:0] l_newest_count;
+  logic [DISTANCE_BITS-1:0] l_live;
 
-  assign l_oldest = l_table.oldest[7:0];
-  assign l_newest_count = l_table.insert_count[7:0];
+  assign l_oldest = l_table.oldest[DISTANCE_BITS-1:0];
+  assign l_newest_count = l_table.insert_count[DISTANCE_BITS-1:0];
   assign l_live = l_newest_count - l_oldest;
   assign insert_class = full_class & ~l_field_q.no_insert & ~l_field_q.never_indexed
                       & entry_size <= 14'(l_mode.capacity)
@@ -331,19 +332,19 @@ module hce_dynamic_table
   logic [7:0]   pair_bucket_address;
   logic [63:0]  pair_bucket_data;
   logic [63:0]  pair_bucket_row;
-  logic [1:0]   meta_enable;
+  logic [CONTEXTS-1:0] meta_enable;
   logic         meta_write;
   logic [7:0]   meta_address;
   logic [63:0]  meta_data;
-  logic [63:0]  meta_row [2];
+  logic [63:0]  meta_row [CONTEXTS];
   logic [3:0]   table_enable;
   logic         table_write;
   logic [7:0]   table_address;
-  logic [127:0] table_data;
-  logic [127:0] table_row [CONTEXTS];
+  logic [TABLE_ROW_BITS-1:0] table_data;
+  logic [TABLE_ROW_BITS-1:0] table_row [CONTEXTS];
   logic         name_bucket_clk;
   logic         pair_bucket_clk;
-  logic [1:0]   meta_clk;
+  logic [CONTEXTS-1:0] meta_clk;
   logic [3:0]   table_clk;
 
   hce_ram_256x64 u_name_bucket_ram (
@@ -382,7 +383,31 @@ module hce_dynamic_table
     .read_data    (meta_row[1])
   );
 
-  hce_ram_256x128 u_table_ram_0 (
+  // contexts 2 and 3 have metadata memories of their own where a context holds 256 records
+  hce_ram_256x64_optional #(
+    .PRESENT (METADATA_RAMS > 2)
+  ) u_meta_ram_2 (
+    .clk          (meta_clk[2]),
+    .chip_enable  (meta_enable[2]),
+    .write_enable (meta_write),
+    .address      (meta_address),
+    .write_data   (meta_data),
+    .read_data    (meta_row[2])
+  );
+
+  hce_ram_256x64_optional #(
+    .PRESENT (METADATA_RAMS > 3)
+  ) u_meta_ram_3 (
+    .clk          (meta_clk[3]),
+    .chip_enable  (meta_enable[3]),
+    .write_enable (meta_write),
+    .address      (meta_address),
+    .write_data   (meta_data),
+    .read_data    (meta_row[3])
+  );
+
+  // the design's file list gives the table memory wrapper, 256x128 or 256x256
+  hce_table_ram u_table_ram_0 (
     .clk          (table_clk[0]),
     .chip_enable  (table_enable[0]),
     .write_enable (table_write),
@@ -391,7 +416,7 @@ module hce_dynamic_table
     .read_data    (table_row[0])
   );
 
-  hce_ram_256x128 u_table_ram_1 (
+  hce_table_ram u_table_ram_1 (
     .clk          (table_clk[1]),
     .chip_enable  (table_enable[1]),
     .write_enable (table_write),
@@ -400,7 +425,7 @@ module hce_dynamic_table
     .read_data    (table_row[1])
   );
 
-  hce_ram_256x128 u_table_ram_2 (
+  hce_table_ram u_table_ram_2 (
     .clk          (table_clk[2]),
     .chip_enable  (table_enable[2]),
     .write_enable (table_write),
@@ -409,7 +434,7 @@ module hce_dynamic_table
     .read_data    (table_row[2])
   );
 
-  hce_ram_256x128 u_table_ram_3 (
+  hce_table_ram u_table_ram_3 (
     .clk          (table_clk[3]),
     .chip_enable  (table_enable[3]),
     .write_enable (table_write),
@@ -418,17 +443,21 @@ module hce_dynamic_table
     .read_data    (table_row[3])
   );
 
-  record_t      record_out;
-  logic [127:0] ring_out;
+  // records of a context fill a whole memory once it holds 256 entries
+  localparam int META_CONTEXT_LOW = $clog2(CONTEXTS / METADATA_RAMS);
+  localparam int ENTRY_ADDRESS_BITS = $clog2(ENTRIES_MAX);
 
-  assign record_out = record_t'(meta_row[l_context[1]][RECORD_BITS-1:0]);
+  record_t                   record_out;
+  logic [TABLE_ROW_BITS-1:0] ring_out;
+
+  assign record_out = record_t'(meta_row[l_context[1:META_CONTEXT_LOW]][RECORD_BITS-1:0]);
   assign ring_out = table_row[l_context];
 
   // commit stage: an insert whose writes are under way
   logic        c_valid_q;
   logic        c_fresh_q;
   logic [1:0]  c_context_q;
-  logic [7:0]  c_entry_q;
+  logic [DISTANCE_BITS-1:0] c_entry_q;
   logic [7:0]  c_start_q;
   logic [2:0]  c_rows_q;
   logic [1:0]  c_buffer_q;
@@ -440,29 +469,37 @@ module hce_dynamic_table
   logic [63:0] c_pair_row_q;
   logic        commit_busy;
 
-  // rows 2 and 3 of a long insert take the next slot's cycles 0 and 1
-  assign commit_busy = c_valid_q & ~c_fresh_q;
+  // rows 2 and 3 of a long insert take the next slot's cycles 0 and 1, which rows of 32 bytes never need
+  localparam bit EXTRA_ROWS = FIELD_BUFFER_BYTES > 2 * TABLE_ROW_BYTES;
+
+  assign commit_busy = EXTRA_ROWS & c_valid_q & ~c_fresh_q;
 
   // hit select, cycle 1
-  logic [7:0] window_low;
+  logic [DISTANCE_BITS-1:0] window_low;
   logic [7:0] window_high;
+  logic [DISTANCE_BITS-1:0] window_length;
   logic       window_empty;
+  logic       window_full;
   logic       name_same_row;
   logic       pair_same_row;
   logic       name_fresh_hit;
   logic       pair_fresh_hit;
   logic       name_select_valid;
-  logic [7:0] name_select_entry;
+  logic [DISTANCE_BITS-1:0] name_select_entry;
   logic       pair_select_valid;
-  logic [7:0] pair_select_entry;
+  logic [DISTANCE_BITS-1:0] pair_select_entry;
   logic       pair_hit;
   logic       name_hit;
   target_t    main_target;
   logic       fresh_here;
 
   assign window_low = l_oldest;
-  assign window_high = l_mode.qpack ? l_state.known_received[7:0] : l_newest_count;
+  assign window_high = l_mode.qpack ? l_state.known_received[7:0] : l_newest_count[7:0];
   assign window_empty = l_restart_q | l_mode.qpack & l_state.window_empty;
+
+  // a window of 256 entries starts and ends on one slot number, so its length tells it from an empty one
+  assign window_length = l_mode.qpack ? l_state.known_received[DISTANCE_BITS-1:0] - l_oldest : l_live;
+  assign window_full = DISTANCE_BITS > 8 && window_length[DISTANCE_BITS-1];
   assign fresh_here = c_valid_q & c_fresh_q & c_context_q == l_context;
   assign name_same_row = fresh_here & c_name_bucket_q == l_field_q.name_hash[5:0];
   assign pair_same_row = fresh_here & c_pair_bucket_q == l_field_q.pair_hash[5:0];
@@ -479,6 +516,7 @@ module hce_dynamic_table
     .window_low   (window_low),
     .window_high  (window_high),
     .window_empty (window_empty),
+    .window_full  (window_full),
     .same_row     (name_same_row),
     .fresh_hit    (name_fresh_hit),
     .fresh_entry  (c_entry_q),
@@ -492,6 +530,7 @@ module hce_dynamic_table
     .window_low   (window_low),
     .window_high  (window_high),
     .window_empty (window_empty),
+    .window_full  (window_full),
     .same_row     (pair_same_row),
     .fresh_hit    (pair_fresh_hit),
     .fresh_entry  (c_entry_q),
@@ -506,27 +545,27 @@ module hce_dynamic_table
   // row compare: cycle 3 against the buffer, cycle 0 against the captured bytes
   logic [1:0]   compare_row_early;
   logic [1:0]   compare_row_late;
-  logic [127:0] buffer_early;
-  logic [127:0] buffer_late;
+  logic [TABLE_ROW_BITS-1:0] buffer_early;
+  logic [TABLE_ROW_BITS-1:0] buffer_late;
   logic         early_full;
   logic         early_name;
   logic         late_full;
   logic         late_name;
-  logic [15:0]  early_name_mask;
-  logic [15:0]  late_name_mask;
-  logic [15:0]  early_equal;
-  logic [15:0]  late_equal;
+  logic [TABLE_ROW_BYTES-1:0] early_name_mask;
+  logic [TABLE_ROW_BYTES-1:0] late_name_mask;
+  logic [TABLE_ROW_BYTES-1:0] early_equal;
+  logic [TABLE_ROW_BYTES-1:0] late_equal;
 
-  assign compare_row_early = l_extra_rows_q ? 2'd2 : 2'd0;
-  assign compare_row_late = l_extra_rows_q ? 2'd3 : 2'd1;
-  assign buffer_early = buffer_bytes[128 * compare_row_early +: 128];
-  assign buffer_late = buffer_bytes[128 * compare_row_late +: 128];
+  assign compare_row_early = EXTRA_ROWS && l_extra_rows_q ? 2'd2 : 2'd0;
+  assign compare_row_late = EXTRA_ROWS && l_extra_rows_q ? 2'd3 : 2'd1;
+  assign buffer_early = TABLE_ROW_BITS'(buffer_bytes >> TABLE_ROW_BITS * compare_row_early);
+  assign buffer_late = TABLE_ROW_BITS'(buffer_bytes >> TABLE_ROW_BITS * compare_row_late);
 
-  for (genvar k = 0; k < 16; k++) begin : g_byte
+  for (genvar k = 0; k < TABLE_ROW_BYTES; k++) begin : g_byte
     assign early_equal[k] = ring_out[8 * k +: 8] == buffer_early[8 * k +: 8];
     assign late_equal[k] = ring_out[8 * k +: 8] == l_compare_q[8 * k +: 8];
-    assign early_name_mask[k] = 12'(16 * compare_row_early + k) < name_length;
-    assign late_name_mask[k] = 12'(16 * compare_row_late + k) < name_length;
+    assign early_name_mask[k] = 12'(TABLE_ROW_BYTES * compare_row_early + k) < name_length;
+    assign late_name_mask[k] = 12'(TABLE_ROW_BYTES * compare_row_late + k) < name_length;
   end
 
   assign early_full = &early_equal;
@@ -547,7 +586,7 @@ module hce_dynamic_table
   logic       name_after_pair;
   logic       dynamic_full;
   logic       dynamic_name;
-  logic [7:0] dynamic_entry;
+  logic [DISTANCE_BITS-1:0] dynamic_entry;
 
   assign verifying = l_main_q | l_extra_rows_q | l_extra_name_q;
   assign late_applies = verifying & l_target_q != TARGET_NONE & 3'(compare_row_late) < l_target_rows_q;
@@ -556,7 +595,7 @@ module hce_dynamic_table
   assign pair_name_after = l_pair_name_q & (~late_name_applies | l_target_q != TARGET_PAIR | late_name);
   assign name_match_after = l_name_match_q & (~late_name_applies | l_target_q != TARGET_NAME | late_name);
   assign name_checked_after = l_name_checked_q | verifying & l_target_q == TARGET_NAME;
-  assign rows_left = verifying & l_target_rows_q > 3'(compare_row_late) + 3'd1;
+  assign rows_left = EXTRA_ROWS & verifying & l_target_rows_q > 3'(compare_row_late) + 3'd1;
   assign more_rows = rows_left & (l_target_q == TARGET_PAIR ? pair_full_after & l_lengths_equal_q
                                                                 | pair_name_after & name_rows > 3'd2
                                                               : name_match_after);
@@ -571,7 +610,7 @@ module hce_dynamic_table
   logic        late_counted;
   logic        late_enough;
   logic        enough;
-  logic [7:0]  eviction_count;
+  logic [DISTANCE_BITS-1:0] eviction_count;
   logic [13:0] freed_bytes;
 
   logic [13:0] late_size;
@@ -592,7 +631,7 @@ module hce_dynamic_table
   kind_t           kind;
   name_reference_t name_reference;
   logic            references;
-  logic [7:0]      reference_distance;
+  logic [DISTANCE_BITS-1:0] reference_distance;
   logic            bound_ok;
   logic            insert_wanted;
   logic            evict_wanted;
@@ -682,13 +721,13 @@ module hce_dynamic_table
 
   logic        section_change;
   logic        section_qpack;
-  logic [12:0] section_target;
-  logic [12:0] section_smallest;
+  logic [CAPACITY_BITS-1:0] section_target;
+  logic [CAPACITY_BITS-1:0] section_smallest;
   logic        section_two;
-  logic [12:0] section_limit;
+  logic [CAPACITY_BITS-1:0] section_limit;
   logic [13:0] section_bytes;
   logic        section_evicts;
-  logic [12:0] restart_capacity;
+  logic [CAPACITY_BITS-1:0] restart_capacity;
   mode_state_t restart_mode;
 
   always_comb begin
@@ -703,7 +742,7 @@ module hce_dynamic_table
       table_next.insert_count = l_table.insert_count + 16'd1;
       table_next.insert_modulo = modulo_step == l_mode.twice_max_entries ? 16'd0 : modulo_step;
       table_next.oldest = l_table.oldest + 16'(eviction_count);
-      table_next.table_bytes = 13'(bytes_kept + entry_size);
+      table_next.table_bytes = CAPACITY_BITS'(bytes_kept + entry_size);
       table_next.ring_head = l_table.ring_head + 8'(field_rows);
     end
 
@@ -712,7 +751,7 @@ module hce_dynamic_table
       if (prologue_apply) begin
         table_load = 1'b1;
         table_next.oldest = l_table.oldest + 16'(eviction_count);
-        table_next.table_bytes = 13'(bytes_kept);
+        table_next.table_bytes = CAPACITY_BITS'(bytes_kept);
       end
       if (l_qpack_change_q) begin
         mode_next.reduction_pending = prologue_fail;
@@ -728,7 +767,7 @@ module hce_dynamic_table
         table_next.insert_count = 16'd0;
         table_next.insert_modulo = 16'd0;
         table_next.oldest = 16'd0;
-        table_next.table_bytes = 13'd0;
+        table_next.table_bytes = '0;
         mode_load = 1'b1;
         mode_next = restart_mode;
       end
@@ -745,21 +784,21 @@ module hce_dynamic_table
   end
 
   // section start, cycle 1: restart, then a capacity change
-  assign restart_capacity = l_taken_q.mode ? 13'd0 : 13'(TABLE_CAPACITY_MAX);
+  assign restart_capacity = l_taken_q.mode ? '0 : CAPACITY_BITS'(HPACK_INITIAL_CAPACITY);
 
   always_comb begin
     restart_mode.qpack = l_taken_q.mode;
     restart_mode.capacity = restart_capacity;
-    restart_mode.peer_capacity = l_taken_q.peer > 20'(TABLE_CAPACITY_MAX) ? 13'(TABLE_CAPACITY_MAX)
-                                                                          : l_taken_q.peer[12:0];
+    restart_mode.peer_capacity = l_taken_q.peer > 20'(TABLE_CAPACITY_MAX) ? CAPACITY_BITS'(TABLE_CAPACITY_MAX)
+                                                                          : l_taken_q.peer[CAPACITY_BITS-1:0];
     restart_mode.twice_max_entries = {l_taken_q.peer[19:5], 1'b0};
     restart_mode.reduction_pending = 1'b0;
   end
 
   always_comb begin
     mode_state_t base;
-    logic [12:0] clamped;
-    logic [12:0] smallest;
+    logic [CAPACITY_BITS-1:0] clamped;
+    logic [CAPACITY_BITS-1:0] smallest;
 
     base = l_taken_q.restart ? restart_mode : l_mode;
     section_qpack = base.qpack;
@@ -767,8 +806,10 @@ module hce_dynamic_table
     section_change = l_taken_q.change
                    | l_taken_q.restart & l_taken_q.capacity != restart_capacity
                    | base.qpack & base.reduction_pending;
-    clamped = l_taken_q.capacity > 13'(TABLE_CAPACITY_MAX) ? 13'(TABLE_CAPACITY_MAX) : l_taken_q.capacity;
-    smallest = l_taken_q.smallest > 13'(TABLE_CAPACITY_MAX) ? 13'(TABLE_CAPACITY_MAX) : l_taken_q.smallest;
+    clamped = l_taken_q.capacity > CAPACITY_BITS'(TABLE_CAPACITY_MAX) ? CAPACITY_BITS'(TABLE_CAPACITY_MAX)
+                                                                     : l_taken_q.capacity;
+    smallest = l_taken_q.smallest > CAPACITY_BITS'(TABLE_CAPACITY_MAX) ? CAPACITY_BITS'(TABLE_CAPACITY_MAX)
+                                                                      : l_taken_q.smallest;
     section_target = clamped;
     if (base.qpack && base.peer_capacity < clamped)
       section_target = base.peer_capacity;
@@ -786,10 +827,10 @@ module hce_dynamic_table
   logic               enough_now;
 
   assign insert_need = $signed({1'b0, l_table.table_bytes}) + $signed({1'b0, entry_size})
-                     - $signed({2'b00, l_mode.capacity});
+                     - $signed(15'(l_mode.capacity));
   assign need_now = l_main_q & ~l_prologue_q & cycle_2 ? insert_need : l_need_q;
   assign enough_now = l_enough_q | need_now <= 0;
-  assign eviction_entry = l_oldest + l_reads_q;
+  assign eviction_entry = 8'(l_oldest + l_reads_q);
   // the first read does not wait for the need, which is known only at its end
   assign eviction_read = l_valid_q & (cycle_2 | cycle_3) & ~l_enough_q & l_reads_q < l_live
                        & (l_prologue_q | l_main_q & insert_class | l_extra_q & l_extra_evict_q);
@@ -798,9 +839,9 @@ module hce_dynamic_table
   logic [2:0] uncounted_now;
   logic       referenced_now;
   logic [2:0] uncounted_used;
-  logic [7:0] floor_distance;
-  logic [7:0] history_distance;
-  logic [7:0] lowest_distance;
+  logic [DISTANCE_BITS-1:0] floor_distance;
+  logic [DISTANCE_BITS-1:0] history_distance;
+  logic [DISTANCE_BITS-1:0] lowest_distance;
   logic [15:0] floor_gap;
 
   assign uncounted_next = l_state.prefix_count - l_field_q.floor_sequence;
@@ -808,8 +849,8 @@ module hce_dynamic_table
   assign referenced_now = ~section_open & l_state.referenced;
   assign uncounted_used = uncounted_now < l_state.history_count ? uncounted_now : l_state.history_count;
   assign floor_gap = l_state.eviction_floor - l_table.oldest;
-  assign floor_distance = |floor_gap[15:8] ? 8'hFF : floor_gap[7:0];
-  logic [7:0] history_floor;
+  assign floor_distance = |floor_gap[15:DISTANCE_BITS] ? '1 : floor_gap[DISTANCE_BITS-1:0];
+  logic [DISTANCE_BITS-1:0] history_floor;
 
   always_comb begin
     history_floor = l_state.prefix_floor[0];
@@ -818,8 +859,8 @@ module hce_dynamic_table
         history_floor = l_state.prefix_floor[j];
   end
 
-  assign history_distance = uncounted_used == 3'd0 ? 8'hFF : history_floor - l_oldest;
-  assign lowest_distance = referenced_now ? l_state.lowest - l_oldest : 8'hFF;
+  assign history_distance = uncounted_used == 3'd0 ? '1 : history_floor - l_oldest;
+  assign lowest_distance = referenced_now ? l_state.lowest - l_oldest : '1;
 
   assign section_open = cycle_3 & l_valid_q & l_open_q;
 
@@ -839,9 +880,9 @@ module hce_dynamic_table
   assign entering_gap = entering_field.known_received - entering_state.table_state.oldest;
   assign window_empty_next = entering_behind > entering_live
                            | table_load & l_context == entering_field.context_id
-                             & ~|entering_gap[15:8] & entering_gap[7:0] < eviction_count;
+                             & ~|entering_gap[15:DISTANCE_BITS] & entering_gap[DISTANCE_BITS-1:0] < eviction_count;
   assign known_gap = l_state.known_received - l_table.oldest;
-  assign gap_below_count = ~|known_gap[15:8] & known_gap[7:0] < eviction_count;
+  assign gap_below_count = ~|known_gap[15:DISTANCE_BITS] & known_gap[DISTANCE_BITS-1:0] < eviction_count;
   assign window_close = cycle_0 & l_mode.qpack & (decide_now & insert | prologue_apply) & gap_below_count;
 
   assign field_entering_known_received = entering_field.known_received;
@@ -971,10 +1012,10 @@ module hce_dynamic_table
         l_target_q <= main_target;
       end
       if (l_main_q || l_valid_q && l_section_q) begin
-        l_reads_q <= 8'd0;
+        l_reads_q <= '0;
         l_freed_q <= 14'd0;
         l_enough_q <= 1'b0;
-        l_count_q <= 8'd0;
+        l_count_q <= '0;
       end
       if (l_valid_q && l_section_q) begin
         if (section_change && !section_qpack) begin
@@ -988,7 +1029,7 @@ module hce_dynamic_table
           l_qpack_change_q <= section_evicts;
         end
         if (section_evicts) begin
-          l_need_q <= $signed({1'b0, section_bytes}) - $signed({2'b00, section_limit});
+          l_need_q <= $signed({1'b0, section_bytes}) - $signed(15'(section_limit));
           l_target_q <= TARGET_NONE;
         end
       end
@@ -1007,7 +1048,7 @@ module hce_dynamic_table
       if (enough_now)
         l_enough_q <= 1'b1;
       if (eviction_read)
-        l_reads_q <= l_reads_q + 8'd1;
+        l_reads_q <= l_reads_q + 1'b1;
       if ((l_main_q || l_extra_name_q) && !l_prologue_q && l_target_q != TARGET_NONE) begin
         logic name_equal_length;
         logic lengths_equal;
@@ -1038,7 +1079,7 @@ module hce_dynamic_table
         l_count_q <= l_reads_q;
       end
       if (eviction_read)
-        l_reads_q <= l_reads_q + 8'd1;
+        l_reads_q <= l_reads_q + 1'b1;
       if (verifying && l_target_q != TARGET_NONE && 3'(compare_row_early) < l_target_rows_q) begin
         if (l_target_q == TARGET_PAIR) begin
           l_pair_full_q <= l_pair_full_q & early_full;
@@ -1052,12 +1093,12 @@ module hce_dynamic_table
       l_lowest_distance_q <= lowest_distance;
       l_pair_distance_q <= l_pair_entry_q - l_oldest;
       l_name_distance_q <= l_name_entry_q - l_oldest;
-      l_pair_encoder_q <= l_newest_count - 8'd1 - l_pair_entry_q;
-      l_name_encoder_q <= l_newest_count - 8'd1 - l_name_entry_q;
-      l_pair_index_q <= l_mode.qpack ? l_state.known_received[7:0] - 8'd1 - l_pair_entry_q
-                                     : l_newest_count + 8'd61 - l_pair_entry_q;
-      l_name_index_q <= l_mode.qpack ? l_state.known_received[7:0] - 8'd1 - l_name_entry_q
-                                     : l_newest_count + 8'd61 - l_name_entry_q;
+      l_pair_encoder_q <= 8'(l_newest_count - 1'b1 - l_pair_entry_q);
+      l_name_encoder_q <= 8'(l_newest_count - 1'b1 - l_name_entry_q);
+      l_pair_index_q <= l_mode.qpack ? l_state.known_received[DISTANCE_BITS-1:0] - 1'b1 - l_pair_entry_q
+                                     : l_newest_count + DISTANCE_BITS'(61) - l_pair_entry_q;
+      l_name_index_q <= l_mode.qpack ? l_state.known_received[DISTANCE_BITS-1:0] - 1'b1 - l_name_entry_q
+                                     : l_newest_count + DISTANCE_BITS'(61) - l_name_entry_q;
     end
   end
 
@@ -1072,8 +1113,8 @@ module hce_dynamic_table
   logic [63:0] name_row_shifted;
   logic [63:0] pair_row_shifted;
 
-  assign name_row_shifted = {l_name_copy_q[47:0], l_newest_count, l_field_q.name_hash[13:6]};
-  assign pair_row_shifted = {l_pair_copy_q[47:0], l_newest_count, l_field_q.pair_hash[13:6]};
+  assign name_row_shifted = {l_name_copy_q[47:0], l_newest_count[7:0], l_field_q.name_hash[13:6]};
+  assign pair_row_shifted = {l_pair_copy_q[47:0], l_newest_count[7:0], l_field_q.pair_hash[13:6]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1150,7 +1191,7 @@ module hce_dynamic_table
   logic [5:0] read_pair_bucket;
   logic       bucket_read;
   logic       candidate_read;
-  logic [7:0] candidate_entry;
+  logic [DISTANCE_BITS-1:0] candidate_entry;
   logic       verify_read;
   logic [7:0] verify_row;
 
@@ -1209,21 +1250,21 @@ module hce_dynamic_table
 
   // the insert decision comes late in cycle 0, so it drives only the chip enables of that cycle's writes
   always_comb begin
-    meta_enable = 2'b00;
+    meta_enable = '0;
     meta_write = 1'b0;
-    meta_address = {l_context[0], eviction_entry[6:0]};
+    meta_address = 8'({l_context, eviction_entry[ENTRY_ADDRESS_BITS-1:0]});
     meta_data = {{64 - RECORD_BITS{1'b0}}, written_record};
     if (cycle_0) begin
       meta_write = 1'b1;
-      meta_address = {l_context[0], l_newest_count[6:0]};
-      meta_enable[l_context[1]] = decide_now & insert;
+      meta_address = 8'({l_context, l_newest_count[ENTRY_ADDRESS_BITS-1:0]});
+      meta_enable[l_context[1:META_CONTEXT_LOW]] = decide_now & insert;
     end
     if (candidate_read) begin
-      meta_address = {l_context[0], candidate_entry[6:0]};
-      meta_enable[l_context[1]] = 1'b1;
+      meta_address = 8'({l_context, candidate_entry[ENTRY_ADDRESS_BITS-1:0]});
+      meta_enable[l_context[1:META_CONTEXT_LOW]] = 1'b1;
     end
     if (eviction_read)
-      meta_enable[l_context[1]] = 1'b1;
+      meta_enable[l_context[1:META_CONTEXT_LOW]] = 1'b1;
   end
 
   assign verify_read = l_valid_q & ~l_prologue_q & l_target_q != TARGET_NONE
@@ -1267,27 +1308,27 @@ module hce_dynamic_table
     table_enable = 4'd0;
     table_write = 1'b0;
     table_address = verify_row;
-    table_data = buffer_bytes[127:0];
+    table_data = buffer_bytes[TABLE_ROW_BITS-1:0];
     if (cycle_0) begin
       table_write = 1'b1;
       if (commit_busy) begin
         table_address = c_start_q + 8'd2;
-        table_data = buffer_bytes[383:256];
+        table_data = TABLE_ROW_BITS'(buffer_bytes >> 2 * TABLE_ROW_BITS);
         table_enable[c_context_q] = 1'b1;
       end else begin
         table_address = l_table.ring_head;
-        table_data = buffer_bytes[127:0];
+        table_data = buffer_bytes[TABLE_ROW_BITS-1:0];
         table_enable[l_context] = decide_now & insert & field_rows != 3'd0;
       end
     end else if (cycle_1) begin
       table_write = 1'b1;
       if (commit_busy) begin
         table_address = c_start_q + 8'd3;
-        table_data = buffer_bytes[511:384];
+        table_data = TABLE_ROW_BITS'(buffer_bytes >> 3 * TABLE_ROW_BITS);
         table_enable[c_context_q] = c_rows_q == 3'd4;
       end else begin
         table_address = c_start_q + 8'd1;
-        table_data = buffer_bytes[255:128];
+        table_data = buffer_bytes[TABLE_ROW_BITS +: TABLE_ROW_BITS];
         table_enable[c_context_q] = c_valid_q & c_fresh_q & c_rows_q >= 3'd2;
       end
     end else begin
@@ -1305,7 +1346,7 @@ module hce_dynamic_table
   logic       lookup_slot_open;
   logic       verify_open;
   logic       eviction_open;
-  logic [1:0] meta_open;
+  logic [CONTEXTS-1:0] meta_open;
   logic [3:0] table_open;
 
   assign bucket_slot_open = cycle_0 & (front_valid_q | field_valid | l_valid_q & l_prologue_q);
@@ -1319,8 +1360,8 @@ module hce_dynamic_table
                        & (l_prologue_q | l_main_q | l_extra_q & l_extra_evict_q);
 
   always_comb begin
-    meta_open = 2'b00;
-    meta_open[l_context[1]] = l_valid_q & (lookup_slot_open | cycle_1 & (l_main_q | l_extra_name_q)
+    meta_open = '0;
+    meta_open[l_context[1:META_CONTEXT_LOW]] = l_valid_q & (lookup_slot_open | cycle_1 & (l_main_q | l_extra_name_q)
                                            | eviction_open);
   end
 
@@ -1346,7 +1387,7 @@ module hce_dynamic_table
     .gated_clk   (pair_bucket_clk)
   );
 
-  for (genvar m = 0; m < 2; m++) begin : g_meta_gate
+  for (genvar m = 0; m < METADATA_RAMS; m++) begin : g_meta_gate
     hce_clock_gate u_gate (
       .clk         (clk),
       .enable      (meta_open[m]),
@@ -1367,7 +1408,7 @@ module hce_dynamic_table
   // decided field, finished in cycle 1
   logic            dc_valid_q;
   logic            dc_references_q;
-  logic [7:0]      dc_entry_q;
+  logic [DISTANCE_BITS-1:0] dc_entry_q;
   logic [15:0]     dc_known_received_q;
   logic            dc_qpack_q;
   logic            dc_section_end_q;
@@ -1393,12 +1434,12 @@ module hce_dynamic_table
 
   // reference bookkeeping, cycle 1
   context_t   dc_state;
-  logic [7:0] dc_oldest;
-  logic [7:0] entry_distance;
+  logic [DISTANCE_BITS-1:0] dc_oldest;
+  logic [DISTANCE_BITS-1:0] entry_distance;
   logic       prefix_start;
 
   assign dc_state = context_state[dc_context_q];
-  assign dc_oldest = dc_state.table_state.oldest[7:0];
+  assign dc_oldest = dc_state.table_state.oldest[DISTANCE_BITS-1:0];
   assign entry_distance = dc_entry_q - dc_oldest;
   assign reference_load = cycle_1 & dc_valid_q & dc_references_q;
   assign prefix_start = cycle_1 & dc_valid_q & dc_qpack_q & dc_section_end_q;
@@ -1416,8 +1457,8 @@ module hce_dynamic_table
   logic        p_valid_q;
   logic        p_late_q;
   logic        p_referenced_q;
-  logic [7:0]  p_lowest_q;
-  logic [7:0]  p_highest_q;
+  logic [DISTANCE_BITS-1:0] p_lowest_q;
+  logic [DISTANCE_BITS-1:0] p_highest_q;
   logic [15:0] p_oldest_q;
   logic [15:0] p_count_q;
   logic [15:0] p_modulo_q;
@@ -1461,11 +1502,12 @@ module hce_dynamic_table
 
   logic [15:0] required;
   logic [15:0] lowest_full;
-  logic [7:0]  behind;
+  logic [DISTANCE_BITS-1:0] behind;
 
-  assign required = p_oldest_q + 16'(8'(p_highest_q - p_oldest_q[7:0])) + 16'd1;
-  assign lowest_full = p_referenced_q ? p_oldest_q + 16'(8'(p_lowest_q - p_oldest_q[7:0])) : p_count_q;
-  assign behind = p_count_q[7:0] - 8'd1 - p_highest_q;
+  assign required = p_oldest_q + 16'(DISTANCE_BITS'(p_highest_q - p_oldest_q[DISTANCE_BITS-1:0])) + 16'd1;
+  assign lowest_full = p_referenced_q ? p_oldest_q + 16'(DISTANCE_BITS'(p_lowest_q - p_oldest_q[DISTANCE_BITS-1:0]))
+                                      : p_count_q;
+  assign behind = p_count_q[DISTANCE_BITS-1:0] - 1'b1 - p_highest_q;
 
   always_ff @(posedge clk) begin
     if (p_valid_q) begin
@@ -1482,15 +1524,15 @@ module hce_dynamic_table
 
   always_comb begin
     context_t   pushed_state;
-    logic [7:0] value;
-    logic [7:0] value_distance;
+    logic [DISTANCE_BITS-1:0] value;
+    logic [DISTANCE_BITS-1:0] value_distance;
 
     pushed_state = context_state[p_context_q];
-    value = lowest_full[7:0];
-    value_distance = value - p_oldest_q[7:0];
+    value = lowest_full[DISTANCE_BITS-1:0];
+    value_distance = value - p_oldest_q[DISTANCE_BITS-1:0];
     prefix_floor_next[0] = value;
     for (int j = 1; j < 7; j++) begin
-      if (8'(pushed_state.prefix_floor[j - 1] - p_oldest_q[7:0]) < value_distance)
+      if (DISTANCE_BITS'(pushed_state.prefix_floor[j - 1] - p_oldest_q[DISTANCE_BITS-1:0]) < value_distance)
         prefix_floor_next[j] = pushed_state.prefix_floor[j - 1];
       else
         prefix_floor_next[j] = value;
@@ -1556,13 +1598,13 @@ module hce_dynamic_table
       out_q.insert <= insert;
       out_q.encoder_index <= pair_referenced ? l_pair_encoder_q : l_name_encoder_q;
       if (kind == KIND_INDEXED_STATIC)
-        out_q.index <= {1'b0, l_static_q.full_index};
+        out_q.index <= DISTANCE_BITS'(l_static_q.full_index);
       else if (name_reference == NAME_STATIC)
-        out_q.index <= {1'b0, l_static_q.name_index};
+        out_q.index <= DISTANCE_BITS'(l_static_q.name_index);
       else if (kind == KIND_INDEXED_DYNAMIC || name_reference == NAME_DYNAMIC)
         out_q.index <= pair_referenced ? l_pair_index_q : l_name_index_q;
       else
-        out_q.index <= 8'd0;
+        out_q.index <= '0;
     end
     if (p_late_q) begin
       out_q.lowest_reference <= p_lowest_full_q;

@@ -1,4 +1,4 @@
-module hce_ram_256x128 (
+module hce_table_ram (
   input  logic         clk,
   input  logic         chip_enable,
   input  logic         write_enable,

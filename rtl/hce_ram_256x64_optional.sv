@@ -1,0 +1,25 @@
+module hce_ram_256x64_optional #(
+  parameter bit PRESENT = 1'b1
+) (
+  input  logic        clk,
+  input  logic        chip_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  if (PRESENT) begin : g_present
+    fakeram_256x64 u_macro (
+      .clk     (clk),
+      .ce_in   (chip_enable),
+      .we_in   (write_enable),
+      .addr_in (address),
+      .wd_in   (write_data),
+      .rd_out  (read_data)
+    );
+  end else begin : g_absent
+    assign read_data = '0;
+  end
+
+endmodule
