@@ -6,9 +6,10 @@ set layout_period_ps 1000
 set memory_masters {fakeram7_256x256 fakeram_256x64 fakeregfile_128x64}
 
 # floorplan
-# The shape rule in whole sites and rows: W = 2H, notch 0.4W x 0.5H, an even row count.
-# 600 rows, 6,000 sites.
-set reference_utilization 0.0
+# The shape rule in whole sites and rows: W = 2H, notch 0.4W x 0.5H, an even row count. 560 rows
+# and 5,600 sites, the smallest of the trials at 1.0 ns that met setup after global routing
+# (runs/2026-12-24-derivative-outline.rst). The reference is the freeze netlist's utilization.
+set reference_utilization 0.6328
 set core_width 302.400
 set core_height 151.200
 set notch_width 120.960

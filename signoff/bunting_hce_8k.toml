@@ -1,5 +1,5 @@
 # Bunting-HCE 8K: the derivative's limits, its own layout and feed points
-include = ["signoff/bunting_hce_8k.limits.toml"]
+include = ["signoff/bunting_hce_8k.limits.toml", "signoff/power_sources_8k.toml"]
 design = "designs/bunting_hce_8k.json"
 patience = 3
 
