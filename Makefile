@@ -121,8 +121,8 @@ ci-release20: release-2.0 release-2.0-selftest
 # release 2.1 rebuilt from its commit and held to its final DEF's hash
 ci-release21: release-2.1 release-2.1-selftest
 
-# the memory clock gates proved on the RTL, and the proof seen to fail on a gate that misses a write
-ci-gates: gate-proof gate-proof-selftest
+# the memory clock gates proved on the RTL of both designs, and each proof seen to fail on a gate that misses a write
+ci-gates: gate-proof gate-proof-selftest gate-proof-8k gate-proof-8k-selftest
 
 # bench alone, while working
 bench:

@@ -82,6 +82,10 @@ Target                               What it does
 ``make gate-proof``                  every memory clock gate proved open on the RTL whenever
                                      its memory is enabled
 ``make gate-proof-selftest``         the proof seen to fail on a gate that misses a write
+``make gate-proof-8k``               the same proof on the 8K derivative's RTL, with its
+                                     twelve gates
+``make gate-proof-8k-selftest``      the derivative's proof seen to fail on the same missed
+                                     write
 ``make equiv-release-2.0``           this tree's synthesized netlist, memory gates bypassed,
                                      against release 2.0's RTL
 ``make equiv-release-2.0-selftest``  a planted fault found by the same check
