@@ -136,8 +136,8 @@ ci-derivative:
 # release 3.0 rebuilt from its commit and held to its final DEF's hash
 ci-release30: release-3.0 release-3.0-selftest
 
-# the memory clock gates proved on the RTL, and the proof seen to fail on a gate that misses a write
-ci-gates: gate-proof gate-proof-selftest
+# the memory clock gates proved on the RTL of both designs, and each proof seen to fail on a gate that misses a write
+ci-gates: gate-proof gate-proof-selftest gate-proof-8k gate-proof-8k-selftest
 
 # bench alone, while working
 bench:

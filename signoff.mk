@@ -23,8 +23,8 @@ signoff: $(SIGNOFF_BUILD)
 	@$(MAKE) --no-print-directory signoff-checks
 
 # Every check runs on both layouts, each with its own log, and the summary gives one line to each.
-SIGNOFF_LAYOUT_CHECKS = scan-shift xcheck-netlist gds-layers track-share-final clock-report floorplan-final slvt-final gate-proof power-sources-check
-SIGNOFF_OWN_CHECKS = $(SIGNOFF_LAYOUT_CHECKS) $(addprefix 8k-,$(SIGNOFF_LAYOUT_CHECKS))
+SIGNOFF_LAYOUT_CHECKS = scan-shift xcheck-netlist gds-layers track-share-final clock-report floorplan-final slvt-final power-sources-check
+SIGNOFF_OWN_CHECKS = $(SIGNOFF_LAYOUT_CHECKS) gate-proof gate-proof-8k $(addprefix 8k-,$(SIGNOFF_LAYOUT_CHECKS))
 
 signoff-checks:
 	@failed=0; \
