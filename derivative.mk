@@ -7,7 +7,7 @@ DERIVATIVE_VARIABLES := HCE_VARIANT=8k DESIGN_JSON=designs/bunting_hce_8k.json S
     EQUIV_GATED_DIR=$(DERIVATIVE_DIR)/equiv-gated GATES_DIR=$(DERIVATIVE_DIR)/gates GATED_MEMORY_CLOCKS=12 \
     POWER_SOURCES=signoff/power_sources_8k.toml SCAN_DIR=$(DERIVATIVE_DIR)/scan CHECKS_DIR=$(DERIVATIVE_DIR)/checks \
     XCHECK_DIR=$(DERIVATIVE_DIR)/xcheck POWER_DIR=$(DERIVATIVE_DIR)/power VIEWS_DIR=$(DERIVATIVE_DIR)/views \
-    VIEWS_WORK=$(DERIVATIVE_DIR)/views_work VIEWS_GRADES=bunting_hce_8k
+    VIEWS_WORK=$(DERIVATIVE_DIR)/views_work VIEWS_GRADES=bunting_hce_8k DOC_IMAGE_PREFIX=derivative_
 
 8k-%:
 	$(MAKE) --no-print-directory $(DERIVATIVE_VARIABLES) $*

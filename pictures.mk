@@ -1,10 +1,12 @@
 # layout pictures of the documents, drawn by OpenROAD's viewer without a screen
 SPARE_PATTERN ?= spare_*
 DOC_IMAGES := doc/images
+# the derivative's pictures take its prefix (derivative.mk)
+DOC_IMAGE_PREFIX ?=
 
 .PHONY: pictures doc-pictures
 
-pictures: $(addprefix $(FLOW_DIR)/,route.png place_units.png spares.png)
+pictures: $(addprefix $(FLOW_DIR)/,route.png place_units.png spares.png congestion.png)
 
 # routed block, the supply straps laid over the signal wiring in light grey
 $(FLOW_DIR)/picture_routed.sums: flow/picture_routed.tcl flow/settings.tcl $(FLOW_DIR)/final.def FORCE
@@ -25,6 +27,14 @@ $(FLOW_DIR)/place_units.png: $(FLOW_DIR)/picture_units.sums
 	$(call draw_layout,flow/picture_units.tcl,$(FLOW_DIR)/picture_units.log)
 	@test -s $@ || { echo "no picture was written"; exit 1; }
 
+# routing congestion of the placed design, as the viewer's global router finds it
+$(FLOW_DIR)/picture_congestion.sums: flow/picture_congestion.tcl flow/settings.tcl $(FLOW_DIR)/11_global_route.def FORCE
+	$(input_sums)
+
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/picture_congestion.sums
+	$(call draw_layout,flow/picture_congestion.tcl,$(FLOW_DIR)/picture_congestion.log)
+	@test -s $@ || { echo "no picture was written"; exit 1; }
+
 # spare cells over dimmed cells; the pattern is kept in a file, so that a new one redraws the picture
 $(FLOW_DIR)/spare_pattern.txt: FORCE
 	@mkdir -p $(@D)
@@ -43,6 +53,7 @@ $(FLOW_DIR)/spares.png: $(FLOW_DIR)/picture_spares.sums
 
 # copies for the documents, reduced to a small palette
 doc-pictures: pictures
-	convert $(FLOW_DIR)/route.png -strip -colors 128 $(DOC_IMAGES)/route.png
-	convert $(FLOW_DIR)/place_units.png -strip -colors 64 $(DOC_IMAGES)/place_units.png
-	convert $(FLOW_DIR)/spares.png -strip -colors 32 $(DOC_IMAGES)/spares.png
+	convert $(FLOW_DIR)/route.png -strip -colors 128 $(DOC_IMAGES)/$(DOC_IMAGE_PREFIX)route.png
+	convert $(FLOW_DIR)/place_units.png -strip -colors 64 $(DOC_IMAGES)/$(DOC_IMAGE_PREFIX)place_units.png
+	convert $(FLOW_DIR)/spares.png -strip -colors 32 $(DOC_IMAGES)/$(DOC_IMAGE_PREFIX)spares.png
+	convert $(FLOW_DIR)/congestion.png -strip -resize 50% -colors 64 $(DOC_IMAGES)/$(DOC_IMAGE_PREFIX)congestion.png
