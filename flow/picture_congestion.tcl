@@ -14,7 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route
+global_route -allow_congestion
 
 # congestion of the routing layers over dimmed cells and macros
 gui::set_display_controls "Layers/*" visible false
