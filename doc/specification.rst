@@ -82,8 +82,7 @@ Each field falls in one of four size classes by L, its name and value together.
 ===================== ===================================================================
 class                 treatment
 ===================== ===================================================================
-L <= 32               matched in full and by name, may be inserted, Huffman where shorter
-32 < L <= 64          as above; a failed pair candidate is not followed by a name lookup
+L <= 64               matched in full and by name, may be inserted, Huffman where shorter
 64 < L <= 512         matched by name only when the name takes at most 64 bytes, never inserted
 L > 512 (oversized)   no matching, no insertion, literal name and value without Huffman coding
 ===================== ===================================================================
@@ -107,9 +106,12 @@ Hash. Over a byte string b\ :sub:`0` ... b\ :sub:`n-1`, with p\ :sub:`i` the
 position of byte i within the field (the name starts at position 0 and the
 value at position name_length), the hash is the 16-bit value
 
-    h = XOR over i of rotl16({b\ :sub:`i`, b\ :sub:`i` XOR 8'hA5}, (3 p\ :sub:`i`) mod 16) XOR {x, y}
+    h = XOR over i of rotl16({b\ :sub:`i`, b\ :sub:`i` XOR rotl8(b\ :sub:`i`, 1) XOR 8'hA5}, (3 p\ :sub:`i`) mod 16) XOR {x, y}
 
-where rotl16 rotates left and {a, b} puts a in the upper byte. The name hash
+where rotl16 and rotl8 rotate left and {a, b} puts a in the upper byte. The
+two bytes of each term differ by rotl8(b\ :sub:`i`, 1) XOR 8'hA5, a value of
+the byte, so h[15:8] XOR h[7:0] depends on the bytes as well as on the
+lengths, and fields of equal lengths spread over all bucket and tag values. The name hash
 covers the name bytes with x = y = name_length[7:0]. The pair hash covers the
 name and value bytes with x = name_length[7:0] and y = value_length[7:0]. Only
 the first 64 bytes of a field are hashed, which covers every field that a
@@ -137,8 +139,9 @@ lengths and bytes with the field's.
   value both equal the field's is a dynamic full match.
 - A pair candidate that fails, but whose name equals the field's name, is the
   dynamic name match, and the name bucket is not looked up.
-- A pair candidate that fails in its name as well gives no dynamic name match
-  for L > 32. For L <= 32 the name bucket is then looked up.
+- A pair candidate that fails in its name as well gives no dynamic name match,
+  and the name bucket is not looked up either, so a field never takes an extra
+  slot for a lookup.
 - Without a pair candidate, and for 64 < L <= 512 with a name of at most 64
   bytes, the name bucket is looked up, and a candidate whose name equals the
   field's name is the dynamic name match.
@@ -149,8 +152,6 @@ settled (Bunting-HCE models, Slot pipeline).
 - When the insert decided in the same slot falls on the row that a field
   reads, the field's hit select ignores slot 3 of its copy, because the
   insert's shift drops it.
-- The name lookup after a failed pair candidate is skipped when the name
-  candidate is the pair candidate's own entry.
 - The rows 2 and 3 of a pair candidate are read only when its lengths equal
   the field's and rows 0 and 1 matched.
 - The eviction records of a slot are those of the oldest entries after the
@@ -309,7 +310,8 @@ Capacity, mode and restart
 
 Each context has a mode, a capacity and a peer maximum capacity in the
 registers. The core keeps its own copy of each, loaded only by register
-writes, which are carried into the core clock domain as they happen. A write
+writes, which are carried into the core clock domain as they happen, or
+after the core reset that they meet. A write
 is applied at the context's next section start in processing order, so a
 section never sees a change part-way. A restart is requested by a write of a
 different mode or of the restart bit, and a pending restart is not cancelled
@@ -331,7 +333,10 @@ capacity.
   new one alone when it is the smaller. The table is evicted to the smallest
   value, as a decoder would.
 - QPACK: Set Dynamic Table Capacity leaves on the encoder stream ahead of any
-  insertion of the section, and the table is evicted to the new capacity. A
+  insertion of the section, and the table is evicted to the new capacity.
+  While the context's peer maximum capacity is 0, its capacity is 0 and no
+  encoder instruction is sent (RFC 9204, section 3.2.3), whatever is
+  written. A
   reduction that would evict an entry at or above the eviction bound stays
   pending, the STATUS register shows it, and no field of the context is
   inserted until a later section start finds that the floors allow it.
@@ -349,19 +354,24 @@ low for its 256 cycles, and ingest then discards each context's beats until a
 first beat with ``section_start`` arrives on that context, so that the rest of
 a cut section is dropped whole.
 
-Every ready and valid output comes straight from a register, because the
-port budgets leave too little time for a gate between a reset input and an
-output once the clock tree's latency is derated. In the first cycle of a
-reset these outputs therefore keep their values from before it. A beat or
-an AXI4-Lite address or data transfer taken in that cycle is dropped, and a
-response taken in that cycle completes its access. From the second cycle of
-a reset the ready and valid outputs are low, and the AXI4-Lite readies rise
-one cycle after a register reset ends.
+The readies that take transfers (``s_field_tready``, ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready``) are each gated with their domain's
+reset input, so no transfer is taken at an edge that samples that reset low.
+The valid outputs come straight from registers. In the first cycle of a reset
+they keep their values from before it, and a response taken in that cycle
+completes its access. From the second cycle of a reset every valid is low,
+and the AXI4-Lite readies rise one cycle after a register reset ends.
+
+A register write that reaches the core while ``rst_n`` is low is presented
+again in each register cycle until the core is out of reset, so it applies at
+the context's first section start after the reset. Until then the register
+unit completes no other write. It can hold the address and data of one more
+write, and gives that write's response once the first has reached the core.
 
 A register reset (``axil_rst_n``) alone returns the registers to their reset
-values. ``s_axil_*`` accepts nothing from the second cycle of the reset. It
-creates no write, so the core goes on with the modes and capacities that it
-holds. A transfer offered in the first cycle after either reset ends is
+values. ``s_axil_*`` accepts nothing while it lasts. It creates no write, so
+the core goes on with the modes and capacities that it holds, and it drops a
+write that is still waiting for the core. A transfer offered in the first cycle after either reset ends is
 served normally, an AXI4-Lite transfer one cycle later than otherwise.
 
 Literal staging
@@ -433,8 +443,8 @@ field's bucket row is the one that the previous insert writes, the shifted row
 is forwarded into the copy that the next field modifies. The two eviction
 reads of a slot always free room for a field of up to 32 bytes, because any
 two entries take at least 64 bytes. Extra slots are taken by entries longer
-than 32 bytes (two more verify or insert rows), by a name lookup after a
-failed pair candidate, and by evictions of more than two entries.
+than 32 bytes (two more verify or insert rows) and by evictions of more than
+two entries.
 
 Sizes
 -----
@@ -1583,8 +1593,8 @@ The slot keeps four cycles and the base's schedule (Units and pipeline).
 Verify reads and insert writes move 32 bytes a row, so a field of up to 64
 bytes verifies in the slot's two table reads and inserts in its two writes,
 and the extra slot that the base takes for verify and insert rows 2 and 3 is
-never taken. The other extra slots (a name lookup after a failed pair
-candidate, evictions of more than two entries) stay. The two eviction reads
+never taken. The other extra slot, for evictions of more than two entries,
+stays. The two eviction reads
 of a slot still free room for a field of up to 32 bytes.
 
 The throughput and latency targets are the base's (one field every 4 cycles
