@@ -147,15 +147,19 @@ Registers
 The register map has 4 KiB of address space. Every register is 32 bits wide,
 and byte writes are taken by ``wstrb``. Reserved bits read as zero. A read or
 write of an address that holds no register is answered with OKAY, and a read
-returns zero there. Context c (0 to 3) has its registers at 0x100 + 0x20 c.
+returns zero there. Address bits 1:0 are ignored, so an access reaches the
+register that holds its byte address. Context c (0 to 3) has its registers at
+0x100 + 0x20 c.
 
 ======== ============== ====== ============ ======================================================
 offset   name           access reset        fields
 ======== ============== ====== ============ ======================================================
 0x000    ID             RO     0x48434502   [31:8] block identifier 0x484345, [7:0] version
 0x004    STATUS         RO,                 [0] bucket sweep done, [7:4] capacity reduction pending
-                        W1C                 for contexts 3 to 0, [11:8] restart pending, [15:12]
-                        15:12               framing fault for contexts 3 to 0 (write 1 to clear),
+                        W1C                 for contexts 3 to 0 (a QPACK capacity reduction that
+                        15:12               the floors hold back; a write waiting for its section
+                                            start is not shown), [11:8] restart pending, [15:12]
+                                            framing fault for contexts 3 to 0 (write 1 to clear),
                                             [23:16] HUFFMAN_LANES
 0x100+   CONTROL        RW     0x00000000   [0] mode (0 HPACK, 1 QPACK), [1] restart (write 1,
                                             reads 0)
@@ -163,8 +167,8 @@ offset   name           access reset        fields
 0x108+   PEER_MAXIMUM   RW     0x00000000   [19:0] peer maximum table capacity in bytes
                                             (SETTINGS_QPACK_MAX_TABLE_CAPACITY)
 0x10C+   STATE          RO                  [15:0] insert count, [28:16] table size in bytes,
-                                            [29] restart pending, [30] capacity reduction pending,
-                                            [31] core mode
+                                            [29] restart pending, [30] capacity reduction pending
+                                            (as in STATUS [7:4]), [31] core mode
 ======== ============== ====== ============ ======================================================
 
 STATUS and STATE show the core's copies, which only writes change. A write to
@@ -183,8 +187,10 @@ The version field of ID is 0x01 in release 1.2 and 0x02 from release 1.3, the
 first release with the framing check. A write to
 CONTROL requests a restart if its mode differs from the core's mode or its
 restart bit is set. A write to CAPACITY requests a capacity change. Each write
-is carried to the core as it is accepted, and the core applies it at the
-context's next section start. The peer maximum capacity is taken at a restart
+reaches the core at the first ``clk`` edge after the ``axil_clk`` edge that
+accepts it, or, when ``rst_n`` is low at that edge, at the first such edge
+after the core reset. The core applies it at the context's next section
+start. The peer maximum capacity is taken at a restart
 and holds until the next.
 
 Registers of the 8K derivative
@@ -200,8 +206,8 @@ offset   name           access reset        fields
 0x008    CAPABILITY     RO     0x00002000   [15:0] capacity maximum in bytes
 0x104+   CAPACITY       RW     0x00001000   [13:0] dynamic table capacity in bytes
 0x10C+   STATE          RO                  [15:0] insert count, [28:16] zero, [29] restart
-                                            pending, [30] capacity reduction pending, [31] core
-                                            mode
+                                            pending, [30] capacity reduction pending (as in
+                                            STATUS [7:4]), [31] core mode
 0x110+   TABLE_SIZE     RO                  [13:0] table size in bytes
 ======== ============== ====== ============ ======================================================
 
@@ -224,6 +230,8 @@ several writes to one context before its next section     CAPACITY: the smallest
                                                           (HPACK), the last counts (QPACK); CONTROL: a
                                                           requested restart stays requested
 register write during a section                           applied at the context's next section start
+register write that reaches the core while the first      applied at that section start or at the next,
+field of a section of its context is taken                at exactly one of them, and the order is free
 restart requested with fields of the context in flight    the fields ahead of the next section start are
                                                           encoded with the old state; a restart must be
                                                           requested only on a drained context

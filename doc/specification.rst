@@ -166,7 +166,8 @@ The representation is chosen by the first rule that applies.
 2. ``never_indexed``: the never-indexed literal form, with the static name
    match, else the dynamic name match, else a literal name. Full matches are
    not used and the field is not inserted, so that later hops keep the value
-   out of their tables too.
+   out of their tables too. A pair candidate that matches in full is the
+   dynamic name match of a ``never_indexed`` field.
 3. Static full match: indexed, static.
 4. Dynamic full match: indexed, dynamic.
 5. Insertable field: literal with insertion, with the static name match, else
@@ -280,7 +281,9 @@ bound. The bound is the lower of two floors.
   keeps below every entry referenced by a section that the decoder has not
   acknowledged, and at or below the Known Received Count.
 - The block's own floor, the lowest entry referenced by the open section and
-  by every section whose prefix the eviction floor does not yet count.
+  by every section whose prefix the eviction floor does not yet count. A
+  section that references nothing holds the block's own floor at the insert
+  count at its end until its prefix is counted.
 
 The block numbers each context's prefixes from 0 as they are produced. The
 first field of a section carries in ``floor_sequence`` the number of that
@@ -289,7 +292,8 @@ the lowest referenced entry of each of the context's last eight prefixes, and
 its own floor takes every prefix after the counted ones. At most seven
 prefixes of a context may be uncounted at a section start. A prefix is counted
 once the SoC has seen it leave on ``m_sec`` and taken its ``m_sec_tuser[16:1]``
-into the floor.
+into the floor. A prefix whose encoded Required Insert Count is 0 is counted
+when it is taken and then holds nothing in the SoC's floor.
 
 A section that starts while an earlier one is still in the pipeline is held to
 the earlier one's references too, because the earlier prefix is not yet
@@ -302,7 +306,8 @@ because the oldest entry never passes the Known Received Count. The SoC must
 take prefixes from ``m_sec`` while a first beat of its own waits on
 ``s_field_tready``, because that beat may need the prefix's room in the
 block. A restart must be requested only on a drained context (no field of it
-in flight, every prefix taken, every section acknowledged), because nothing
+in flight, every prefix taken, every section with a nonzero Required Insert
+Count acknowledged), because nothing
 on the encoder stream marks where the new connection's instructions begin.
 
 Capacity, mode and restart
@@ -322,15 +327,17 @@ emptied, the insert count and the prefix count are zeroed, the floors and any
 pending capacity reduction are cleared, MaxEntries is taken from the peer
 maximum capacity, and the capacity takes the protocol's initial value (4,096
 in HPACK, 0 in QPACK). A capacity change is then pending if the programmed
-capacity differs from that value.
+capacity differs from that value or if a write requested one since the last
+applied change.
 
 A pending capacity change is then applied. The effective capacity is the
 programmed one, at most 4,096, and in QPACK mode at most the peer maximum
 capacity.
 
 - HPACK: the section begins with Dynamic Table Size Updates, the smallest
-  capacity written since the last applied change and then the new one, or the
-  new one alone when it is the smaller. The table is evicted to the smallest
+  effective capacity written since the last applied change and then the new
+  one, or the new one alone when it is the smaller. Both updates carry
+  effective capacities, never a written value above the maximum. The table is evicted to the smallest
   value, as a decoder would.
 - QPACK: Set Dynamic Table Capacity leaves on the encoder stream ahead of any
   insertion of the section, and the table is evicted to the new capacity.
@@ -347,7 +354,8 @@ Resets
 Both resets are synchronous and active low. A core reset (``rst_n``) empties
 every context's table, sets every context to HPACK with capacity 4,096, drops
 the fields in flight and cuts both output streams, whose receivers drop a
-packet left without ``tlast``. The register values stay, and software writes
+packet left without ``tlast``. A core reset also sets each context's peer
+maximum capacity in the core to 0. The register values stay, and software writes
 them again to restart its contexts. After the reset, an initialization sweep
 writes all 256 rows of both bucket macros with zeros, ``s_field_tready`` stays
 low for its 256 cycles, and ingest then discards each context's beats until a
@@ -608,7 +616,9 @@ A single HPACK context sustains a field every four cycles for fields of up to
 32 bytes with eight Huffman lanes, where the field's representation also takes
 at most 32 bytes, as header text does. A field that does not compress gives a
 representation of up to 35 bytes, and the 64-bit output then bounds its rate.
-A QPACK field that is inserted puts its literal on both streams, and the
+In QPACK mode the same rate holds for fields that are not inserted, and
+each section's prefix takes one more beat of the section stream. A QPACK
+field that is inserted puts its literal on both streams, and the
 32-bit encoder stream then bounds the rate at four bytes a cycle. The Huffman
 lane count ``HUFFMAN_LANES`` is a parameter of the package (planned 8,
 accepted 4 to 8), and the workload's rate is scaled to eight lanes for its

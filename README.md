@@ -32,24 +32,27 @@ check passed. The mixed run's power and the drop of the mixed run and of the bou
 | item | target | 1.1 GHz grade | 1.0 GHz grade | status |
 |---|---|---|---|---|
 | die area | at most 33,250 um2 (15% under release 2.1) | 33,034.2 um2, 255.960 x 129.060 um, 470 rows | the same | met |
-| power, workload at TT | at most release 2.1's 50.92 / 46.44 mW | 50.47 mW (-0.9%) | 46.02 mW (-0.9%) | met |
-| power, throttled mixed run at TT | reported | 47.22 mW, 233.5 pJ a field | 43.07 mW, 234.1 pJ a field | reported |
-| setup slack, functional mode | at least 0 | SS +26.2 ps, TT +128.3 ps, FF +179.9 ps | SS +117.2 ps, TT +219.3 ps, FF +270.9 ps | met |
-| hold slack | at least 0 | +6.3 ps at FF, functional and shift | the same layout | met |
+| power, workload at TT (estimate) | at most release 2.1's 50.92 / 46.44 mW | 50.47 mW (-0.9%) | 46.02 mW (-0.9%) | met |
+| power, throttled mixed run at TT (estimate) | reported | 47.22 mW, 233.5 pJ a field | 43.07 mW, 234.1 pJ a field | reported |
+| setup slack, functional mode (estimate) | at least 0 | SS +26.2 ps, TT +128.3 ps, FF +179.9 ps | SS +117.2 ps, TT +219.3 ps, FF +270.9 ps | met |
+| hold slack (estimate) | at least 0 | +6.3 ps at FF, functional and shift | the same layout | met |
 | throughput at 8 Huffman lanes | at most 4.0 cycles a field | 4.00 | 4.00 | met |
 | field latency, idle block | at most 19 cycles at 8 lanes | 19 | 19 | met, no margin |
 | cells | about 50,000, at most 100,000 | 47,130 synthesized, 57,697 placed without fill and taps | the same | met |
 | SLVT share | at most 35% of cells | 16.9% of the final cells | the same | met |
 | utilization | within a point of the reference 62.02% | 62.02% at floorplan with scan flops | the same | met |
-| static drop, workload, VDD / VSS | at most 2.5% (17.5 mV) | 14.3 / 11.7 mV (staging macro, VDD) | 13.1 / 10.7 mV | met |
-| static drop, mixed run, VDD / VSS | at most 2.5% | 13.2 / 11.3 mV | 12.0 / 10.3 mV | met |
-| static drop, every memory clocked | reported | 18.1 / 13.5 mV (VDD 0.6 mV over 17.5 mV) | 16.5 / 12.3 mV | open at 1.1 GHz |
+| static drop, workload, VDD / VSS (estimate) | at most 2.5% (17.5 mV) | 14.3 / 11.7 mV (staging macro, VDD) | 13.1 / 10.7 mV | met |
+| static drop, mixed run, VDD / VSS (estimate) | at most 2.5% | 13.2 / 11.3 mV | 12.0 / 10.3 mV | met |
+| static drop, every memory clocked (estimate) | reported | 18.1 / 13.5 mV (VDD 0.6 mV over 17.5 mV) | 16.5 / 12.3 mV | open at 1.1 GHz |
 | clock insertion and skew | within the port limits | `clk` 293.4 / 212.3 / 166.1 ps at SS / TT / FF, skew 29.8 ps, port skew 13.2 ps | the same tree | met |
 | memory clock gates | open whenever enabled | 10 gates proved on the RTL, enables +143.5 ps or more at SS | the same | met |
 | grid track share | at most 20% over logic | M6 19.5%, M7 17.7% | the same | met |
 | scan | every chain | 16 chains of 535 to 536 flops (8,564) | the same | met |
 | DRC, LVS, routing, layers | clean, nothing above M7 | no marker, LVS clean, 39 GDS layers, none above M7 | the same | met |
 | bench, coverage, mutants | every run, 90%, 85% / 70% | 12 of 12 runs, 99.88% / 99.64%, 96.7% / 100% | the same | met |
+
+The slacks, the power and every drop figure are estimates, because they rest on the memories'
+typical-only Liberty views, which the constraints derate by 10% for timing.
 
 The comparison with release 2.1, region by region, is in `runs/2026-12-24-signoff-11.rst`, and the
 plan in the specification's Floorplan and Area recovery.
@@ -64,15 +67,16 @@ synthesized netlist and final DEF are still release 3.0's (`ad6c93e5...`, `d4caa
 | figure | limit | derivative |
 |---|---|---|
 | die bounding box | at most 58,000 um2 | 46,707.3 um2 (560 rows, `runs/2026-12-24-derivative-outline.rst`) |
-| setup, SS | met | +20.2 ps |
-| hold, FF | met, at least the base's +6.3 ps | +7.6 ps |
+| setup, SS (estimate) | met | +20.2 ps |
+| hold, FF (estimate) | met, at least the base's +6.3 ps | +7.6 ps |
 | cells | at most 100,000 | 48,614 |
-| workload power at TT | none | 57.70 mW |
+| workload power at TT (estimate) | none | 57.70 mW |
 | latency | at most 19 cycles | 19 |
 | cycles a field at 8 lanes | at most 4.0 | 4.06 in that run, 4.00 with the workload of commit d8ef73f |
 | compression of long fields | none | 0.282 at 4,096 bytes, 0.078 at 8,192 |
 
-The figures are those of one whole run of the derivative's configuration (commit b238300's tree,
+The slack and power figures are estimates, for the reason given under the base's results. The
+figures are those of one whole run of the derivative's configuration (commit b238300's tree,
 `signoff run signoff/bunting_hce_8k.toml`): 27 checks passed, and `goals` and `record` failed. The
 goal failed because the bench of that commit ran the workload on a full 8 KiB table, where
 failed pair candidates take extra slots (4.05 to 4.06 cycles a field); the workload is now the
