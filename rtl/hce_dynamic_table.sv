@@ -727,6 +727,7 @@ module hce_dynamic_table
   logic [CAPACITY_BITS-1:0] section_limit;
   logic [13:0] section_bytes;
   logic        section_evicts;
+  logic        section_silent;
   logic [CAPACITY_BITS-1:0] restart_capacity;
   mode_state_t restart_mode;
 
@@ -817,6 +818,7 @@ module hce_dynamic_table
     section_two = ~base.qpack & l_taken_q.smallest_valid & smallest < clamped;
     section_limit = section_two ? smallest : section_target;
     section_evicts = section_change & section_bytes > 14'(section_limit);
+    section_silent = base.qpack & base.peer_capacity == '0;
   end
 
   // eviction reads, cycles 2 and 3
@@ -1025,7 +1027,8 @@ module hce_dynamic_table
         end
         if (section_change && section_qpack) begin
           l_target_capacity_q <= section_target;
-          l_set_capacity_q <= ~section_evicts;
+          // no encoder instruction while the peer allows no table (RFC 9204, section 3.2.3)
+          l_set_capacity_q <= ~section_evicts & ~section_silent;
           l_qpack_change_q <= section_evicts;
         end
         if (section_evicts) begin
