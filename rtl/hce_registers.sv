@@ -64,6 +64,7 @@ module hce_registers
   // leave no room for one. The readies are low from the second reset cycle until the first
   // cycle after the reset, and a transfer taken in the first reset cycle is dropped.
   logic accepting;
+  logic event_waiting;
 
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n)
@@ -84,7 +85,7 @@ module hce_registers
   assign w_take = s_axil_wvalid & s_axil_wready;
   assign have_address = aw_held | aw_take;
   assign have_data = w_held | w_take;
-  assign write_fire = have_address & have_data & (~write_done | s_axil_bready);
+  assign write_fire = have_address & have_data & (~write_done | s_axil_bready) & ~event_waiting;
   assign read_fire = s_axil_arvalid & s_axil_arready;
 
   always_ff @(posedge axil_clk) begin
@@ -224,12 +225,17 @@ module hce_registers
   logic [31:0]   event_data;
   logic          event_clk;
   logic          register_phase;
+  logic          event_taken;
+
+  // A write that the core misses in its reset is presented again in each register cycle, and
+  // no other write fires until the core has taken it.
+  assign event_waiting = event_pending & ~event_taken;
 
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n)
       event_pending <= 1'b0;
     else
-      event_pending <= write_control | write_capacity | write_peer_maximum | write_status;
+      event_pending <= write_control | write_capacity | write_peer_maximum | write_status | event_waiting;
   end
 
   hce_clock_gate u_event_gate (
@@ -259,6 +265,11 @@ module hce_registers
   // axil_clk_en is low in the clk cycle that follows a register clock edge
   always_ff @(posedge clk) begin
     register_phase <= axil_clk_en;
+  end
+
+  always_ff @(posedge clk) begin
+    if (register_phase)
+      event_taken <= rst_n;
   end
 
   assign register_write_valid = event_pending & register_phase;
