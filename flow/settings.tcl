@@ -73,13 +73,10 @@ set register_region_gap 1.08
 # pins
 set side_pin_layer M4
 set bottom_pin_layer M5
-# Each reset stands beside the readies that it gates, since the port budgets leave the path from
-# reset input to ready output little more than one gate.
-set west_pins {clk scan_en scan_in* scan_out* s_field_tdata* s_field_tid* s_field_tkeep* s_field_tlast
-               rst_n s_field_tready s_field_*}
+set west_pins {clk rst_n scan_en scan_in* scan_out* s_field_*}
 set section_pins {m_sec_*}
 set encoder_pins {m_enc_*}
-set notch_pins {axil_clk_en s_axil_araddr* s_axil_arready axil_rst_n s_axil_awready s_axil_wready s_axil_*}
+set notch_pins {axil_clk_en axil_rst_n s_axil_*}
 set south_pin_span {0.35 0.95}
 
 # taps

@@ -66,8 +66,9 @@ module hce_ingest
   logic        accept_now;
   logic        tready_q;
 
-  // rst_n gates the ready, so that no beat is taken at an edge that resets ingest
-  assign s_field_tready = tready_q & rst_n;
+  // The ready comes straight from a register, because the port budgets leave no room for a gate
+  // from rst_n. A beat taken in the first cycle of a core reset is dropped with the fields in flight.
+  assign s_field_tready = tready_q;
   assign accept_now = s_field_tvalid & s_field_tready;
 
   hce_clock_gate u_input_gate (

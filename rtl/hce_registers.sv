@@ -60,8 +60,9 @@ module hce_registers
   logic write_fire;
   logic read_fire;
 
-  // The readies take axil_rst_n itself, so that no transfer is taken at an edge that resets the
-  // channel. The valids come from registers alone.
+  // Ready and valid come from registers with no gate from axil_rst_n, because the port budgets
+  // leave no room for one. The readies are low from the second reset cycle until the first
+  // cycle after the reset, and a transfer taken in the first reset cycle is dropped.
   logic accepting;
   logic event_waiting;
 
@@ -72,9 +73,9 @@ module hce_registers
       accepting <= 1'b1;
   end
 
-  assign s_axil_awready = axil_rst_n & accepting & ~aw_held;
-  assign s_axil_wready = axil_rst_n & accepting & ~w_held;
-  assign s_axil_arready = axil_rst_n & accepting & ~read_done;
+  assign s_axil_awready = accepting & ~aw_held;
+  assign s_axil_wready = accepting & ~w_held;
+  assign s_axil_arready = accepting & ~read_done;
   assign s_axil_bvalid = write_done;
   assign s_axil_rvalid = read_done;
   assign s_axil_bresp = 2'b00;
