@@ -74,9 +74,12 @@ tuser bits name             meaning
 63:61      floor_sequence   QPACK section start: prefixes counted in the eviction floor, modulo 8
 ========== ================ ==========================================================
 
-``s_field_tready`` is low while ``rst_n`` is low, from the first cycle of a
-core reset, and stays low to the end of the 256 cycles of the bucket sweep
-after it. Ingest then discards each context's beats until a
+``s_field_tready`` comes from a register, so in the first cycle of a core
+reset it still shows its value from before the reset. A beat taken in that
+cycle is dropped with the fields in flight, which misses the requirement that
+no port accepts a transfer while the logic behind it is in reset
+(Bunting-HCE specification, Resets). From the second cycle of the reset to the
+end of the 256 cycles of the bucket sweep after it, ``s_field_tready`` is low. Ingest then discards each context's beats until a
 first beat with ``section_start`` arrives on that context. A beat with
 ``first`` set that arrives where a continuation beat is expected is taken as
 the start of a new field.
@@ -98,7 +101,8 @@ The lengths come from the first beat of the open field, or from the beat itself
 when it starts a field. A beat with the first flag set inside an open field is
 a fault whatever its ``tkeep`` and ``tlast``. Beats that ingest discards after
 a core reset, up to a beat with both the first flag and ``section_start`` on
-their context, are not checked.
+their context, are not checked. A beat taken in the first cycle of a core
+reset is dropped and not checked.
 
 The fault is charged to the ``tid`` of the beat that shows it. A producer that
 cuts a field short and sets ``tlast`` on its last beat therefore shows the
@@ -240,9 +244,11 @@ section start while a QPACK reduction is pending          the reduction is tried
 core reset in mid-field or mid-section                    outputs stop without ``tlast``, input is discarded
                                                           up to the next section start of each context
 register reset during an access                           the access is dropped, no response is given
-address, data or response offered in the first cycle of   no address or data handshake is made; a
-a register reset                                          response handshake completes its access
-beat offered in the first cycle of a core reset           not taken
+address, data or response handshake in the first cycle    an address or data handshake is dropped with
+of a register reset                                       the access and never answered; a response
+                                                          handshake completes its access
+beat taken in the first cycle of a core reset             dropped with the fields in flight, so its
+                                                          section is cut
 register write during a core reset                        applied at the context's first section start
                                                           after the reset; a second write waits for its
                                                           response until the first has reached the core

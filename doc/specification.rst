@@ -362,13 +362,23 @@ low for its 256 cycles, and ingest then discards each context's beats until a
 first beat with ``section_start`` arrives on that context, so that the rest of
 a cut section is dropped whole.
 
-The readies that take transfers (``s_field_tready``, ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready``) are each gated with their domain's
-reset input, so no transfer is taken at an edge that samples that reset low.
-The valid outputs come straight from registers. In the first cycle of a reset
-they keep their values from before it, and a response taken in that cycle
-completes its access. From the second cycle of a reset every valid is low,
-and the AXI4-Lite readies rise one cycle after a register reset ends.
+Every ready and valid output comes straight from a register, so in the
+first cycle of a reset these outputs keep their values from before it. A beat
+or an AXI4-Lite address or data transfer offered in that cycle is taken at
+the edge that samples the reset low and is dropped by the same reset, and a
+response taken in that cycle completes its access. From the second cycle of a
+reset the readies and valids are low, and the AXI4-Lite readies rise one
+cycle after a register reset ends.
+
+The block therefore misses the requirement that no port accepts a transfer
+while the logic behind it is in reset. Meeting it needs a gate from each reset
+input into its readies, and the port budgets leave no time for that path. At
+the 1.1 GHz grade they leave 909 - 450 - 450 - 30 = -21 ps from ``rst_n`` to
+``s_field_tready`` and 1,818 - 900 - 1,000 - 30 = -112 ps from ``axil_rst_n``
+to the AXI4-Lite readies before any logic, the uncertainty of 30 ps
+included. An AXI4-Lite master that is not reset with the register unit must
+not offer an address or data transfer in the first cycle of a register reset,
+because that access is dropped and never answered.
 
 A register write that reaches the core while ``rst_n`` is low is presented
 again in each register cycle until the core is out of reset, so it applies at
