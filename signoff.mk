@@ -1,12 +1,11 @@
 # sign-off of the level: the layout from scratch, the sign-off run, then the project's own checks
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS = build/signoff_logs
-# the derivative on its own layout, then the base's 1.1 GHz grade and the specification's
-# 1.0 GHz, both on the base's layout
-SIGNOFF_CONFIGS = signoff/bunting_hce_8k.toml signoff/bunting_hce_1100.toml signoff/bunting_hce.toml
-SIGNOFF_BUILD = final 8k-final
+# the base's 1.1 GHz grade and the specification's 1.0 GHz, both on the base's layout
+SIGNOFF_CONFIGS = signoff/bunting_hce_1100.toml signoff/bunting_hce.toml
+SIGNOFF_BUILD = final
 
-.PHONY: signoff signoff-checks track-share-final floorplan-final slvt-final
+.PHONY: signoff signoff-8k signoff-checks track-share-final floorplan-final slvt-final
 
 # One whole run at a time.
 signoff: $(SIGNOFF_BUILD)
@@ -22,9 +21,15 @@ signoff: $(SIGNOFF_BUILD)
 	done
 	@$(MAKE) --no-print-directory signoff-checks
 
-# Every check runs on both layouts, each with its own log, and the summary gives one line to each.
+# Every check has its own log, and the summary gives one line to each.
 SIGNOFF_LAYOUT_CHECKS = scan-shift xcheck-netlist gds-layers track-share-final clock-report floorplan-final slvt-final power-sources-check
-SIGNOFF_OWN_CHECKS = $(SIGNOFF_LAYOUT_CHECKS) gate-proof gate-proof-8k $(addprefix 8k-,$(SIGNOFF_LAYOUT_CHECKS))
+SIGNOFF_OWN_CHECKS = $(SIGNOFF_LAYOUT_CHECKS) gate-proof gate-proof-8k
+
+# the 8K derivative on its own layout, with the same checks on that layout
+signoff-8k:
+	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIGS=signoff/bunting_hce_8k.toml SIGNOFF_BUILD=8k-final \
+	    SIGNOFF_LOGS=build/signoff_logs_8k \
+	    SIGNOFF_OWN_CHECKS="gate-proof-8k $(addprefix 8k-,$(SIGNOFF_LAYOUT_CHECKS))"
 
 signoff-checks:
 	@failed=0; \

@@ -120,8 +120,9 @@ merged GDS, the ECO stage included, and runs ``signoff run`` on ``signoff/buntin
 and then on ``signoff/bunting_hce.toml``. It then runs the project's own checks, which are the
 scan shift of all 16 chains, unknown control outputs after reset on the final netlist, the GDS
 layer count, the grid track share, the clock report, the floorplan, utilization and SLVT share
-on the final layout, and the memory gate proof. It fails when any of them fails and ends with one
-summary line for each. ``SIGNOFF_FLAGS`` passes ``--record`` or ``--release`` on. The spare
+on the final layout, and the memory gate proofs of the base and of the 8K derivative. It fails
+when any of them fails and ends with one summary line for each. ``make signoff-8k`` does the
+same for the derivative, on its own layout and its own configuration. ``SIGNOFF_FLAGS`` passes ``--record`` or ``--release`` on. The spare
 cells' stage, their list and their final check run within it.
 
 ``make views`` writes the hand-off views into ``build/views/``. These are the GDS, the LEF
@@ -135,6 +136,7 @@ Target                   What it does
 =======================  =============================================================
 ``make signoff``         the layout from scratch, both grades' sign-off runs and the
                          own checks, with a summary
+``make signoff-8k``      the derivative's layout, sign-off run and own checks
 ``make views``           hand-off views of both grades, read back and compared
 ``make views-selftest``  the views' self-test
 ``make views-figures``   the figures of ``doc/views.rst`` from the last ``make views``
