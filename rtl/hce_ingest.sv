@@ -175,6 +175,8 @@ module hce_ingest
 
   // hash of the beat
   // lane k holds field position 8b + k, which makes its rotation 3k, plus 8 on odd beats
+  // The low half mixes in the byte turned by one, because with the byte alone the xor of the two
+  // halves of a term depends on its position only and fields of equal lengths share few buckets.
   logic [15:0] name_term;
   logic [15:0] pair_term;
   logic [15:0] name_turned;
@@ -190,7 +192,7 @@ module hce_ingest
       logic [15:0] spread;
       logic [15:0] turned;
       symbol = in_data[8 * k +: 8];
-      spread = {symbol, symbol ^ 8'hA5};
+      spread = {symbol, symbol ^ {symbol[6:0], symbol[7]} ^ 8'hA5};
       turned = (spread << ((3 * k) % 16)) | (spread >> ((16 - (3 * k) % 16) % 16));
       if (name_mask[k])
         name_term = name_term ^ turned;
