@@ -115,7 +115,6 @@ module hce_dynamic_table
   logic            l_main_q;
   logic            l_extra_q;
   logic            l_extra_rows_q;
-  logic            l_extra_name_q;
   logic            l_extra_evict_q;
   logic [6:0]      l_value_row_q;
   logic            l_value_inside_q;
@@ -124,7 +123,6 @@ module hce_dynamic_table
   logic [63:0]     l_pair_copy_q;
   logic            l_pair_valid_q;
   logic [DISTANCE_BITS-1:0] l_pair_entry_q;
-  logic            l_name_valid_q;
   logic [DISTANCE_BITS-1:0] l_name_entry_q;
   target_t         l_target_q;
   logic [7:0]      l_row_q;
@@ -294,7 +292,6 @@ module hce_dynamic_table
   logic [2:0]  name_rows;
   logic        full_class;
   logic        name_class;
-  logic        short_field;
   logic [13:0] entry_size;
 
   assign name_length = l_field_q.name_length;
@@ -305,7 +302,6 @@ module hce_dynamic_table
   assign name_rows = 3'((name_length + 12'(TABLE_ROW_BYTES - 1)) >> $clog2(TABLE_ROW_BYTES));
   assign full_class = ~l_field_q.oversized & field_length <= 13'(FIELD_BUFFER_BYTES);
   assign name_class = ~l_field_q.oversized & ~full_class & name_length <= 12'(FIELD_BUFFER_BYTES);
-  assign short_field = field_length <= 13'd32;
   assign entry_size = 14'(field_length) + 14'(ENTRY_OVERHEAD);
 
   logic        insert_class;
@@ -538,6 +534,8 @@ module hce_dynamic_table
     .entry        (pair_select_entry)
   );
 
+  // a pair candidate that fails in its name is not followed by a name lookup, so the name
+  // candidate is verified only when there is no pair candidate
   assign pair_hit = pair_select_valid & full_class;
   assign name_hit = name_select_valid & (full_class | name_class);
   assign main_target = pair_hit ? TARGET_PAIR : name_hit ? TARGET_NAME : TARGET_NONE;
@@ -583,12 +581,11 @@ module hce_dynamic_table
   logic       name_checked_after;
   logic       rows_left;
   logic       more_rows;
-  logic       name_after_pair;
   logic       dynamic_full;
   logic       dynamic_name;
   logic [DISTANCE_BITS-1:0] dynamic_entry;
 
-  assign verifying = l_main_q | l_extra_rows_q | l_extra_name_q;
+  assign verifying = l_main_q | l_extra_rows_q;
   assign late_applies = verifying & l_target_q != TARGET_NONE & 3'(compare_row_late) < l_target_rows_q;
   assign late_name_applies = late_applies & 3'(compare_row_late) < name_rows;
   assign pair_full_after = l_pair_full_q & (~late_applies | l_target_q != TARGET_PAIR | late_full);
@@ -599,9 +596,6 @@ module hce_dynamic_table
   assign more_rows = rows_left & (l_target_q == TARGET_PAIR ? pair_full_after & l_lengths_equal_q
                                                                 | pair_name_after & name_rows > 3'd2
                                                               : name_match_after);
-  // a static name match makes the dynamic one unused, so its lookup is skipped
-  assign name_after_pair = l_main_q & l_target_q == TARGET_PAIR & ~pair_name_after & short_field
-                         & l_name_valid_q & l_name_entry_q != l_pair_entry_q & ~l_static_q.name_valid;
   assign dynamic_full = l_pair_valid_q & l_lengths_equal_q & pair_full_after & ~more_rows;
   assign dynamic_name = l_pair_valid_q & pair_name_after | name_checked_after & name_match_after;
   assign dynamic_entry = l_pair_valid_q & pair_name_after ? l_pair_entry_q : l_name_entry_q;
@@ -695,7 +689,7 @@ module hce_dynamic_table
   logic out_valid_q;
 
   assign lookup_ready = l_valid_q & ~l_prologue_q & l_static_valid_q;
-  assign hold_needed = ~l_extra_done_q & (more_rows | name_after_pair) | evict_more;
+  assign hold_needed = ~l_extra_done_q & more_rows | evict_more;
   assign out_ready = ~out_valid_q | decision_ready;
   assign decide_now = cycle_0 & lookup_ready & ~hold_needed & ~commit_busy & out_ready;
   assign extra_now = cycle_0 & lookup_ready & hold_needed;
@@ -914,7 +908,6 @@ module hce_dynamic_table
       l_main_q <= 1'b0;
       l_extra_q <= 1'b0;
       l_extra_rows_q <= 1'b0;
-      l_extra_name_q <= 1'b0;
       l_extra_evict_q <= 1'b0;
       l_extra_done_q <= 1'b0;
       l_read_late_q <= 1'b0;
@@ -928,9 +921,8 @@ module hce_dynamic_table
         l_main_q <= main_start;
         l_extra_q <= extra_now;
         l_extra_rows_q <= extra_now & more_rows;
-        l_extra_name_q <= extra_now & name_after_pair;
         l_extra_evict_q <= extra_now & evict_wanted;
-        if (extra_now && (more_rows || name_after_pair))
+        if (extra_now && more_rows)
           l_extra_done_q <= 1'b1;
         if (decide_now)
           l_valid_q <= 1'b0;
@@ -971,8 +963,6 @@ module hce_dynamic_table
       l_freed_q <= freed_bytes;
       l_enough_q <= enough;
       l_count_q <= eviction_count;
-      if (extra_now && name_after_pair)
-        l_target_q <= TARGET_NAME;
       if (enter) begin
         l_field_q <= entering_field;
         l_value_row_q <= entering_field.staging_start[9:3] + entering_field.name_length[9:3];
@@ -987,7 +977,6 @@ module hce_dynamic_table
       end
       if (main_start) begin
         l_pair_valid_q <= 1'b0;
-        l_name_valid_q <= 1'b0;
         l_target_q <= TARGET_NONE;
         l_name_checked_q <= 1'b0;
         l_pair_full_q <= 1'b0;
@@ -1007,7 +996,6 @@ module hce_dynamic_table
         l_pair_copy_q <= pair_bucket_row;
         l_pair_valid_q <= pair_hit;
         l_pair_entry_q <= pair_select_entry;
-        l_name_valid_q <= name_hit;
         l_name_entry_q <= name_select_entry;
         l_target_q <= main_target;
       end
@@ -1049,7 +1037,7 @@ module hce_dynamic_table
         l_enough_q <= 1'b1;
       if (eviction_read)
         l_reads_q <= l_reads_q + 1'b1;
-      if ((l_main_q || l_extra_name_q) && !l_prologue_q && l_target_q != TARGET_NONE) begin
+      if (l_main_q && !l_prologue_q && l_target_q != TARGET_NONE) begin
         logic name_equal_length;
         logic lengths_equal;
 
@@ -1236,8 +1224,8 @@ module hce_dynamic_table
     end
   end
 
-  assign candidate_read = cycle_1 & l_valid_q & (l_main_q & main_target != TARGET_NONE | l_extra_name_q);
-  assign candidate_entry = l_main_q ? (pair_hit ? pair_select_entry : name_select_entry) : l_name_entry_q;
+  assign candidate_read = cycle_1 & l_valid_q & l_main_q & main_target != TARGET_NONE;
+  assign candidate_entry = pair_hit ? pair_select_entry : name_select_entry;
 
   record_t written_record;
 
@@ -1268,15 +1256,14 @@ module hce_dynamic_table
   end
 
   assign verify_read = l_valid_q & ~l_prologue_q & l_target_q != TARGET_NONE
-                     & (cycle_2 & (l_main_q | l_extra_name_q | l_extra_rows_q)
-                      | cycle_3 & (l_main_q | l_extra_name_q | l_extra_rows_q));
+                     & (cycle_2 | cycle_3) & (l_main_q | l_extra_rows_q);
 
   always_comb begin
     logic [2:0] part;
 
     part = {1'b0, l_extra_rows_q, cycle_3};
     verify_row = l_row_q + 8'(part);
-    if (cycle_2 && (l_main_q || l_extra_name_q))
+    if (cycle_2 && l_main_q)
       verify_row = record_out.row;
   end
 
@@ -1294,7 +1281,7 @@ module hce_dynamic_table
     name_equal_length = record_out.name_length == name_length;
     lengths_equal = name_equal_length & record_out.value_length == value_length;
     verify_rows = l_target_rows_q;
-    if (cycle_2 && (l_main_q || l_extra_name_q)) begin
+    if (cycle_2 && l_main_q) begin
       if (l_target_q == TARGET_PAIR)
         verify_rows = lengths_equal ? field_rows : name_equal_length ? name_rows : 3'd0;
       else
@@ -1355,14 +1342,13 @@ module hce_dynamic_table
 
   assign lookup_slot_open = cycle_0 & ~l_prologue_q & l_static_valid_q & ~commit_busy;
   assign verify_open = (cycle_2 | cycle_3) & ~l_prologue_q & l_target_q != TARGET_NONE
-                     & (l_main_q | l_extra_name_q | l_extra_rows_q);
+                     & (l_main_q | l_extra_rows_q);
   assign eviction_open = (cycle_2 | cycle_3) & ~l_enough_q
                        & (l_prologue_q | l_main_q | l_extra_q & l_extra_evict_q);
 
   always_comb begin
     meta_open = '0;
-    meta_open[l_context[1:META_CONTEXT_LOW]] = l_valid_q & (lookup_slot_open | cycle_1 & (l_main_q | l_extra_name_q)
-                                           | eviction_open);
+    meta_open[l_context[1:META_CONTEXT_LOW]] = l_valid_q & (lookup_slot_open | cycle_1 & l_main_q | eviction_open);
   end
 
   always_comb begin
