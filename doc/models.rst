@@ -23,18 +23,18 @@ The schedule is the slot table of the plan. A field's buckets are read in
 cycle 0 and selected in cycle 1, against the insert decided in cycle 0 of the
 same slot, whose record and rows 0 and 1 are written in cycles 0 and 1 and
 whose bucket rows are written in cycles 2 and 3 and forwarded into the copies
-of the field in flight. The candidate's record is read in cycle 1, its rows 0
-and 1 in cycles 2 and 3, and the records of the two oldest entries, taken
+of the field in flight. The candidate is the pair candidate, or the name
+candidate when the field has no pair candidate. A pair candidate that fails in
+its name ends the lookup. The candidate's record is read in cycle 1, its rows
+0 and 1 in cycles 2 and 3, and the records of the two oldest entries, taken
 after that cycle's decision, in cycles 2 and 3. The field is decided in cycle
 0 of the next slot. The extra slots are arranged as follows.
 
 - A field is held for one extra slot when its pair candidate's lengths equal
-  its own and rows 0 and 1 matched but the entry has more rows, when its pair
-  candidate failed in the name for L <= 32 and the name candidate is another
-  entry, or when the two eviction records do not free enough bytes. In the
-  extra slot the name candidate's record is read in cycle 1, rows 2 and 3 of
-  the pair candidate or rows 0 and 1 of the name candidate in cycles 2 and 3,
-  and the next two eviction records in cycles 2 and 3.
+  its own and rows 0 and 1 matched but the entry has more rows, or when the
+  two eviction records do not free enough bytes. In the extra slot rows 2 and
+  3 of the pair candidate and the next two eviction records are read in cycles
+  2 and 3.
 - An insert of more than two rows writes rows 2 and 3 in cycles 0 and 1 of
   the next slot, and no field is decided in that slot. A field may still
   enter the lookup stage in it when the stage is empty.
@@ -117,8 +117,8 @@ Result
 ======================================== ================================================
 run                                      result
 ======================================== ================================================
-``make model-slot``, 2 threads           no error, 8,331,005 states, 15,693,885 rules
-                                         fired in 193 s
+``make model-slot``, 2 threads           no error, 7,958,137 states, 15,380,313 rules
+                                         fired in 132 s
 ======================================== ================================================
 
 Each property was seen to fail once on a variant of the model with one
@@ -156,9 +156,10 @@ count of a long insert                  order          D, A. A is entry 1.
 lookup stage held while a field waits   order          D, A, A. The first A waits behind rows 2 and 3
                                                        of D, and the second must not enter before it is
                                                        decided.
-end of the name lookup                  deadlock       A, D, B, with D's pair in the other bucket. B's
-                                                       pair candidate A fails in the name and its name
-                                                       candidate is D, which takes one extra slot.
+eviction reads in the extra slot        deadlock       A, B, A, B, A, D, with D on the other pair tag.
+                                                       The five entries fill 175 bytes and D needs three
+                                                       evictions, but its extra slot reads no eviction
+                                                       record, so D is not decided after it.
 ======================================= ============== ===================================================
 
 Decisions
@@ -170,13 +171,10 @@ Writing the model settled these points, which the specification adopts.
   same slot falls on the same row, because that insert's shift drops it.
   Without this, a field can find an entry that the specification's lookup no
   longer holds.
-- The name lookup after a failed pair candidate is skipped when the name
-  candidate is the pair candidate's entry, because that entry has already
-  failed in its name.
 - The extra slot for rows 2 and 3 of a pair candidate is taken only when the
-  lengths are equal and rows 0 and 1 matched. A field of 32 < L <= 64 whose
-  candidate fails in row 2 or 3 then takes no name lookup, and its latency is
-  that of a full match.
+  lengths are equal and rows 0 and 1 matched. A field whose candidate fails in
+  row 2 or 3 is then decided at the end of that slot, and its latency is that
+  of a full match.
 - Eviction records are read for the oldest entries after the decision taken
   in cycle 0 of the same slot, so a field never counts bytes that the insert
   before it has already freed.

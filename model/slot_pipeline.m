@@ -15,7 +15,6 @@ const
   NAME_LENGTH : 2;
   SHORT_VALUE : 1;
   LONG_VALUE : 60;
-  SHORT_FIELD : 32;
   EVICTION_READS : 6;
   SEQUENCES : 4;
   SLOT_LIMIT : 1;
@@ -101,7 +100,6 @@ type
     waited : 0..SLOT_LIMIT;
     extra : boolean;
     extra_rows : boolean;
-    extra_name : boolean;
     extra_evict : boolean;
     name_copy : bucket_row_t;
     pair_copy : bucket_row_t;
@@ -335,13 +333,6 @@ begin
   return lengths_equal() & lookup.pair_full & lookup.pair_rows < field_rows(lookup.field.value);
 end;
 
-function name_pending() : boolean;
-begin
-  return lookup.pair.valid & !lookup.pair_full & !lookup.pair_name
-       & field_length(lookup.field.value) <= SHORT_FIELD
-       & lookup.name.valid & lookup.name.entry != lookup.pair.entry & !lookup.name_checked;
-end;
-
 function freed_bytes() : wide_t;
 var freed : wide_t;
 begin
@@ -378,7 +369,7 @@ end;
 
 function extra_needed() : boolean;
 begin
-  return lookup.valid & (rows_pending() | name_pending() | evict_pending());
+  return lookup.valid & (rows_pending() | evict_pending());
 end;
 
 function decides_now() : boolean;
@@ -417,7 +408,7 @@ begin
   elsif pair.valid & content[pair.entry].name = field.name then
     result.kind := NAME_REFERENCE;
     result.entry := pair.entry;
-  elsif !pair.valid | field_length(field.value) <= SHORT_FIELD then
+  elsif !pair.valid then
     name := ref_select(ref_name_bucket[field.name_bucket], field.name_tag);
     if name.valid & content[name.entry].name = field.name then
       result.kind := NAME_REFERENCE;
@@ -608,12 +599,10 @@ begin
     decide();
   elsif lookup.valid then
     cover "extra slot for verify rows 2 and 3" rows_pending();
-    cover "extra slot for a name lookup" name_pending();
     cover "extra slot for evictions" evict_pending();
     cover "field waits for an insert's rows 2 and 3" commit.valid & !extra_needed();
     lookup.extra := true;
     lookup.extra_rows := rows_pending();
-    lookup.extra_name := name_pending();
     lookup.extra_evict := evict_pending();
     assert lookup.waited < SLOT_LIMIT "deadlock: a field was not decided";
     lookup.waited := lookup.waited + 1;
@@ -643,7 +632,6 @@ begin
     lookup.waited := 0;
     lookup.extra := false;
     lookup.extra_rows := false;
-    lookup.extra_name := false;
     lookup.extra_evict := false;
     use(busy, NAME_BUCKETS);
     use(busy, PAIR_BUCKETS);
@@ -713,8 +701,6 @@ begin
       elsif lookup.name.valid then
         lookup.name_meta := read_meta(busy, lookup.name.entry);
       endif;
-    elsif lookup.extra_name then
-      lookup.name_meta := read_meta(busy, lookup.name.entry);
     endif;
   endif;
   cycle := 2;
@@ -844,7 +830,7 @@ end;
 procedure verify_row(var busy : busy_t; part : part_t);
 var row : ring_row_t;
 begin
-  if lookup.pair.valid & !lookup.extra_name then
+  if lookup.pair.valid then
     if part < rows_of(lookup.pair_meta.name_length + lookup.pair_meta.value_length) & part = lookup.pair_rows then
       row := read_ring(busy, ring_row(lookup.pair_meta.row, part));
       if part = 0 then
@@ -905,8 +891,6 @@ begin
       verify_row(busy, 0);
     elsif lookup.extra_rows then
       verify_row(busy, 2);
-    elsif lookup.extra_name then
-      verify_row(busy, 0);
     endif;
     eviction_read(busy);
   endif;
