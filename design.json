@@ -68,7 +68,7 @@
       "+test=random_qpack +seed=2",
       "+test=random_mixed +seed=3",
       "+test=capacity",
-      "+test=oversized",
+      "+test=oversized,throughput",
       "+test=core_reset",
       "+test=register_reset",
       "+test=registers,framing",
