@@ -79,6 +79,7 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/bench-bunting_hce
 	$(MAKE) --no-print-directory bench-runs
 	$(MAKE) --no-print-directory bench-runs-lanes4
+	$(MAKE) --no-print-directory bench-reset-edge-listed
 
 ci-flow: flow-ci place
 
