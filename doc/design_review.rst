@@ -76,8 +76,7 @@ Second review
 18  after a core reset the rest of a cut section leaves  high     ingest discards each context's beats until a first   bench test=core_reset, test=review:
     as a complete section with its first fields missing           beat with section_start on that context               passes
 19  a failed pair candidate followed by a name lookup    medium   a failed pair candidate's name is used when it       bench test=review (colliding 40
-    takes a field of 40 + 24 bytes to 22 cycles                   matches, and fields over 32 bytes get no second      + 24-byte field): 19 cycles
-                                                                  lookup
+    takes a field of 40 + 24 bytes to 22 cycles                   matches, and no field gets a second lookup           + 24-byte field): 19 cycles
 === ==================================================== ======== ==================================================== ==================================
 
 The design review also found these parts of the plan sound: ring sizing with 16-byte rows, 128 entries a context,

@@ -537,9 +537,9 @@ margin against 19                                                9         5    
 The fields are a 14 + 15-byte field sent again (a dynamic full match) in the
 first column, a new 12 + 18-byte field with a literal name in the second, a new
 32 + 32-byte field in the fourth and the same field sent again in the third.
-The colliding field has a 40-byte name and a 24-byte value whose bytes 48 and
-56 of the field differ from its pair candidate's, which keeps the pair hash, so
-it is sent with the candidate's name as a dynamic reference and inserted.
+The colliding field has a 40-byte name and a 24-byte value that differ from
+its pair candidate's only in value bytes chosen to keep the pair hash, so it
+is sent with the candidate's name as a dynamic reference and inserted.
 
 A literal's first beat holds the prefix bytes and the first whole 64-bit word
 of its first string, or of the value where the literal name is too short to
@@ -566,8 +566,8 @@ with failing pair and name candidates, zero to three evictions (three is the
 most that an insertable entry of 96 bytes needs), HPACK and QPACK, and fields
 that open, continue or close a section. Before each field the bench predicts
 its lookup, form and evictions from the reference model, and checks them after
-it. At commit 4637b62 it times 2,398 fields, and none takes more than 19
-cycles (bench's latency run, ``FIGURE field_latency_cycles 19``). The counts
+it. It times 2,404 fields, and none takes more than 19 cycles (bench's latency
+run, ``FIGURE field_latency_cycles 19``). The counts
 below are those of the sign-off command's run at seed 1. Each field's bytes
 are drawn within its code class from the seeded generator, and at seed 0 one
 field more takes 18 cycles and one fewer 19.
@@ -575,15 +575,14 @@ field more takes 18 cycles and one fewer 19.
 ========== ======= ==========================================================
 cycles     fields  fields that take them
 ========== ======= ==========================================================
-10 to 15   1,533   indexed fields, and literals decided without an extra slot
-17 to 18   741     literals decided after an extra slot
-19         124     short literal names in an extra slot, with a value of
+10 to 15   1,779   indexed fields, and literals decided without an extra slot
+17 to 18   555     literals decided after an extra slot
+19         70      short literal names in an extra slot, with a value of
                    five- or six-bit codes
 ========== ======= ==========================================================
 
-The fields at 19 cycles take an extra slot (three evictions, or for fields of
-up to 32 bytes a pair candidate that fails in its name and a name lookup), so
-their decision comes at cycle 10, and their literal name codes to at most four
+The fields at 19 cycles take an extra slot for three evictions, so their
+decision comes at cycle 10, and their literal name codes to at most four
 bytes in HPACK or five in QPACK. Their first beat then needs the value's first
 word, whose command follows the name's by one cycle. At eight bytes a cycle
 the lanes take the name and the value's first 13 bytes in no fewer than two
