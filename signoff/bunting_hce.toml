@@ -13,6 +13,7 @@ vars = { CLK_PERIOD_PS = "1000" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# power, with the bench's workload run at the grade's clock
+# power, with the bench's workload run at the grade's clock, in the header-text mix on which the
+# power target was set (the run's own mix adds fields of equal lengths on a full table)
 [power]
-workload = "test=workload"
+workload = "test=workload +header_text"

@@ -19,7 +19,7 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [power]
-workload = "test=workload"
+workload = "test=workload +header_text"
 
 # the reduced stack, derived from the kit at build time
 [platform]
