@@ -10,7 +10,7 @@ clear_figures 10_cts
 # own under the trunk that the registers share, and balances them with the registers. Hanging
 # them on register leaves after the tree left the macros up to 130 um from their driver and
 # cost 380 ps of setup on the macro read paths.
-clock_tree_synthesis {*}[tree_skew_options $cts_max_skew]
+clock_tree_synthesis {*}[tree_skew_options $cts_max_skew] -buf_list $cts_buffers
 file mkdir $flow_dir/reports
 report_cts -out_file $flow_dir/reports/cts.rpt
 

@@ -153,6 +153,12 @@ set spare_channel_depth 12.0
 # hold a few ps better than extraction.
 set clock_port clk
 set cts_max_skew 30
+# The tree's cells are named, the regular-Vt buffers from BUFx2 to BUFx24. Left to pick them, the
+# builder kept to the BUFx10 family in the layout of the mended RTL (CTS-0934) and built a tree
+# of ten levels and 672 buffers, where release 3.0's had eight levels and 553.
+set cts_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+                 BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
+                 BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set cts_setup_margin 5
 set hold_margin 5
 # The routed repair's margin. The chains' hops are timed in the functional mode too, where their
