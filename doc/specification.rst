@@ -1148,7 +1148,11 @@ there (``make change-layers`` on the layout of commit 9ea1631). Keeping such a n
 wiring above M4 and reconnecting it below was tried by leaving its wiring in
 place for the router; the router took it up all the same, so that is not
 done, and a change that must read or rewire a net wired on M6 or M7 would
-change those masks too.
+change those masks too. The layout of the mended RTL (release 3.1) wires
+``u_regs._0171_``, which the test change must read, on M6, so there the test
+change also changes M6 and V5 and ``make change-layers`` fails. The stage and
+its test change stay in the tree, out of CI, and keep to the nine masks on
+release 3.0's layout (CI of commit 6ee1b3e).
 
 Build
 ~~~~~

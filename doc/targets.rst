@@ -151,7 +151,7 @@ CI holds the test change of ``make change`` to the nine masks of the spare plan.
 Target                  What it does
 ======================  ========================================================
 ``make change``         the metal change stage of this layout on its test change
-``make change-layers``  the change's masks against the spare plan
+``make change-layers``  the change's masks against the spare plan (fails on release 3.1's layout)
 ======================  ========================================================
 
 Earlier releases
