@@ -1528,8 +1528,7 @@ authorization fields stay referenceable. It is built as the level
 ``HCE_TABLE_8K``, which selects the table geometry in the packages. Its
 ports, pin sides, modes, clocks, port budgets, stack, cycle targets and the
 shape rule of the outline are the base's, at 1.0 GHz only. Without the define
-the RTL elaborates to release 2.1's design, and the base's synthesized
-netlist is meant to stay that of release 3.0.
+the RTL elaborates to the base's design.
 
 Function
 ~~~~~~~~

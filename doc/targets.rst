@@ -17,6 +17,10 @@ Target                      What it does
 ``make bench-runs``         the bench's runs side by side in the simulator (about 5 s)
 ``make bench-runs-lanes4``  the same runs at four Huffman lanes, without the 8-lane latency
                             limit (about 5 s)
+``make bench-runs-8k``      the 8K derivative's runs
+``make bench-reset-edge``   the core, register and framing runs with the first reset cycle's
+                            checks, which fail on this RTL (a listed miss); with the suffix
+                            ``-listed``, CI's hold on it: every run fails on those checks
 ``make model``              the two Murphi models, outside CI (about 5 minutes)
 ==========================  ===============================================================
 

@@ -26,6 +26,8 @@ signoff-10  59aa555  sign-off, 909 ps  +7.3      0          +7.6       0        
 signoff-10  59aa555  sign-off, 1.0 ns  +98.3     0          +7.6       0         0      17,095     58,448  2026-12-24-signoff-11.rst
 signoff-11  d1d9563  sign-off, 909 ps  +26.2     0          +6.3       0         0      16,986     57,697  2026-12-24-signoff-11.rst
 signoff-11  d1d9563  sign-off, 1.0 ns  +117.2    0          +6.3       0         0      16,986     57,697  2026-12-24-signoff-11.rst
+signoff-12  eb6055d  sign-off, 909 ps  +24.2     0          +8.0       0         0      17,083     58,957  2026-12-25-signoff-12.rst
+signoff-12  eb6055d  sign-off, 1.0 ns  +115.2    0          +8.0       0         0      17,083     58,957  2026-12-25-signoff-12.rst
 ==========  =======  ================  ========  =========  =========  ========  =====  =========  ======  ============================
 
 Area is the standard-cell and macro area. For the placed runs, cells counts every instance of the

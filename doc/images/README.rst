@@ -3,22 +3,25 @@ Layout pictures
 
 The pictures of the layout are drawn by OpenROAD's viewer without a screen, from the flow's DEF
 files, and are reduced to a small palette when they are copied here. ``make doc-pictures`` redraws
-a picture only when its script, the settings or its DEF has changed, and then copies all three.
+a picture only when its script, the settings or its DEF has changed, and then copies all four.
 
-=================== ============================== ====================== ============================================
-Picture             Make target                    DEF                    Shows
-=================== ============================== ====================== ============================================
-``route.png``       ``build/flow/route.png``       ``final.def``          Signal wiring on M2 to M7 in the layer
-                                                                          colours, the supply straps on M5 to M7 laid
-                                                                          over it in light grey, and the macros with
-                                                                          their names, 1706 x 860 pixels.
-``place_units.png`` ``build/flow/place_units.png`` ``9_detail_place.def`` Placed cells coloured by top-level unit, the
-                                                                          macros outlined and named, and the register
-                                                                          region in grey, 1599 x 806 pixels.
-``spares.png``      ``build/flow/spares.png``      ``final.def``          Spare cells and their tie cells over the
-                                                                          dimmed cells, the core outline and the
-                                                                          macros, 1599 x 806 pixels.
-=================== ============================== ====================== ============================================
+=================== ============================== ======================= ============================================
+Picture             Make target                    DEF                     Shows
+=================== ============================== ======================= ============================================
+``route.png``       ``build/flow/route.png``       ``final.def``           Signal wiring on M2 to M7 in the layer
+                                                                           colours, the supply straps on M5 to M7 laid
+                                                                           over it in light grey, and the macros with
+                                                                           their names, 1706 x 860 pixels.
+``place_units.png`` ``build/flow/place_units.png`` ``9_detail_place.def``  Placed cells coloured by top-level unit, the
+                                                                           macros outlined and named, and the register
+                                                                           region in grey, 1599 x 806 pixels.
+``spares.png``      ``build/flow/spares.png``      ``final.def``           Spare cells and their tie cells over the
+                                                                           dimmed cells, the core outline and the
+                                                                           macros, 1599 x 806 pixels.
+``congestion.png``  ``build/flow/congestion.png``  ``11_global_route.def`` The viewer's global route congestion map
+                                                                           over the layout, reduced to 512 x 258
+                                                                           pixels.
+=================== ============================== ======================= ============================================
 
 The DEF files are those of ``build/flow``. The routed picture is drawn at 0.15 um a pixel and the
 other two at 0.16 um a pixel.

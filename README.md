@@ -11,60 +11,72 @@ grades, `bunting_hce` at the specification's 1.0 GHz and `bunting_hce_1100` at 1
 
 ![Routed layout](doc/images/route.png)
 
-The picture is the routed layout of release 3.0 (the eleventh whole run, commit d1d9563), with the
+The picture is the routed layout of release 3.1 (the twelfth whole run, commit eb6055d), with the
 supply straps on M5 to M7 in grey, the macro row along the north edge and the staging macro in the
-arm under the notch. `doc/images/place_units.png` shows the units in colour and
-`doc/images/spares.png` the 26 islands of spare cells. All three are made by
-`make final doc-pictures` ([doc/images/README.rst](doc/images/README.rst)).
+arm under the notch. `doc/images/place_units.png` shows the units in colour,
+`doc/images/spares.png` the 26 islands of spare cells and `doc/images/congestion.png` the global
+route's congestion. All four are made by `make final doc-pictures`
+([doc/images/README.rst](doc/images/README.rst)).
 
-## Results of release 3.0
+## Results of release 3.1
 
-Release 3.0 is commit abad331: release 2.1's RTL in an outline 15.6% smaller, signed off at both
-grades. `make signoff` and the `--release` runs of both configurations on a clean checkout of
-abad331 gave SIGNOFF PASS with the layout of the eleventh whole sign-off run
-(`runs/2026-12-24-release-3.0.rst`). Every figure below comes from that run (signoff-11), made by
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit d1d9563 and recorded in
-`runs/2026-12-24-signoff-11.rst` and `runs/signoff.csv`, unless it names another run. It gave
-SIGNOFF PASS for both configurations, with 28 checks passed each, nothing pending and every own
-check passed. The mixed run's power and the drop of the mixed run and of the bound come from
-`make power-measure drop-runs` on the same layout (`runs/2026-12-24-drop-3.0.rst`).
+Release 3.1 is release 3.0's outline and pins with three RTL mends: no encoder instruction while a
+QPACK peer allows no table (RFC 9204, section 3.2.3), no register write lost in a core reset, and a
+field every four cycles whatever the pair candidates (`runs/2026-12-25-mends.rst`). Every figure
+below comes from the twelfth whole run, made by `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit eb6055d and recorded in `runs/2026-12-25-signoff-12.rst` and
+`runs/signoff.csv`, unless it names another run. It gave SIGNOFF PASS for both configurations,
+with 28 checks passed each and every own check passed. The mixed run's power and the drop of the
+mixed run and of the bound come from `make power-measure drop-runs` on the same layout
+(`runs/2026-12-25-drop-3.1.rst`).
 
 | item | target | 1.1 GHz grade | 1.0 GHz grade | status |
 |---|---|---|---|---|
 | die area | at most 33,250 um2 (15% under release 2.1) | 33,034.2 um2, 255.960 x 129.060 um, 470 rows | the same | met |
-| power, workload at TT (estimate) | at most release 2.1's 50.92 / 46.44 mW | 50.47 mW (-0.9%) | 46.02 mW (-0.9%) | met |
-| power, throttled mixed run at TT (estimate) | reported | 47.22 mW, 233.5 pJ a field | 43.07 mW, 234.1 pJ a field | reported |
-| setup slack, functional mode (estimate) | at least 0 | SS +26.2 ps, TT +128.3 ps, FF +179.9 ps | SS +117.2 ps, TT +219.3 ps, FF +270.9 ps | met |
-| hold slack (estimate) | at least 0 | +6.3 ps at FF, functional and shift | the same layout | met |
-| throughput at 8 Huffman lanes | at most 4.0 cycles a field | 4.00 | 4.00 | met |
+| power, workload at TT (estimate) | at most release 2.1's 50.92 / 46.44 mW | 50.90 mW | 46.41 mW | met, by 0.02 and 0.03 mW |
+| power, throttled mixed run at TT (estimate) | reported | 47.62 mW, 235.4 pJ a field | 43.43 mW, 235.9 pJ a field | reported |
+| setup slack, functional mode (estimate) | at least 0 | SS +24.2 ps, TT +134.3 ps, FF +183.3 ps | SS +115.2 ps, TT +225.3 ps, FF +274.3 ps | met |
+| hold slack (estimate) | at least 0 | +8.0 ps at FF, functional and shift | the same layout | met |
+| throughput at 8 Huffman lanes | at most 4.0 cycles a field | 4.00 on the workload, on fields of equal lengths and on failing pair candidates | the same | met |
 | field latency, idle block | at most 19 cycles at 8 lanes | 19 | 19 | met, no margin |
-| cells | about 50,000, at most 100,000 | 47,130 synthesized, 57,697 placed without fill and taps | the same | met |
-| SLVT share | at most 35% of cells | 16.9% of the final cells | the same | met |
-| utilization | within a point of the reference 62.02% | 62.02% at floorplan with scan flops | the same | met |
-| static drop, workload, VDD / VSS (estimate) | at most 2.5% (17.5 mV) | 14.3 / 11.7 mV (staging macro, VDD) | 13.1 / 10.7 mV | met |
-| static drop, mixed run, VDD / VSS (estimate) | at most 2.5% | 13.2 / 11.3 mV | 12.0 / 10.3 mV | met |
-| static drop, every memory clocked (estimate) | reported | 18.1 / 13.5 mV (VDD 0.6 mV over 17.5 mV) | 16.5 / 12.3 mV | open at 1.1 GHz |
-| clock insertion and skew | within the port limits | `clk` 293.4 / 212.3 / 166.1 ps at SS / TT / FF, skew 29.8 ps, port skew 13.2 ps | the same tree | met |
-| memory clock gates | open whenever enabled | 10 gates proved on the RTL, enables +143.5 ps or more at SS | the same | met |
+| cells | about 50,000, at most 100,000 | 47,832 synthesized, 58,957 placed without fill and taps | the same | met |
+| SLVT share | at most 35% of cells | 18.9% of the final cells | the same | met |
+| utilization | within a point of the reference 62.02% | 62.18% at floorplan with scan flops | the same | met |
+| static drop, workload, VDD / VSS (estimate) | at most 2.5% (17.5 mV) | 14.5 / 12.0 mV (staging macro, VDD) | 13.2 / 11.0 mV | met |
+| static drop, mixed run, VDD / VSS (estimate) | at most 2.5% | 13.4 / 11.8 mV | 12.2 / 10.7 mV | met |
+| static drop, every memory clocked (estimate) | reported | 18.3 / 13.7 mV (VDD 0.8 mV over 17.5 mV) | 16.6 / 12.5 mV | open at 1.1 GHz |
+| clock insertion and skew | within the port limits | `clk` 364.5 / 261.8 / 203.4 ps at SS / TT / FF, skew 29.0 ps, port skew 13.1 ps | the same tree | met |
+| memory clock gates | open whenever enabled | 10 gates proved on the RTL | the same | met |
 | grid track share | at most 20% over logic | M6 19.5%, M7 17.7% | the same | met |
-| scan | every chain | 16 chains of 535 to 536 flops (8,564) | the same | met |
+| scan | every chain | 16 chains of 535 to 536 flops (8,563) | the same | met |
 | DRC, LVS, routing, layers | clean, nothing above M7 | no marker, LVS clean, 39 GDS layers, none above M7 | the same | met |
 | bench, coverage, mutants | every run, 90%, 85% / 70% | 12 of 12 runs, 99.88% / 99.64%, 96.7% / 100% | the same | met |
+| no transfer taken in a reset | no port accepts a transfer while the logic behind it is in reset | a transfer offered in the first cycle of a reset is taken and dropped | the same | missed, `signoff/pending` |
 
 The slacks, the power and every drop figure are estimates, because they rest on the memories'
-typical-only Liberty views, which the constraints derate by 10% for timing.
+typical-only Liberty views, which the constraints derate by 10% for timing. The power target was
+set on the workload's header-text mix (header text on a 1,024-byte table), so the power runs take
+that mix (`+header_text`). The workload run's own mix, which adds fields of equal lengths on a full
+table for the throughput figure, drew 52.14 mW at 909 ps on a trial layout of the same RTL.
 
-The comparison with release 2.1, region by region, is in `runs/2026-12-24-signoff-11.rst`, and the
-plan in the specification's Floorplan and Area recovery.
+The first reset cycle is a listed miss. Every ready comes from a register, and the port budgets
+leave -21 ps (`rst_n` to `s_field_tready`) and -112 ps (`axil_rst_n` to the AXI4-Lite readies) at
+909 ps before any logic, so no gate from a reset input fits
+(`runs/2026-12-24-first-reset-cycle.rst`). `make bench-reset-edge` runs the bench's check of that
+edge and fails on it, and CI holds it failing there alone. The row in `signoff/pending` carries a
+key of the project's own, which the sign-off command does not run, so the sign-off verdicts above
+do not include it.
 
 ## The 8K derivative, in progress
 
 The 8K derivative (`bunting_hce_8k`, an 8 KiB table in each context, four 256x256 table memories
 and four metadata memories) is built from the same RTL with the define `HCE_TABLE_8K`, in its own
-tree (`make 8k-TARGET`, `derivative.mk`). It is not signed off and has no release yet. The base's
-synthesized netlist and final DEF are still release 3.0's (`ad6c93e5...`, `d4caaee3...`).
+tree (`make 8k-TARGET`, `derivative.mk`), and `make signoff-8k` runs its configuration. It is not
+signed off and has no release yet. It has the three mends, and its own twelve bench runs pass
+(`make bench-runs-8k`), with 4.00 cycles a field on its workload, on fields of equal lengths and
+on failing pair candidates. Its layout was not built again after the mends.
 
-| figure | limit | derivative |
+| figure | limit | derivative, before the mends |
 |---|---|---|
 | die bounding box | at most 58,000 um2 | 46,707.3 um2 (560 rows, `runs/2026-12-24-derivative-outline.rst`) |
 | setup, SS (estimate) | met | +20.2 ps |
@@ -72,17 +84,10 @@ synthesized netlist and final DEF are still release 3.0's (`ad6c93e5...`, `d4caa
 | cells | at most 100,000 | 48,614 |
 | workload power at TT (estimate) | none | 57.70 mW |
 | latency | at most 19 cycles | 19 |
-| cycles a field at 8 lanes | at most 4.0 | 4.06 in that run, 4.00 with the workload of commit d8ef73f |
 | compression of long fields | none | 0.282 at 4,096 bytes, 0.078 at 8,192 |
 
-The slack and power figures are estimates, for the reason given under the base's results. The
-figures are those of one whole run of the derivative's configuration (commit b238300's tree,
-`signoff run signoff/bunting_hce_8k.toml`): 27 checks passed, and `goals` and `record` failed. The
-goal failed because the bench of that commit ran the workload on a full 8 KiB table, where
-failed pair candidates take extra slots (4.05 to 4.06 cycles a field); the workload is now the
-base's, on a 1,024-byte table, and the full-table rate is printed without a target. The record has
-no row for the derivative until a whole run with `--record`. The drop per rail, the views and the
-release run of all three configurations are still to be run.
+These figures are those of one whole run of the derivative's configuration on commit b238300's
+tree (27 checks passed, `goals` and `record` failed), before the mends and the named clock buffers.
 
 ## Releases
 
@@ -91,6 +96,7 @@ release and its sign-off runs are in [doc/releases.rst](doc/releases.rst).
 
 | release | commit | what it brought |
 |---|---|---|
+| 3.1 | @@rel@@ | three RTL mends (peer maximum 0, writes in a core reset, a field every four cycles) in release 3.0's outline |
 | 3.0 | abad331 | outline 15.6% smaller (33,034.2 um2), power no higher than release 2.1's |
 | 2.1 | 3b124d8 | clock gates on the memory clock pins, 26% less power at both grades |
 | 2.0 | 2b5b4b6 | new base for 1.1 GHz, signed off at 1.1 and 1.0 GHz, framing check in the RTL |
@@ -101,33 +107,32 @@ release and its sign-off runs are in [doc/releases.rst](doc/releases.rst).
 
 ## Open items
 
-- The 8K derivative is not yet signed off (above): it needs a whole `make signoff SIGNOFF_FLAGS=--record` of all three configurations, its drop for both loads, its views and release 4.0.
-- The derivative's workload on a full 8 KiB table takes 4.05 cycles a field, because stale bucket slots that alias live entries give more failed pair candidates; the throughput goal is measured on the base's workload.
-- Two of the derivative's mutants survive on written arguments: table memory 3's chip enable stuck at 1 and `l_extra_evict_q` stuck at 1 change only memory activity in every run tried.
+- No port may accept a transfer while the logic behind it is in reset, but a transfer offered in the first cycle of a reset is taken and dropped (above, `signoff/pending`, `make bench-reset-edge`).
+- The workload power is under release 2.1's by 0.02 mW at 909 ps and 0.03 mW at 1.0 ns. The clock tree of the mended RTL is one level deeper than release 3.0's (577 buffers against 553, insertion +71 ps at SS), and the tree builder's own choice of cells drew 51.52 mW.
+- The power target is held on the header-text mix; the workload run's own mix drew 0.62 mW more at 909 ps on a trial layout of the same RTL (52.14 against 51.52 mW).
+- The metal change stage's test change must read `u_regs._0171_`, which this layout wires on M6, so `make change-layers` fails with M6 and V5 changed; the stage is out of CI and kept to its nine masks on release 3.0's layout (CI of commit 6ee1b3e).
+- The 8K derivative is not signed off (above): it needs its layout built again with the mends, a whole run of its configuration with `--record`, its drop for both loads, its views and its release.
+- The derivative's mutants were not drawn again after the mends; before them two survived on written arguments (table memory 3's chip enable stuck at 1, `l_extra_evict_q` stuck at 1).
 - The derivative's memories of contexts 2 and 3 stand one level deeper (`u_meta_ram_2/g_present/u_macro`), because a generate block around the base's instances would have renamed them and moved the base's netlist.
-- The latency of 19 cycles at eight lanes is met with no margin at both grades, as 124 fields take all 19.
+- The latency of 19 cycles at eight lanes is met with no margin at both grades, as 70 of the latency run's fields take all 19 (three evictions in an extra slot).
+- A pair candidate that fails in its name now costs the field its dynamic name match, where a name lookup once found it; with the new hash such candidates are rare unless traffic is built against the hash.
 - A capacity reduction's evictions are timed apart and are not held to the latency limit.
-- At four to seven Huffman lanes every bench run passes at a latency of 22 cycles (`runs/2026-12-23-lanes4.rst`).
+- At four to seven Huffman lanes the bench runs passed at a latency of 22 cycles on release 3.0's RTL (`runs/2026-12-23-lanes4.rst`); they were not run again on the mended RTL.
 - The aligned reads and the read-ahead are built for eight lanes and are off below that.
-- The workload power is 0.9% under release 2.1's at both grades, a thin margin that depends on the repairs giving slack back.
-- With every memory clocked in every cycle the drop is 18.1 mV on VDD at 909 ps, 0.6 mV over the limit at the staging macro (16.5 mV at 1.0 ns); the gates never give that load, but traffic that kept the staging memory clocked in every cycle would come near it.
+- With every memory clocked in every cycle the drop is 18.3 mV on VDD at 909 ps, 0.8 mV over the limit at the staging macro (16.6 mV at 1.0 ns); the gates never give that load, but traffic that kept the staging memory clocked in every cycle would come near it.
 - The drop figures are static at TT; the staging macro's VDD terminal is the worst point of every run.
 - The grid's share of M6 over logic is 19.5%, half a point under its limit.
-- The worst setup classes at 909 ps are the memory read cycle (+26.0 ps) and the packer (+28.9 ps).
-- The memory clocks arrive behind their gates about 57 ps after the registers that capture the reads; the tree builder spent no skew on purpose when allowed to.
-- The sign-off's clock skew is 29.8 ps against the tree's 30 ps target.
-- Hold is +6.3 ps at FF, on a scan hop of the register unit (release 2.1: +7.7 ps).
+- Hold is +8.0 ps at FF, and setup at 909 ps SS +24.2 ps.
+- The sign-off's clock skew is 29.0 ps against the tree's 30 ps target.
 - The power figures are at TT and include no glitch power.
 - The memory models' clock-edge energy and the fixed memory power may count the memory clock power twice, and neither was checked against real memory data.
-- 1,409 flops stay outside any clock gate, since no register gate was added.
-- The metadata gate of contexts 0 and 1 is open in 93.6% of workload cycles against 76.4% enabled, since the exact terms come late in the cycle.
-- A narrower table gate was measured (about 0.27 mW of memory clock) and not taken, because its layouts drew more in all.
+- 1,409 flops stay outside any clock gate in release 3.0's count, since no register gate was added.
 - The placed netlist's equivalence with the memory gates in place ends undecided (`make equiv-placed-gated`), a listed miss on two compare points at the memories' clock pins.
 - `make equiv` bypasses the memory gates on both sides; the gates are held by `make gate-proof`, `make equiv-gated` and the sign-off's own equivalence check.
-- The metal changes of this base touch M1 to M5 and V1 to V4; a net that a change reads or rewires is routed again on M2 to M4.
-- A change that must read a net wired on M6 or M7 would change those masks too.
 - `[frozen] layers` of the sign-off command fails a listed layer on any change, so release 1.3 freezes only M7 and V6 and `make eco-layers` checks its changed masks.
-- One mutant survivor stands on a written argument (`runs/2026-12-22-bench.rst`), and the bench's own weaknesses are listed in `runs/2026-12-23-bench-build.rst`.
+- One mutant survivor, `l_extra_evict_q` stuck at 1, stands on a written argument (`runs/2026-12-25-mends.rst`), and the bench's own weaknesses are listed in `runs/2026-12-23-bench-build.rst`.
+- The bench's runs that hold several tests stop at the first failing test, and a section shorter than the model predicts ends a run on its watchdog.
+- The latency trace bench in `tests/cases/latency_trace` is that of release 1.1's RTL and does not build on this RTL.
 - No implant check ran on the spare islands.
 - The framing check charges a fault to the `tid` of the beat that shows it, so a field of another context that cuts in without any `tlast` is charged to that context.
 - The bench does not drive `tkeep` and `tlast` unknown between beats, nor predict a fault that falls due on the edge at which the readies rise after a register reset.
@@ -141,10 +146,10 @@ tool on the cores in `FLOW_CPUS` with `FLOW_THREADS` threads (8 by default).
 The test command is `make ci`, which CI runs through `.ci/run` on a clean checkout. Its steps run
 in three lanes side by side (the layout, the rebuilt releases, and the bench with the gate
 proofs), and each step's output is in `build/ci/STEP.log`. The releases lane needs the
-repository's history. The steps write about 11 GB into `build/`, and `make ci` fails at its start
-when less than 14 GB is free there. On a clean clone of 64cee56 with an empty HOME all twelve steps
-passed in 18 min 13 s and left 10.8 GB in `build/`; on abad331, the release commit, in 19 min 21 s
-(`runs/2026-12-24-release-3.0.rst`).
+repository's history, and `make ci` fails at its start when less than 18 GB is free in `build/`.
+The bench step also holds the first reset cycle's listed miss (`make bench-reset-edge-listed`).
+On abad331, release 3.0's commit, the steps of that time passed in 19 min 21 s on a clean clone
+with an empty HOME (`runs/2026-12-24-release-3.0.rst`).
 
 These are the commands most work starts with:
 
