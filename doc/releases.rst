@@ -13,7 +13,7 @@ record.
 =======  =======  =================================================  ==============================  ======================================
 Release  Commit   What changed                                       Sign-off runs                   Record
 =======  =======  =================================================  ==============================  ======================================
-3.1      @@rel@@  three RTL mends in release 3.0's outline and       signoff-12 (eb6055d) and the    ``runs/2026-12-25-release-3.1.rst``
+3.1      70245c4  three RTL mends in release 3.0's outline and       signoff-12 (eb6055d) and the    ``runs/2026-12-25-release-3.1.rst``
                   pins                                               release run
 3.0      abad331  release 2.1's RTL in an outline 15.6% smaller,     signoff-11 (d1d9563) and the    ``runs/2026-12-24-release-3.0.rst``
                   power no higher than release 2.1's                 release run

@@ -22,7 +22,10 @@ route's congestion. All four are made by `make final doc-pictures`
 
 Release 3.1 is release 3.0's outline and pins with three RTL mends: no encoder instruction while a
 QPACK peer allows no table (RFC 9204, section 3.2.3), no register write lost in a core reset, and a
-field every four cycles whatever the pair candidates (`runs/2026-12-25-mends.rst`). Every figure
+field every four cycles whatever the pair candidates (`runs/2026-12-25-mends.rst`). Release 3.1
+is commit 70245c4: `make signoff` and the `--release` runs of both configurations on a clean
+checkout of it gave SIGNOFF PASS with the layout of the twelfth run
+(`runs/2026-12-25-release-3.1.rst`). Every figure
 below comes from the twelfth whole run, made by `make signoff SIGNOFF_FLAGS=--record` on a clean
 checkout of commit eb6055d and recorded in `runs/2026-12-25-signoff-12.rst` and
 `runs/signoff.csv`, unless it names another run. It gave SIGNOFF PASS for both configurations,
@@ -96,7 +99,7 @@ release and its sign-off runs are in [doc/releases.rst](doc/releases.rst).
 
 | release | commit | what it brought |
 |---|---|---|
-| 3.1 | @@rel@@ | three RTL mends (peer maximum 0, writes in a core reset, a field every four cycles) in release 3.0's outline |
+| 3.1 | 70245c4 | three RTL mends (peer maximum 0, writes in a core reset, a field every four cycles) in release 3.0's outline |
 | 3.0 | abad331 | outline 15.6% smaller (33,034.2 um2), power no higher than release 2.1's |
 | 2.1 | 3b124d8 | clock gates on the memory clock pins, 26% less power at both grades |
 | 2.0 | 2b5b4b6 | new base for 1.1 GHz, signed off at 1.1 and 1.0 GHz, framing check in the RTL |
@@ -112,7 +115,7 @@ release and its sign-off runs are in [doc/releases.rst](doc/releases.rst).
 - The power target is held on the header-text mix; the workload run's own mix drew 0.62 mW more at 909 ps on a trial layout of the same RTL (52.14 against 51.52 mW).
 - The metal change stage's test change must read `u_regs._0171_`, which this layout wires on M6, so `make change-layers` fails with M6 and V5 changed; the stage is out of CI and kept to its nine masks on release 3.0's layout (CI of commit 6ee1b3e).
 - The 8K derivative is not signed off (above): it needs its layout built again with the mends, a whole run of its configuration with `--record`, its drop for both loads, its views and its release.
-- The derivative's mutants were not drawn again after the mends; before them two survived on written arguments (table memory 3's chip enable stuck at 1, `l_extra_evict_q` stuck at 1).
+- One of the derivative's mutants survives on a written argument: table memory 3's chip enable stuck at 1 changes only memory activity (`signoff run signoff/bunting_hce_8k.toml --only design,bench,mutants,coverage` on commit 70245c4: 29 of 30, 20 of 20 in control logic).
 - The derivative's memories of contexts 2 and 3 stand one level deeper (`u_meta_ram_2/g_present/u_macro`), because a generate block around the base's instances would have renamed them and moved the base's netlist.
 - The latency of 19 cycles at eight lanes is met with no margin at both grades, as 70 of the latency run's fields take all 19 (three evictions in an extra slot).
 - A pair candidate that fails in its name now costs the field its dynamic name match, where a name lookup once found it; with the new hash such candidates are rare unless traffic is built against the hash.
