@@ -83,7 +83,7 @@ ci-bench:
 
 ci-flow: flow-ci place
 
-ci-equiv: equiv equiv-gated equiv-release-2.0 equiv-release-2.0-selftest
+ci-equiv: equiv equiv-gated
 
 ci-early: $(FLOW_DIR)/9_detail_place.def
 	signoff run signoff/bunting_hce_1100.toml -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/9_detail_place.def --out $(CI_DIR)/early-bunting_hce_1100

@@ -47,8 +47,9 @@ release-2.0-selftest:
 	@echo "release-2.0-selftest passed: the comparison failed on a reference one digit off and on a missing DEF"
 
 # Logic other than the memory clock gates, held to release 2.0's RTL
-# The synthesized netlist of this tree is proved equal to a reference made from release 2.0's
-# RTL. The memory clock gates are the one intended change: in a copy of the netlist each gate's
+# A synthesized netlist is proved equal to a reference made from release 2.0's RTL. It held for
+# this tree up to release 3.0 (CI of commit 6ee1b3e); the mends of release 3.1 change the function
+# on purpose, so the check is out of CI. The memory clock gates are the one intended change: in a copy of the netlist each gate's
 # output is tied to its clock input (scripts/bypass_memory_gates), since release 2.0 clocks the
 # memories from `clk` itself, and the gates are proved apart on this tree's RTL (make gate-proof).
 EQUIV20_DIR := build/equiv-release-2.0

@@ -1319,12 +1319,14 @@ either mode. ``make gate-proof-selftest`` sees it fail on the table gates
 when their cycle-0 term, the one that covers the previous field's row-0 insert
 write, is left out.
 
-The rest of the logic is unchanged: ``make equiv-release-2.0`` proves this
-tree's synthesized netlist, with each memory gate's output tied to its clock
-input (``scripts/bypass_memory_gates``), equal to a reference made from
-release 2.0's RTL with the equivalence tool; the same netlist with the gates
-in place is found different, at the memories' clock pins, and a planted
-inverted flop is found too (``make equiv-release-2.0-selftest``). The
+The rest of the logic was unchanged up to release 3.0. ``make
+equiv-release-2.0`` proved the synthesized netlist of release 3.0's tree (CI
+of commit 6ee1b3e), with each memory gate's output tied to its clock input
+(``scripts/bypass_memory_gates``), equal to a reference made from release
+2.0's RTL with the equivalence tool. The same netlist with the gates in place
+was found different, at the memories' clock pins, and a planted inverted flop
+was found too (``make equiv-release-2.0-selftest``). Release 3.1's mends change
+the function on purpose, so the check is out of CI. The
 synthesized netlist with the gates in place is equal to this tree's RTL
 (``make equiv-gated``). The placed netlist's check with the gates in place
 ended undecided, on two compare points at the memories' clock pins under the

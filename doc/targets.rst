@@ -91,7 +91,9 @@ Target                               What it does
 ``make gate-proof-8k-selftest``      the derivative's proof seen to fail on the same missed
                                      write
 ``make equiv-release-2.0``           this tree's synthesized netlist, memory gates bypassed,
-                                     against release 2.0's RTL
+                                     against release 2.0's RTL; it held up to release 3.0
+                                     and is out of CI, since release 3.1's mends change the
+                                     function
 ``make equiv-release-2.0-selftest``  a planted fault found by the same check
 ===================================  =======================================================
 
