@@ -131,6 +131,7 @@ release and its sign-off runs are in [doc/releases.rst](doc/releases.rst).
 - The memory models' clock-edge energy and the fixed memory power may count the memory clock power twice, and neither was checked against real memory data.
 - 1,409 flops stay outside any clock gate in release 3.0's count, since no register gate was added.
 - The placed netlist's equivalence with the memory gates in place ends undecided (`make equiv-placed-gated`), a listed miss on two compare points at the memories' clock pins.
+- `make equiv-release-2.0`, which proved release 3.0's netlist equal to release 2.0's RTL with the memory gates bypassed, fails on release 3.1's RTL by design and is out of CI (it passed in the CI of commit 6ee1b3e).
 - `make equiv` bypasses the memory gates on both sides; the gates are held by `make gate-proof`, `make equiv-gated` and the sign-off's own equivalence check.
 - `[frozen] layers` of the sign-off command fails a listed layer on any change, so release 1.3 freezes only M7 and V6 and `make eco-layers` checks its changed masks.
 - One mutant survivor, `l_extra_evict_q` stuck at 1, stands on a written argument (`runs/2026-12-25-mends.rst`), and the bench's own weaknesses are listed in `runs/2026-12-23-bench-build.rst`.
@@ -151,8 +152,10 @@ in three lanes side by side (the layout, the rebuilt releases, and the bench wit
 proofs), and each step's output is in `build/ci/STEP.log`. The releases lane needs the
 repository's history, and `make ci` fails at its start when less than 18 GB is free in `build/`.
 The bench step also holds the first reset cycle's listed miss (`make bench-reset-edge-listed`).
-On abad331, release 3.0's commit, the steps of that time passed in 19 min 21 s on a clean clone
-with an empty HOME (`runs/2026-12-24-release-3.0.rst`).
+On a clean clone of 5e27e9b with an empty HOME, 13 of the 14 steps passed in 19 min 49 s and
+left 14 GB in `build/`. The equivalence step failed on the check against release 2.0's RTL, which
+the mends change on purpose; commit 9fd7be7 took that check out, and the step then passed alone
+on a clean clone in 1 min 41 s.
 
 These are the commands most work starts with:
 
