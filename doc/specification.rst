@@ -674,7 +674,8 @@ interface      clock      external delay           note
 ``m_sec_*``    clk        400 ps, both directions  ``m_sec_tready`` is an input
 ``m_enc_*``    clk        550 ps, both directions  consumer across the die
 ``s_axil_*``   axil_clk   1.0 ns, both directions
-others         clk        45% of the period        ``rst_n``, ``axil_clk_en``, ``axil_rst_n``
+others         clk        45% of the period        ``rst_n``, ``axil_clk_en``
+``axil_rst_n`` axil_clk   900 ps                   45% of the base grade's 2 ns
 scan           clk        20% of the shift period  shift mode
 ============== ========== ======================== =====================================
 
@@ -958,12 +959,13 @@ The block has a second, faster grade: the same function, cycle counts,
 outline, pins and metal stack, with ``clk`` at 909 ps (1.1 GHz) and
 ``axil_clk`` at 1,818 ps (550 MHz). The port budgets stay those of the
 specification in picoseconds (450 ps on ``s_field_*``, 400 ps on ``m_sec_*``,
-550 ps on ``m_enc_*``, 1,000 ps on ``s_axil_*`` and 450 ps on the other ports),
+550 ps on ``m_enc_*``, 1,000 ps on ``s_axil_*``, 900 ps on ``axil_rst_n`` and
+450 ps on the other ports),
 since the wires outside the block do not speed up with the clock, so the block
 absorbs the whole shortening of the period on its side of each port path. The
 macro power of the drop analysis scales with the clock (3.3, 2.2 and 1.65 mW),
-and the drop limit stays 2.5% a rail. One layout, built for 909 ps, is signed
-off at both grades (levels ``bunting_hce_1100`` and ``bunting_hce``), so that a
+and the drop limit stays 2.5% a rail. One layout, built for 909 ps, passes
+the sign-off command at both grades (levels ``bunting_hce_1100`` and ``bunting_hce``), so that a
 part that meets the faster grade meets the specification's too. The
 constraints differ between the grades in the period alone: ``constraints/func``
 reads ``CLK_PERIOD_PS``, which each grade's sign-off configuration sets in its
@@ -1400,7 +1402,7 @@ Results
 ~~~~~~~
 
 The ninth whole run (commit 1ca05ad, ``runs/2026-12-23-signoff-9.rst``)
-signed off the new base at both grades, and ``make power-measure`` on its
+passed the new base at both grades, and ``make power-measure`` on its
 layout (``runs/2026-12-23-power-2.1.rst``) gave, in mW at TT:
 
 ========================================== ======== ======== ======== ========
@@ -1680,4 +1682,5 @@ sets the capacity maximum, the CAPACITY mask, the scoreboard decoder's limit,
 the capacity draws and the register map that the bench expects. Its design
 description lists runs of its own that reach capacities above 4,096 and
 tables of 129 to 256 entries, and the base's twelve runs stay as they are.
-The derivative is signed off from the same commit as both base grades.
+The derivative is judged by the sign-off command from the same commit as both
+base grades.
