@@ -5,9 +5,10 @@ A release of Bunting-HCE is a commit on main. The repository carries no tag, so 
 named by its commit. A release is signed off from a clean checkout of its commit, with an empty
 ``build`` folder, by ``make signoff`` (``make signoff-eco`` for release 1.3) and then by a
 ``--release`` run of the sign-off command on each of its configurations. The record of each
-release is in ``runs/``. Every release from 1.1 on is signed off. From release 3.1,
-``signoff/pending`` holds one requirement miss under a key of the project's own, the first reset
-cycle, which the sign-off command does not run. CI rebuilds releases 2.0 and 1.3 from their commits and holds each to its
+release is in ``runs/``. Every release from 1.1 on passed the sign-off command at its grades.
+Release 3.1 is not signed off (README), because ``signoff/pending`` holds one requirement miss
+under a key of the project's own, the first reset cycle, which the sign-off command does not run
+and which every earlier release shares. CI rebuilds releases 2.0 and 1.3 from their commits and holds each to its
 record.
 
 =======  =======  =================================================  ==============================  ======================================
@@ -19,7 +20,7 @@ Release  Commit   What changed                                       Sign-off ru
                   power no higher than release 2.1's                 release run
 2.1      3b124d8  clock gates on the memory clock pins, 26% less     signoff-9 (1ca05ad) and the     ``runs/2026-12-23-release-2.1.rst``
                   power at both grades                               release run
-2.0      2b5b4b6  new base for 1.1 GHz, signed off at 1.1 and        signoff-8 (9ea1631) and the     ``runs/2026-12-23-release-2.0.rst``
+2.0      2b5b4b6  new base for 1.1 GHz, passing at 1.1 and           signoff-8 (9ea1631) and the     ``runs/2026-12-23-release-2.0.rst``
                   1.0 GHz, with the framing check in the RTL         release run
 1.3      a4c212f  the framing check as a metal-only change of        signoff-7 (db16398) and the     ``runs/2026-12-23-release-1.3.rst``
                   release 1.2                                        release run
@@ -69,7 +70,7 @@ it draws 0.9% less at both grades.
 The layout of release 3.0 is that of the eleventh whole run (signoff-11, commit d1d9563). The
 commits from d1d9563 to abad331 change only records, documents, CI and checks. From a clean
 checkout of abad331, ``make signoff`` and the ``--release`` runs of both configurations all gave
-SIGNOFF PASS, so release 3.0 is signed off at both grades. Its
+SIGNOFF PASS at both grades. Its
 comparison with release 2.1 is in ``runs/2026-12-24-signoff-11.rst``.
 
 Release 2.1
@@ -92,7 +93,7 @@ reasons, the plan, the enables and the proofs are in the specification, Power.
 The layout of release 2.1 is that of the ninth whole run (signoff-9, commit 1ca05ad). The commits
 from 1ca05ad to 3b124d8 change only records, documents, CI and the equivalence check's handling
 of the memory gates. From a clean checkout of 3b124d8, ``make signoff`` and the ``--release`` runs
-of both configurations all gave SIGNOFF PASS, so release 2.1 is signed off at both grades.
+of both configurations all gave SIGNOFF PASS at both grades.
 
 The ninth run took 29 min 49 s, with the power measurement running on seven cores beside it. Of
 that, about 2 min went to the layout, 785 s to the 1.1 GHz sign-off run, 723 s to the 1.0 GHz run
@@ -131,8 +132,8 @@ of 6 to 7 minutes each.
 Release 2.0
 -----------
 
-Release 2.0 is the new base of the 1.1 GHz grade. One layout, built for 909 ps, is signed off at
-1.1 GHz (``bunting_hce_1100``) and at 1.0 GHz (``bunting_hce``), with the framing check of the
+Release 2.0 is the new base of the 1.1 GHz grade. One layout, built for 909 ps, passes the sign-off
+command at 1.1 GHz (``bunting_hce_1100``) and at 1.0 GHz (``bunting_hce``), with the framing check of the
 field input in the RTL (Bunting-HCE specification, The 1.1 GHz grade). Its layout is that of the
 eighth whole run (signoff-8, commit 9ea1631). The 17 registers of the framing check, which
 release 1.3 takes from the spares, are ordinary scan flops from release 2.0 on.

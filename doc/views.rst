@@ -3,8 +3,8 @@ Bunting-HCE hand-off views
 
 Bunting-HCE is handed to integration as a hard block on the reduced ASAP7 stack (M1 to M7),
 with the L-shaped outline of 255.960 x 129.060 um whose upper right notch of 101.520 x 63.450 um
-is left to the SoC. The one layout is signed off at two grades, and its views are handed off for
-both. ``make views`` writes the views from the routed and filled database
+is left to the SoC. The one layout passes the sign-off command at two grades and is not signed off
+(README). Its views are handed off for both grades. ``make views`` writes the views from the routed and filled database
 ``build/flow/14_fill.odb`` and the merged GDS ``build/flow/final.gds`` into ``build/views``.
 The views are build products and are never committed. The target reads the flow's files as they
 stand and never makes them, so ``make final gds`` must have run first. It stops if the GDS was not

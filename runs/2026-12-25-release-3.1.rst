@@ -2,7 +2,8 @@ Release 3.1
 ===========
 
 Release 3.1 is commit 70245c4 on main: release 3.0's outline and pins with three RTL mends
-(``2026-12-25-mends.rst``), one layout signed off at both grades. Its RTL, constraints, flow and
+(``2026-12-25-mends.rst``), one layout that passes the sign-off
+command at both grades and is not signed off (README). Its RTL, constraints, flow and
 layout are those of commit eb6055d, which the twelfth whole run judged
 (``2026-12-25-signoff-12.rst``); the commit between adds that run's records, the power and drop
 runs, the documents and the pictures, none of which changes the layout. It was built and judged

@@ -5,9 +5,11 @@ SmartNIC. It takes header fields on an AXI4-Stream input, keeps a dynamic table 
 contexts, chooses each field's representation and Huffman-codes literals with eight lanes, then
 sends the header block on `m_sec_*` and the QPACK encoder stream on `m_enc_*`, while software
 programs each context's mode and capacity over AXI4-Lite. The block is one flat level of about
-50,000 cells and nine SRAM macros on ASAP7 without M8 and M9, and one layout is signed off at two
-grades, `bunting_hce` at the specification's 1.0 GHz and `bunting_hce_1100` at 1.1 GHz (`clk`
-909 ps, `axil_clk` 1,818 ps).
+50,000 cells and nine SRAM macros on ASAP7 without M8 and M9. One layout passes the sign-off
+command at two grades, `bunting_hce` at the specification's 1.0 GHz and `bunting_hce_1100` at
+1.1 GHz (`clk` 909 ps, `axil_clk` 1,818 ps). The block is not signed off, because it misses the
+requirement that no port accepts a transfer while the logic behind it is in reset (listed in
+`signoff/pending`, below).
 
 ![Routed layout](doc/images/route.png)
 
@@ -102,7 +104,7 @@ release and its sign-off runs are in [doc/releases.rst](doc/releases.rst).
 | 3.1 | 70245c4 | three RTL mends (peer maximum 0, writes in a core reset, a field every four cycles) in release 3.0's outline |
 | 3.0 | abad331 | outline 15.6% smaller (33,034.2 um2), power no higher than release 2.1's |
 | 2.1 | 3b124d8 | clock gates on the memory clock pins, 26% less power at both grades |
-| 2.0 | 2b5b4b6 | new base for 1.1 GHz, signed off at 1.1 and 1.0 GHz, framing check in the RTL |
+| 2.0 | 2b5b4b6 | new base for 1.1 GHz, passing the sign-off command at 1.1 and 1.0 GHz, framing check in the RTL |
 | 1.3 | a4c212f | framing check as a metal-only change of release 1.2 |
 | 1.2 | 1db935d | spare cells and a metal-programmable version field |
 | 1.1 | f607f3c | latency of 19 cycles, re-layout at the frozen outline |
